@@ -1,0 +1,628 @@
+Palisade-SVM interface
+======================
+
+Palisade-SVM is seen from outside through three valid/ready or credit links and a test interface.
+Everything here is at the ports of the top level, ``palisade``, unless a partition is named.
+All functional signals are synchronous to the rising edge of ``clk``.
+A transfer takes place on a rising edge at which both valid and ready are high.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous reset, active low
+   * - ``dr_valid``
+     - in
+     - 1
+     - link word valid, from the depth resolve
+   * - ``dr_ready``
+     - out
+     - 1
+     - link word accepted
+   * - ``dr_data``
+     - in
+     - 640
+     - link word (see `Link words`_)
+   * - ``ray_q_valid``
+     - out
+     - 1
+     - shadow query valid, one cycle per query, no ready
+   * - ``ray_q_data``
+     - out
+     - 166
+     - shadow query (see `Shadow query`_)
+   * - ``ray_credit``
+     - in
+     - 1
+     - one pulse returns one query credit
+   * - ``ray_hit0_valid``, ``ray_hit1_valid``
+     - in
+     - 1 each
+     - hit mask valid on return port 0 or 1
+   * - ``ray_hit0_data``, ``ray_hit1_data``
+     - in
+     - 14 each
+     - hit mask (see `Hit mask`_)
+   * - ``ray_hit0_ready``, ``ray_hit1_ready``
+     - out
+     - 1 each
+     - hit mask accepted
+   * - ``shd_valid``
+     - out
+     - 1
+     - retire word valid
+   * - ``shd_ready``
+     - in
+     - 1
+     - retire word taken by shading
+   * - ``shd_data``
+     - out
+     - 80
+     - retire word (see `Retire word`_)
+   * - ``scan_clk``
+     - in
+     - 1
+     - scan shift clock, 10 ns, asynchronous to ``clk``
+   * - ``scan_mode``
+     - in
+     - 1
+     - selects ``scan_clk`` and bypasses the reset synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+
+In functional mode ``scan_mode`` and ``scan_en`` are low.
+
+Geometry
+--------
+
+A tile is 64 x 64 pixels, addressed by pixel column ``px`` and row ``py`` (6 bits each).
+It holds 16 x 16 coarse blocks of 4 x 4 pixels.
+Block ``(bx, by)`` is ``(px[5:2], py[5:2])``, and the pixel index inside the block is ``p = {py[1:0], px[1:0]}`` (0 to 15, row major).
+
+Each block is owned by one match bank and one slot in it:
+
+* bank = ``{by[0] ^ bx[1], bx[0]}``
+* slot = ``{tile_slot[1:0], by[3:1], bx[3:1]}`` (8 bits)
+
+``tile_slot`` is one of four tile slots, taken in order 0, 1, 2, 3, 0 at each tile begin.
+
+Link words
+----------
+
+``dr_data`` carries one of four kinds of word, told apart by ``dr_data[159:158]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dr_data[159:158]``
+     - kind
+   * - ``2'b00``
+     - quad
+   * - ``2'b01``
+     - configuration write
+   * - ``2'b10``
+     - tile begin
+   * - ``2'b11``
+     - tile end
+
+Quad
+~~~~
+
+A quad carries four 160-bit samples, sample ``i`` in ``dr_data[160*i+159 : 160*i]``.
+
+.. list-table:: Sample layout
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 0
+     - ``live``
+     - the sample belongs to a primitive; background samples are 0
+   * - 6:1
+     - ``px``
+     - pixel column in the tile
+   * - 12:7
+     - ``py``
+     - pixel row in the tile
+   * - 36:13
+     - ``prim``
+     - primitive ID
+   * - 68:37
+     - ``pos_x``
+     - world position x, FP32
+   * - 100:69
+     - ``pos_y``
+     - world position y, FP32
+   * - 132:101
+     - ``pos_z``
+     - world position z, FP32
+   * - 156:133
+     - ``normal``
+     - octahedral normal, two 12-bit signed components (u in 144:133, v in 156:145)
+   * - 157
+     - reserved
+     - sent as 0, not read
+   * - 159:158
+     - ``kind``
+     - word kind in sample 0; reserved in samples 1 to 3, not read
+
+The quad's position is taken from sample 0 alone, with the low bits cleared: ``qx = {px[5:1], 0}``, ``qy = {py[5:1], 0}``.
+Sample ``i`` covers pixel ``(qx + i[0], qy + i[1])``.
+The position fields of samples 1 to 3 are not read, and the position of sample 0 is read whether or not it is live.
+A quad therefore always lies inside one block.
+The depth resolve sends a tile's quads in Morton order, so the four quads of a block are consecutive (see doc/integration.rst).
+Any other order gives the same shading words and only more queries.
+
+Configuration write
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - register address
+   * - 39:8
+     - write data
+   * - 157:40, 639:160
+     - reserved, sent as 0, not read
+
+Tile begin
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - ``tile_tag``, returned in every retire word of the tile
+   * - 157:8, 639:160
+     - reserved, sent as 0, not read
+
+Tile end
+~~~~~~~~
+
+A tile end has no fields. Bits other than the kind are reserved.
+
+Configuration registers
+-----------------------
+
+Registers are written only by configuration words on the link, and are not readable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - function
+   * - ``8'h00``
+     - ``PRIM_MASK``
+     - 23:0
+     - ``24'hFFFFFF``
+     - primitive ID bits that take part in grouping; bits 31:24 are ignored
+   * - ``8'h01``
+     - ``SPLIT_THRESHOLD``
+     - 31:0
+     - ``32'hFFFFFFFF``
+     - depth-split threshold, held for the depth-split refinement; the base revision stores it and does not use it
+   * - other
+     - none
+     -
+     -
+     - the write is accepted and has no effect
+
+A configuration write takes effect exactly at its place in the word sequence.
+Every quad accepted before it is grouped with the old setting, and every quad after it with the new one, whatever the back pressure.
+The grouper holds the write in decode until all older words have passed the match stage, then holds younger words until the new value has reached the grouper (5 cycles in all).
+
+Grouping
+--------
+
+Grouping is a function of the link word sequence and the configuration alone.
+No grouping decision depends on time, credits, tokens or back pressure.
+The rules below define it exactly, and the reference model implements them.
+
+Open-group table
+~~~~~~~~~~~~~~~~
+
+The grouper keeps ``OPEN_GROUPS`` entries (12 in this design).
+An entry holds a group: its block, its masked primitive ID, its 16-bit coverage, and its representative sample (position, normal and the rank of its pixel).
+Each entry has an allocation age. A hit on an entry does not change its age.
+
+Candidates of a quad
+~~~~~~~~~~~~~~~~~~~~
+
+The live samples of a quad are taken in order 0 to 3.
+The masked primitive is ``prim & PRIM_MASK``.
+A sample whose masked primitive equals that of an earlier sample of the quad joins that sample's candidate; otherwise it starts a new candidate.
+A quad thus gives zero to four candidates, in the order of their first samples.
+A candidate's coverage has the bits of its samples' pixels, and its representative is its sample of lowest rank.
+
+The rank orders pixels by distance from the block center. Ties are broken by the table, so every pixel has a distinct rank.
+
+.. list-table:: Pixel rank (lower wins)
+   :header-rows: 1
+
+   * - pixel ``p``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - rank
+     - 12
+     - 4
+     - 5
+     - 13
+     - 6
+     - 0
+     - 1
+     - 7
+     - 8
+     - 2
+     - 3
+     - 9
+     - 14
+     - 10
+     - 11
+     - 15
+
+Match and allocate
+~~~~~~~~~~~~~~~~~~
+
+For each quad, in one step:
+
+1. Each candidate is compared with every valid entry on block and masked primitive. A candidate that matches merges into the entry: coverage bits are ORed, and the entry keeps whichever representative has the lower rank (the entry's own on an equal rank).
+2. Four allocation targets are taken from the table as it stood before the quad: first the free entries in ascending index, then the valid entries from oldest to youngest.
+3. The k-th candidate that matched nothing takes target k. If that target is valid, its group leaves the table for the query queue, with any merge of step 1 applied. Groups that leave in one step enter the queue in target order.
+4. A new entry holds the candidate's group and becomes the youngest. Entries allocated by one quad age in candidate order.
+
+Tiles
+~~~~~
+
+* A tile begin while no tile is open opens a tile in the next tile slot, and waits (``dr_ready`` low) while all four slots are in flight.
+* A tile begin while a tile is open first ends that tile, exactly as a tile end would, then opens the new tile.
+* A tile end flushes every valid entry to the query queue in ascending index order, then queues a tile-end message for its tile. The tile is then closed to the grouper.
+* A quad or a tile end that arrives with no tile open is accepted and dropped.
+* A quad with no live sample is accepted and has no effect.
+
+A tile slot returns to the grouper after the tile's 256th retire word has been sent on ``shd_*``.
+
+Query issue
+~~~~~~~~~~~
+
+Groups and tile-end messages leave the query queue in order.
+A group needs one ray credit and one record token of its block's bank.
+It then leaves as a query on ``ray_q_*`` and, in the same cycle, as a record write to its bank.
+A tile-end message goes to all four banks and needs neither.
+The grouper starts with ``RAY_CREDITS`` = 32 credits, and each ``ray_credit`` pulse returns one.
+Pulses beyond 32 outstanding are ignored, as are pulses while the block is in reset.
+
+Shadow query
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 7:0
+     - ``record``
+     - record index in the bank
+   * - 9:8
+     - ``bank``
+     - bank of the block
+   * - 41:10
+     - ``pos_x``
+     - representative sample's world position
+   * - 73:42
+     - ``pos_y``
+     -
+   * - 105:74
+     - ``pos_z``
+     -
+   * - 129:106
+     - ``normal``
+     - representative sample's normal, as in the sample
+   * - 145:130
+     - ``coverage``
+     - pixels of the group, bit ``p`` for pixel ``p``
+   * - 165:146
+     - refinement
+     - depth-split fields, 0 in the base revision
+
+Bits 9:0 form the tag. Records are given out by the banks as they free up, so the tag of a query is not a function of the input words.
+The ray unit answers each query with exactly one hit mask on either return port, in any order and after any latency of at least one cycle.
+
+Hit mask
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - record index, from the query
+   * - 9:8
+     - bank, from the query
+   * - 13:10
+     - hit bits, one per light (bit 10 is light 0); 1 means the light's shadow ray was blocked
+
+``ray_hit0_ready`` and ``ray_hit1_ready`` are driven by one register and are always equal.
+They fall when some bank's hit queue is close to full and rise again as it drains, so an accepted hit is never lost.
+When both ports carry a hit in one cycle, the hit on port 0 is taken first.
+A hit whose record holds no group (a stray hit) is accepted and dropped.
+
+Retire word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - hit bits of the block: bit ``4*p + l`` for light ``l`` at pixel ``p``
+   * - 67:64
+     - ``bx``
+   * - 71:68
+     - ``by``
+   * - 79:72
+     - ``tile_tag`` from the tile begin
+
+Each tile sends exactly 256 retire words, in raster order (``by`` major, then ``bx``), and tiles retire in the order they began.
+The bits of a pixel are the hit bits of the group that covers it, and 0 for a pixel that no group covers.
+A tile with no quads retires 256 words of zeros.
+``shd_data`` holds steady while ``shd_valid`` is high and ``shd_ready`` low.
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two hits for one bank in one cycle
+     - both are queued, port 0 first; the bank looks up one hit a cycle
+   * - record write and hit lookup for one bank in one cycle
+     - the record write takes the record table; the hit waits one cycle
+   * - hit for a record whose write has not landed
+     - cannot happen; a record write reaches its bank at least two cycles before a hit for it can reach the record table
+   * - retire read and hit write on one slot
+     - cannot meet; a slot is read only after its tile is closed and its last hit has been written
+   * - configuration write behind older quads
+     - takes effect after them and before every younger quad
+   * - tile begin with no free tile slot
+     - waits, with ``dr_ready`` low, until the oldest tile has retired
+   * - quad or tile end with no tile open
+     - accepted and dropped
+   * - tile begin with a tile open
+     - ends the open tile, then opens the new one
+   * - configuration write to an unknown address
+     - accepted and dropped
+   * - stray hit (record holds no group)
+     - accepted and dropped
+   * - one pixel sent twice in a tile
+     - if both samples end in one group, coverage is ORed and the lower rank is kept; if they end in two groups of the block, the pixel takes the bits of whichever hit is written last, and the order is free
+   * - more than 31 groups of one block in flight
+     - possible only when pixels of the block are sent repeatedly; the block's count saturates, so nothing hangs, but the block's retire word is undefined
+   * - ``ray_credit`` pulse with 32 credits held
+     - ignored
+
+Latency
+-------
+
+Hit to shading: a hit accepted on ``ray_hit0`` or ``ray_hit1`` that is the last outstanding hit of its block gives that block's retire word valid on ``shd_*`` at most 9 cycles later.
+This holds without contention: the block's tile has been closed, its retire request waits at the head of its bank's queue, no other hit waits in that bank, and ``shd_ready`` is high.
+The cycle count runs from the edge that accepts the hit to the first edge at which ``shd_valid`` is high for the word.
+
+Throughput: the link accepts one word a cycle when credits, tokens and shading keep up.
+A tile end costs one cycle for every four open groups that it flushes, and a configuration write costs 5 cycles.
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously and is released through a two-stage synchronizer, then a top register, then two stages inside each level, so every level enters and leaves reset on the same edges.
+The minimum reset is ``rst_n`` low for 4 cycles of ``clk``, with ``clk`` running.
+
+If ``rst_n`` falls after edge E0, the logic enters reset at edge E3: from just after E3, ``dr_ready``, ``ray_hit0_ready``, ``ray_hit1_ready``, ``shd_valid`` and ``ray_q_valid`` are low.
+Transfers on edges up to and including E3 are accepted and then lost in the reset.
+If ``rst_n`` rises after edge Ek, the logic leaves reset at edge Ek+5, and ``dr_ready`` and the hit readies are high from edge Ek+6 on.
+
+A reset empties every pipeline and queue, frees every record, opens every slot as fresh with no tile open, sets the configuration registers to their reset values and the credit count to 32.
+``ray_credit`` pulses are ignored while in reset.
+The ray unit must be reset with the block (see doc/integration.rst).
+
+Partition ports
+---------------
+
+Every partition port is registered inside its partition.
+
+.. list-table:: ``grouper``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; synchronous reset from the top, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     - scan chains
+   * - ``dr_valid``, ``dr_data``, ``dr_ready``
+     - in, in, out
+     - 1, 640, 1
+     - link, as at the top
+   * - ``ray_q_valid``, ``ray_q_data``, ``ray_credit``
+     - out, out, in
+     - 1, 166, 1
+     - queries, as at the top
+   * - ``bk_valid``
+     - out
+     - 1
+     - record message valid
+   * - ``bk_kind``
+     - out
+     - 1
+     - 0 record write, 1 tile end
+   * - ``bk_bank``
+     - out
+     - 2
+     - bank of a record write
+   * - ``bk_data``
+     - out
+     - 40
+     - record write: record index in 7:0, record in 39:8; tile end: tile slot in 1:0, other bits 0
+   * - ``tok_valid``
+     - in
+     - 4
+     - one record token from bank ``b`` on bit ``b``
+   * - ``tok_index``
+     - in
+     - 32
+     - bank ``b``'s record index in bits ``8*b+7 : 8*b``
+   * - ``tile_begin_valid``
+     - out
+     - 1
+     - a tile opened
+   * - ``tile_begin_data``
+     - out
+     - 10
+     - tile slot in 1:0, ``tile_tag`` in 9:2
+   * - ``tile_free``
+     - in
+     - 1
+     - one pulse returns the oldest tile slot
+   * - ``cfg_wr_valid``, ``cfg_wr_addr``, ``cfg_wr_data``
+     - out
+     - 1, 8, 32
+     - configuration write
+   * - ``cfg_prim_mask``
+     - in
+     - 24
+     - ``PRIM_MASK``
+   * - ``cfg_split_threshold``
+     - in
+     - 32
+     - ``SPLIT_THRESHOLD``, not read in the base revision
+
+.. list-table:: ``match_bank``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; synchronous reset from the top, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 1
+     - scan chain
+   * - ``bk_valid``, ``bk_kind``, ``bk_data``
+     - in
+     - 1, 1, 40
+     - record message for this bank (the top decodes ``bk_bank``; tile ends go to every bank)
+   * - ``tok_valid``, ``tok_index``
+     - out
+     - 1, 8
+     - record token
+   * - ``hit_valid``
+     - in
+     - 2
+     - hit 0 and hit 1 for this bank
+   * - ``hit_data``
+     - in
+     - 24
+     - hit ``n`` in bits ``12*n+11 : 12*n``: record index in 7:0, hit bits in 11:8
+   * - ``hit_room``
+     - out
+     - 5
+     - free entries of the 16-entry hit queue
+   * - ``ret_req_valid``, ``ret_req_slot``, ``ret_req_last``
+     - in
+     - 1, 8, 1
+     - retire request; ``last`` marks the tile's last block in this bank
+   * - ``ret_rsp_valid``, ``ret_rsp_data``
+     - out
+     - 1, 64
+     - retire answer, in request order
+
+Record
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - block slot
+   * - 23:8
+     - coverage
+   * - 31:24
+     - refinement, 0 in the base revision
+
+Token flow
+~~~~~~~~~~
+
+Each bank keeps a free map of its 256 records.
+It sends a free record to the grouper as a token while fewer than 8 of its tokens are unused, and the grouper holds up to 8 tokens of each bank.
+A record write uses the token and marks the record as holding a group.
+A hit to a record that holds a group frees it.
