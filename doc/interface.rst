@@ -174,7 +174,7 @@ The quad's position is taken from sample 0 alone, with the low bits cleared: ``q
 Sample ``i`` covers pixel ``(qx + i[0], qy + i[1])``.
 The position fields of samples 1 to 3 are not read, and the position of sample 0 is read whether or not it is live.
 A quad therefore always lies inside one block.
-The depth resolve sends a tile's quads in Morton order, so the four quads of a block are consecutive (see doc/integration.rst).
+The depth resolve sends a tile's quads in Morton order, so the four quads of a block are consecutive (Palisade-SVM integration notes, section Depth resolve).
 Any other order gives the same shading words and only more queries.
 
 Configuration write
@@ -335,7 +335,7 @@ A group needs one ray credit and one record token of its block's bank.
 It then leaves as a query on ``ray_q_*`` and, in the same cycle, as a record write to its bank.
 A tile-end message goes to all four banks and needs neither.
 The grouper starts with ``RAY_CREDITS`` = 32 credits, and each ``ray_credit`` pulse returns one.
-Pulses beyond 32 outstanding are ignored, as are pulses while the block is in reset.
+A pulse that arrives while the grouper already holds 32 credits is ignored, as is every pulse while the block is in reset.
 
 Shadow query
 ------------
@@ -442,8 +442,8 @@ Ordering and collisions
      - ends the open tile, then opens the new one
    * - configuration write to an unknown address
      - accepted and dropped
-   * - stray hit (record holds no group)
-     - accepted and dropped
+   * - stray hit (record holds no group when the hit is looked up)
+     - accepted and dropped; a stray hit that waits in a bank while its record is given out and written again takes that record's group, so the block's retire word is undefined (the ray unit is reset with the block, so a correct ray unit sends no stray hit)
    * - one pixel sent twice in a tile
      - if both samples end in one group, coverage is ORed and the lower rank is kept; if they end in two groups of the block, the pixel takes the bits of whichever hit is written last, and the order is free
    * - more than 31 groups of one block in flight
@@ -456,7 +456,7 @@ Latency
 
 Hit to shading: a hit accepted on ``ray_hit0`` or ``ray_hit1`` that is the last outstanding hit of its block gives that block's retire word valid on ``shd_*`` at most 9 cycles later.
 This holds without contention: the block's tile has been closed, its retire request waits at the head of its bank's queue, no other hit waits in that bank, and ``shd_ready`` is high.
-The cycle count runs from the edge that accepts the hit to the first edge at which ``shd_valid`` is high for the word.
+The cycle count runs from the edge that accepts the hit to the first edge that samples ``shd_valid`` high with the word.
 
 Throughput: the link accepts one word a cycle when credits, tokens and shading keep up.
 A tile end costs one cycle for every four open groups that it flushes, and a configuration write costs 5 cycles.
@@ -473,7 +473,7 @@ If ``rst_n`` rises after edge Ek, the logic leaves reset at edge Ek+5, and ``dr_
 
 A reset empties every pipeline and queue, frees every record, opens every slot as fresh with no tile open, sets the configuration registers to their reset values and the credit count to 32.
 ``ray_credit`` pulses are ignored while in reset.
-The ray unit must be reset with the block (see doc/integration.rst).
+The ray unit must be reset with the block (Palisade-SVM integration notes, section Reset of the ray unit).
 
 Partition ports
 ---------------

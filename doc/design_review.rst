@@ -1,0 +1,96 @@
+Palisade-SVM design review
+==========================
+
+Palisade-SVM groups quads by primitive and block, queries the ray unit once per group, and retires blocks in raster order.
+Before any RTL was written, its design was worked through against the requirements with concrete cases, step by step.
+Each row below is a case that failed, with the fix now in *Palisade-SVM design specification* and the test or run that covers it.
+
+Rows R1 to R11 come from the first pass over the design.
+R12 comes from a second pass after the depth-split rules were added.
+S1 and S2 are cases that the specification closes in its own sizing.
+
+Tests are runs of the one bench (``+test=NAME``), and runs of the flow where the case is physical.
+The test column names the run only.
+Its result is entered here once that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test
+   * - R1
+     - Block (0,0) has pixels 0 to 14 under one primitive and pixel 15 background. Its only hit writes 60 bits under the coverage mask, and the retire word shows power-up contents for pixel 15, or after slot reuse the bits of the tile that held the slot before.
+     - high
+     - The first write to a fresh slot writes all 64 bits, with zeros outside the coverage. Later writes use the mask. A reset sets every slot fresh.
+     - ``+test=review`` (partly covered blocks after slot reuse), and every run in gate simulation from random memory contents
+   * - R2
+     - Block (0,0) in bank 0 waits long for its hit while block (1,0) in bank 1 is ready. Its answer has nowhere to go in raster order, and a ``shd_ready`` stall with answers in flight overruns a two-word skid buffer.
+     - high
+     - Each request reserves an entry of an eight-entry retire buffer before it is sent. Answers fill their entries, words leave from the oldest filled entry, and the tile slot returns after the 256th word.
+     - ``+test=backpressure`` (one late block, long ``shd_ready`` stalls)
+   * - R3
+     - The tile's last quad is in decode when its tile end follows. A flush started at decode empties the table before that quad reaches match, so the quad opens a group after its tile has closed.
+     - high
+     - The tile end travels in order and flushes at the match stage. Its message is queued behind the flushed groups.
+     - ``+test=review`` (tile end directly behind a quad of a new primitive)
+   * - R4
+     - With the table full, a block's first quad with primitives A, A, B, C needs three victims in one cycle. In another case quad P hits an entry in the same cycle that quad Q's candidate takes it as victim, and P's new pixels are lost.
+     - high
+     - Four allocation targets are formed from registered state. An evicted group carries the merge of the same cycle. The query queue takes four groups a cycle.
+     - ``+test=review`` (both cases), ``+test=workload`` (``quad_rate_pct`` at least 99)
+   * - R5
+     - At 51% a bank is about 76 um square, but the long sides of its three macros add to 109 um, so they cannot share one edge.
+     - high
+     - The visibility macros are stacked on the bank's outer side edge. The record macro stands beside them, its pins facing theirs across a pin channel.
+     - flow run of ``match_bank`` through placement, with the layout picture, and the floorplan check on macro orientation
+   * - R6
+     - Record 17 of bank 2 holds a query when ``rst_n`` is asserted. After release its old hit is accepted, the slot's count wraps from 0 to 31, and the record's token is issued twice. Old credit pulses overrun a credit count that resets to full.
+     - high
+     - The ray unit is reset with the block (integration rule). The credit count resets to 32 and the ray unit sends no initial pulses. A hit to a free record is dropped.
+     - ``+test=reset`` (mid-traffic reset with the ray model reset alongside), ``+test=malformed`` (stray hits)
+   * - R7
+     - Tile 4 reuses slot 0 while the slot's closed bit is still set from tile 0. The sequencer overtakes the input and retires blocks of tile 4 whose groups are still open, as zeros.
+     - medium
+     - Each retire request carries a last-block flag, and answering it clears the tile's closed bit.
+     - ``+test=review`` (more than four tiles, with the input slower than retirement)
+   * - R8
+     - A tile's tile end is lost. The tile never closes, retirement waits on its first block, and after three more tiles ``dr_ready`` stays low until reset. A stray tile end closes whichever tile reused the slot.
+     - medium
+     - A tile begin while a tile is open ends it first. A quad or tile end with no tile open is dropped. Each outcome is stated in the interface.
+     - ``+test=malformed``
+   * - R9
+     - The grouper's local reset falls after edge k, but ``dr_ready`` is a register that clears only at edge k+1, so a quad is accepted in the cycle its logic enters reset. The hit readies and ``shd_valid`` do the same.
+     - medium
+     - Each ready and valid output is its register ANDed with the local reset stage.
+     - ``+test=reset`` (every port checked in the first cycle of each reset)
+   * - R10
+     - With a router register and an output register, a hit takes nine or ten cycles from the port to the word on ``shd_*``, against a limit of 9.
+     - medium
+     - The hit port register drives the bank inputs directly, the retire buffer entry drives ``shd_*``, and the limit is stated at the ports. We aim at 7 cycles.
+     - ``+test=latency`` (``hit_to_word_cycles`` at most 9), and the top's flow run timing the hit and return legs around the keep-out
+   * - R11
+     - In raster quad order the two quad rows of a block arrive 32 quads apart, a row of 16 blocks needs more than 12 entries, and each block and primitive costs two queries. A bank of ``{by[0], bx[0]}`` also puts a block row on only two banks.
+     - medium
+     - Morton quad order is an integration rule, and any order stays correct. The bank is ``{by[0] ^ bx[1], bx[0]}``. ``quad_rate_pct`` counts every accepted link word.
+     - ``+test=workload``, ``+test=raster`` (same words, only the query count changes)
+   * - R12
+     - A configuration write could overtake older quads and queued groups. With a depth-split threshold, the number of queries of a group waiting in the queue would then depend on when a ray credit comes back.
+     - high
+     - The write is held in decode until every older word has left the match stage, and younger words wait until it has taken effect. Each queued group carries the split decision made at match time.
+     - ``+test=review`` (configuration race case)
+   * - S1
+     - The top's hit ready reacts four edges late through the bank's input and room registers. With both ports sending to one bank while record writes hold its table, up to 8 hits arrive that the ready did not count, and the queue overflows.
+     - high
+     - Ready is set only while every bank reports at least 8 free entries of its 16.
+     - ``+test=backpressure`` (both hit ports on one bank, with record writes holding the table)
+   * - S2
+     - In the final drop a split group issues two queries. If one part could be empty, every group could issue two, and a block of 16 groups would have 32 queries in flight and wrap the 5-bit count.
+     - medium
+     - The two parts of a split are disjoint and non-empty, so a block has at most 16 queries in flight.
+     - ``+test=review`` (16 primitives in one block, count reaches 16)
+
+Checked and found sound: the field widths, the partition outlines at 47% and 51%, a record write reaching its bank before any hit for it, the 5-bit query count, the port budgets, the pin count on the west edge, the split of the IR drop between levels, and shift timing at 100 MHz.
