@@ -1,0 +1,85 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 4
+export PROJECT_DIR := $(CURDIR)
+
+LEVELS := grouper match_bank
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STAGE := flow/stage.sh
+RTL_WRAPPERS_grouper := rtl/reset_retime.v rtl/clock_gate.v
+RTL_WRAPPERS_match_bank := rtl/record_ram.v rtl/visibility_ram.v rtl/reset_retime.v rtl/clock_gate.v
+COMMON := flow/tcl/open.tcl
+
+.PHONY: all model bench signoff check-floorplan check-floorplan-fails \
+        $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pins-$(level) macros-$(level) pdn-$(level) scan-$(level) place-$(level) report-$(level) early-$(level))
+
+all: $(foreach level,$(LEVELS),place-$(level))
+
+# STAGES OF A PARTITION
+# $(1) level; every stage hashes its scripts, settings and the previous database.
+define partition
+ORFS_$(1) := make -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  DONT_USE_CELLS="$(DONT_USE)"
+RTL_$(1) := $$(sort $$(wildcard rtl/$(1)*.v)) $$(RTL_WRAPPERS_$(1)) rtl/palisade_defs.vh
+SETTINGS_$(1) := $(COMMON) flow/$(1)/settings.tcl flow/$(1)/flow.sdc flow/sdc/$(1)_func.sdc
+RUN_$(1) = env LEVEL=$(1) MODE=flow STAGE_IN=build/$(1)/$$(1) STAGE_OUT=build/$(1)/$$(2) $(OPENROAD)
+
+synth-$(1):
+	@$(STAGE) build/$(1)/1_synth.odb flow/$(1)/config.mk $$(SETTINGS_$(1)) $$(RTL_$(1)) -- \
+	  sh -c 'rm -rf build/$(1)/orfs && $$(ORFS_$(1)) synth && cp build/$(1)/orfs/results/asap7/$(1)/base/1_synth.odb build/$(1)/1_synth.odb'
+	@cp -p build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/1_synth.v
+
+floorplan-$(1): synth-$(1)
+	@$(STAGE) build/$(1)/2_floorplan.odb build/$(1)/1_synth.odb $$(SETTINGS_$(1)) flow/tcl/floorplan.tcl -- \
+	  $$(call RUN_$(1),1_synth.odb,2_floorplan.odb) flow/tcl/floorplan.tcl
+
+pins-$(1): floorplan-$(1)
+	@$(STAGE) build/$(1)/3_pins.odb build/$(1)/2_floorplan.odb $$(SETTINGS_$(1)) flow/tcl/pins.tcl flow/$(1)/pins.tcl -- \
+	  $$(call RUN_$(1),2_floorplan.odb,3_pins.odb) flow/tcl/pins.tcl
+
+macros-$(1): pins-$(1)
+	@$(STAGE) build/$(1)/4_macros.odb build/$(1)/3_pins.odb $$(SETTINGS_$(1)) flow/tcl/macros.tcl $$(wildcard flow/$(1)/macros.tcl) -- \
+	  $$(call RUN_$(1),3_pins.odb,4_macros.odb) flow/tcl/macros.tcl
+
+pdn-$(1): macros-$(1)
+	@$(STAGE) build/$(1)/5_pdn.odb build/$(1)/4_macros.odb $$(SETTINGS_$(1)) flow/tcl/pdn.tcl -- \
+	  $$(call RUN_$(1),4_macros.odb,5_pdn.odb) flow/tcl/pdn.tcl
+
+scan-$(1): pdn-$(1)
+	@$(STAGE) build/$(1)/6_scan.odb build/$(1)/5_pdn.odb $$(SETTINGS_$(1)) flow/tcl/scan.tcl -- \
+	  $$(call RUN_$(1),5_pdn.odb,6_scan.odb) flow/tcl/scan.tcl
+
+place-$(1): scan-$(1)
+	@$(STAGE) build/$(1)/7_place.odb build/$(1)/6_scan.odb $$(SETTINGS_$(1)) flow/tcl/place.tcl flow/tcl/stitch.tcl -- \
+	  $$(call RUN_$(1),6_scan.odb,7_place.odb) flow/tcl/place.tcl
+
+report-$(1): place-$(1)
+	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) MODE=func STAGE_IN=build/$(1)/7_place.odb PICTURE=build/$(1)/7_place.png \
+	  $(OPENROAD) flow/tcl/report.tcl 2>&1 | tee build/$(1)/logs/7_place_report.log
+
+early-$(1): place-$(1)
+	signoff run signoff/$(1).toml --early build/$(1)/7_place.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call partition,$(level))))
+
+# CHECKS
+check-floorplan: $(foreach level,$(LEVELS),place-$(level))
+	$(foreach level,$(LEVELS),env LEVEL=$(level) STAGE_IN=build/$(level)/7_place.odb $(OPENROAD) scripts/check_floorplan.tcl &&) true
+
+# A pin moved to a wrong side must fail the floorplan check.
+check-floorplan-fails: place-grouper
+	env LEVEL=grouper STAGE_IN=build/grouper/7_place.odb STAGE_OUT=build/grouper/bad_pin.odb \
+	  $(OPENROAD) tests/cases/move_pin.tcl
+	! env LEVEL=grouper STAGE_IN=build/grouper/bad_pin.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+model:
+	model/murphi/run.sh
+
+bench:
+	$(foreach level,palisade $(LEVELS),signoff run signoff/$(level).toml --only design,bench &&) true
+
+# The flow reaches detailed placement so far, so sign-off judges each level early.
+signoff: $(foreach level,$(LEVELS),report-$(level) early-$(level))
+	signoff run signoff/palisade.toml --early build/palisade/1_synth.v

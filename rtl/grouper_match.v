@@ -1,0 +1,391 @@
+// Open-group table: match, merge, allocate, evict and flush.
+module grouper_match #(
+  parameter OPEN_GROUPS = 12
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         stage_valid,
+  input  wire         stage_end,
+  input  wire [1:0]   stage_tile,
+  input  wire [7:0]   stage_block,
+  input  wire [3:0]   cand_valid,
+  input  wire [95:0]  cand_prim,
+  input  wire [63:0]  cand_cover,
+  input  wire [15:0]  cand_rank,
+  input  wire [479:0] cand_payload,
+  input  wire         queue_room,
+  output wire         stage_done,
+  output reg  [3:0]   evict_valid,
+  output reg  [587:0] evict_group     // groups of the previous step, from registers
+);
+
+  localparam N = OPEN_GROUPS;
+  localparam PAIRS = N * (N - 1) / 2;
+
+  // PAIR INDEX
+  function integer pair;
+    input integer first;
+    input integer second;
+    begin
+      pair = first * N - first * (first + 1) / 2 + second - first - 1;
+    end
+  endfunction
+
+  // OPEN-GROUP TABLE
+  reg [N-1:0]     entry_valid;
+  reg [8*N-1:0]   entry_block;
+  reg [24*N-1:0]  entry_prim;
+  reg [16*N-1:0]  entry_cover;
+  reg [4*N-1:0]   entry_rank;
+  reg [120*N-1:0] entry_payload;
+  reg [PAIRS-1:0] age;
+
+  // Stored values with the deferred write applied
+  reg [16*N-1:0]  effective_cover;
+  reg [4*N-1:0]   effective_rank;
+  reg [120*N-1:0] effective_payload;
+
+  // TARGETS
+  // These depend on registered state alone and settle beside the compare.
+  wire [4*N-1:0] target;
+  wire [3*N-1:0] target_place;
+  wire [4*N-1:0] flush;
+  wire [3:0]     free_below;
+  wire [3:0]     valid_below;
+
+  grouper_targets #(
+    .OPEN_GROUPS(N)
+  ) u_targets (
+    .entry_valid (entry_valid),
+    .age         (age),
+    .target      (target),
+    .target_place(target_place),
+    .flush       (flush),
+    .free_below  (free_below),
+    .valid_below (valid_below)
+  );
+
+  // STEP
+  // A quad steps only when the queue can take four more groups. A tile end flushes up to
+  // four entries a step and is done once its message fits behind them.
+  wire quad_step = stage_valid & ~stage_end & queue_room;
+  wire end_step = stage_valid & stage_end & queue_room;
+
+  assign stage_done = quad_step | (end_step & valid_below[3]);
+
+  wire [3:0] cand_live = cand_valid & {4{quad_step}};
+
+  // COMPARE
+  reg [4*N-1:0] hit;                   // candidate c, entry e at c*N+e
+  reg [3:0]     miss;
+
+  always @(*) begin : b_compare
+    integer c;
+    integer e;
+
+    for (c = 0; c < 4; c = c + 1) begin
+      for (e = 0; e < N; e = e + 1) begin
+        hit[c*N + e] = cand_live[c] & entry_valid[e] & (entry_block[8*e +: 8] == stage_block) & (entry_prim[24*e +: 24] == cand_prim[24*c +: 24]);
+      end
+      miss[c] = cand_live[c] & ~(|hit[c*N +: N]);
+    end
+  end
+
+  // MISS ORDER
+  // take[4*k+c] gives target k to candidate c, the k-th candidate that missed.
+  wire [15:0] take;
+
+  assign take[0] = miss[0];
+  assign take[1] = miss[1] & ~miss[0];
+  assign take[2] = miss[2] & ~miss[0] & ~miss[1];
+  assign take[3] = miss[3] & ~miss[0] & ~miss[1] & ~miss[2];
+  assign take[4] = 1'b0;
+  assign take[5] = miss[1] & miss[0];
+  assign take[6] = miss[2] & (miss[0] ^ miss[1]);
+  assign take[7] = miss[3] & ((miss[0] ^ miss[1] ^ miss[2]) & ~(miss[0] & miss[1] & miss[2]));
+  assign take[8] = 1'b0;
+  assign take[9] = 1'b0;
+  assign take[10] = miss[2] & miss[1] & miss[0];
+  assign take[11] = miss[3] & ((miss[0] & miss[1] & ~miss[2]) | (miss[0] & ~miss[1] & miss[2]) | (~miss[0] & miss[1] & miss[2]));
+  assign take[12] = 1'b0;
+  assign take[13] = 1'b0;
+  assign take[14] = 1'b0;
+  assign take[15] = miss[3] & miss[2] & miss[1] & miss[0];
+
+  wire [3:0] take_any;
+
+  assign take_any[0] = |take[3:0];
+  assign take_any[1] = |take[7:4];
+  assign take_any[2] = |take[11:8];
+  assign take_any[3] = take[15];
+
+  // ENTRY SELECTS
+  // An entry taken by a missing candidate loads that candidate. Otherwise a hit merges
+  // coverage, and the candidate's sample replaces the entry's own only on a lower rank.
+  reg [4*N-1:0] alloc;                 // entry e, candidate c at 4*e+c
+  reg [4*N-1:0] pick;                  // candidate that supplies the sample
+  reg [4*N-1:0] cover_pick;            // candidate coverage that is ORed in
+  reg [N-1:0]   alloc_any;
+  reg [4*N-1:0] better;                // hit with a lower rank
+
+  always @(*) begin : b_selects
+    integer c;
+    integer e;
+    integer k;
+
+    for (e = 0; e < N; e = e + 1) begin
+      for (c = 0; c < 4; c = c + 1) begin
+        alloc[4*e + c] = 1'b0;
+        for (k = 0; k <= c; k = k + 1) begin
+          alloc[4*e + c] = alloc[4*e + c] | (target[k*N + e] & take[4*k + c]);
+        end
+      end
+      alloc_any[e] = |alloc[4*e +: 4];
+      for (c = 0; c < 4; c = c + 1) begin
+        better[4*e + c] = hit[c*N + e] & (cand_rank[4*c +: 4] < effective_rank[4*e +: 4]);
+        if (alloc_any[e]) begin
+          pick[4*e + c] = alloc[4*e + c];
+          cover_pick[4*e + c] = alloc[4*e + c];
+        end else begin
+          pick[4*e + c] = better[4*e + c];
+          cover_pick[4*e + c] = hit[c*N + e];
+        end
+      end
+    end
+  end
+
+  // KEY WRITE
+  reg [24*N-1:0] next_prim;
+  reg [23:0]     alloc_prim;
+
+  always @(*) begin : b_key
+    integer c;
+    integer e;
+
+    for (e = 0; e < N; e = e + 1) begin
+      alloc_prim = 24'd0;
+      for (c = 0; c < 4; c = c + 1) begin
+        alloc_prim = alloc_prim | ({24{alloc[4*e + c]}} & cand_prim[24*c +: 24]);
+      end
+      next_prim[24*e +: 24] = alloc_any[e] ? alloc_prim : entry_prim[24*e +: 24];
+    end
+  end
+
+  // DEFERRED DATA WRITE
+  // Coverage, rank and sample feed no compare, so they are written one cycle late from
+  // registered selects. Every reader takes the effective value, which includes that write.
+  // This keeps the wide data muxes out of the match loop.
+  reg [4*N-1:0] late_pick;
+  reg [4*N-1:0] late_cover_pick;
+  reg [N-1:0]   late_replace;            // allocated, coverage is not ORed
+  reg [63:0]    late_cover;
+  reg [15:0]    late_rank;
+  reg [479:0]   late_payload;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      late_pick <= {4*N{1'b0}};
+      late_cover_pick <= {4*N{1'b0}};
+      late_replace <= {N{1'b0}};
+      late_cover <= 64'd0;
+      late_rank <= 16'd0;
+      late_payload <= 480'd0;
+    end else begin
+      late_pick <= pick;
+      late_cover_pick <= cover_pick;
+      late_replace <= alloc_any;
+      late_cover <= cand_cover;
+      late_rank <= cand_rank;
+      late_payload <= cand_payload;
+    end
+  end
+
+  reg [15:0]      late_pick_cover;
+  reg [3:0]       late_pick_rank;
+  reg [119:0]     late_pick_payload;
+
+  always @(*) begin : b_effective
+    integer c;
+    integer e;
+
+    for (e = 0; e < N; e = e + 1) begin
+      late_pick_cover = 16'd0;
+      late_pick_rank = 4'd0;
+      late_pick_payload = 120'd0;
+      for (c = 0; c < 4; c = c + 1) begin
+        late_pick_cover = late_pick_cover | ({16{late_cover_pick[4*e + c]}} & late_cover[16*c +: 16]);
+        late_pick_rank = late_pick_rank | ({4{late_pick[4*e + c]}} & late_rank[4*c +: 4]);
+        late_pick_payload = late_pick_payload | ({120{late_pick[4*e + c]}} & late_payload[120*c +: 120]);
+      end
+      effective_cover[16*e +: 16] = (entry_cover[16*e +: 16] & {16{~late_replace[e]}}) | late_pick_cover;
+      effective_rank[4*e +: 4] = (|late_pick[4*e +: 4]) ? late_pick_rank : entry_rank[4*e +: 4];
+      effective_payload[120*e +: 120] = (|late_pick[4*e +: 4]) ? late_pick_payload : entry_payload[120*e +: 120];
+    end
+  end
+
+  // TABLE WRITE
+  // A flush step clears the flushed entries. Their data and ages are left as they are.
+  reg [N-1:0] flushed;
+
+  always @(*) begin : b_flush
+    integer e;
+
+    for (e = 0; e < N; e = e + 1) begin
+      flushed[e] = end_step & (flush[e] | flush[N + e] | flush[2*N + e] | flush[3*N + e]);
+    end
+  end
+
+  always @(posedge clk) begin : b_table
+    integer e;
+
+    if (!rst_n) begin
+      entry_valid <= {N{1'b0}};
+      entry_block <= {8*N{1'b0}};
+      entry_prim <= {24*N{1'b0}};
+      entry_cover <= {16*N{1'b0}};
+      entry_rank <= {4*N{1'b0}};
+      entry_payload <= {120*N{1'b0}};
+    end else begin
+      entry_valid <= (entry_valid | alloc_any) & ~flushed;
+      for (e = 0; e < N; e = e + 1) begin
+        if (alloc_any[e]) begin
+          entry_block[8*e +: 8] <= stage_block;
+        end
+      end
+      entry_prim <= next_prim;
+      entry_cover <= effective_cover;
+      entry_rank <= effective_rank;
+      entry_payload <= effective_payload;
+    end
+  end
+
+  // ALLOCATION AGE
+  // Entries allocated by one quad age in target order, which is candidate order.
+  always @(posedge clk) begin : b_age
+    integer i;
+    integer j;
+
+    if (!rst_n) begin
+      age <= {PAIRS{1'b0}};
+    end else begin
+      for (i = 0; i < N; i = i + 1) begin
+        for (j = i + 1; j < N; j = j + 1) begin
+          if (alloc_any[i]) begin
+            age[pair(i, j)] <= alloc_any[j] & (target_place[3*i +: 3] < target_place[3*j +: 3]);
+          end else if (alloc_any[j]) begin
+            age[pair(i, j)] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // EVICTION SELECTS
+  // Group k of a step comes from target k for a quad, or from the k-th valid entry for a
+  // tile end, whose message follows the last flushed group.
+  reg [4*N-1:0] source;
+  reg [3:0]     step_valid;
+  reg [3:0]     step_message;
+
+  always @(*) begin : b_evict_select
+    integer k;
+
+    source = stage_end ? flush : target;
+    for (k = 0; k < 4; k = k + 1) begin
+      step_message[k] = end_step & valid_below[k] & (k == 0 ? 1'b1 : ~valid_below[k-1]);
+      step_valid[k] = (take_any[k] & free_below[k]) | (end_step & (k == 0 ? 1'b1 : ~valid_below[k-1]));
+    end
+  end
+
+  // EVICTION REGISTER
+  // The step registers which entries leave, with this quad's hits on them. Their data is
+  // read one cycle later, when the table registers still hold the values from before the
+  // step and the late registers hold the step's candidates.
+  reg [4*N-1:0] evict_source;
+  reg [15:0]    evict_hit;             // group k, candidate c at 4*k+c
+  reg [15:0]    evict_better;
+  reg [3:0]     evict_message;
+  reg [39:0]    evict_place;           // group k: {bank, slot} at 10*k
+
+  reg [15:0] step_hit;
+  reg [15:0] step_better;
+  reg [39:0] step_place;
+  reg [7:0]  step_block;
+
+  always @(*) begin : b_evict_select_data
+    integer c;
+    integer e;
+    integer k;
+
+    for (k = 0; k < 4; k = k + 1) begin
+      step_block = 8'd0;
+      for (e = 0; e < N; e = e + 1) begin
+        step_block = step_block | ({8{source[k*N + e]}} & entry_block[8*e +: 8]);
+      end
+      for (c = 0; c < 4; c = c + 1) begin
+        step_hit[4*k + c] = 1'b0;
+        step_better[4*k + c] = 1'b0;
+        for (e = 0; e < N; e = e + 1) begin
+          step_hit[4*k + c] = step_hit[4*k + c] | (source[k*N + e] & hit[c*N + e]);
+          step_better[4*k + c] = step_better[4*k + c] | (source[k*N + e] & better[4*e + c]);
+        end
+      end
+      if (step_message[k]) begin
+        step_place[10*k +: 10] = {8'd0, stage_tile};
+      end else begin
+        step_place[10*k +: 10] = {step_block[4] ^ step_block[1], step_block[0], stage_tile, step_block[7:5], step_block[3:1]};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      evict_valid <= 4'd0;
+      evict_source <= {4*N{1'b0}};
+      evict_hit <= 16'd0;
+      evict_better <= 16'd0;
+      evict_message <= 4'd0;
+      evict_place <= 40'd0;
+    end else begin
+      evict_valid <= step_valid;
+      evict_source <= source;
+      evict_hit <= step_hit;
+      evict_better <= step_better;
+      evict_message <= step_message;
+      evict_place <= step_place;
+    end
+  end
+
+  // EVICTED GROUPS
+  // Each group is {tile end, bank, slot, coverage, sample}, merged as the table write does.
+  reg [15:0]  group_cover;
+  reg [119:0] group_payload;
+  reg [15:0]  hit_cover;
+  reg [119:0] better_payload;
+
+  always @(*) begin : b_evict_group
+    integer c;
+    integer e;
+    integer k;
+
+    for (k = 0; k < 4; k = k + 1) begin
+      group_cover = 16'd0;
+      group_payload = 120'd0;
+      for (e = 0; e < N; e = e + 1) begin
+        group_cover = group_cover | ({16{evict_source[k*N + e]}} & entry_cover[16*e +: 16]);
+        group_payload = group_payload | ({120{evict_source[k*N + e]}} & entry_payload[120*e +: 120]);
+      end
+      hit_cover = 16'd0;
+      better_payload = 120'd0;
+      for (c = 0; c < 4; c = c + 1) begin
+        hit_cover = hit_cover | ({16{evict_hit[4*k + c]}} & late_cover[16*c +: 16]);
+        better_payload = better_payload | ({120{evict_better[4*k + c]}} & late_payload[120*c +: 120]);
+      end
+      if (|evict_better[4*k +: 4]) begin
+        group_payload = better_payload;
+      end
+      evict_group[147*k +: 147] = {evict_message[k], evict_place[10*k +: 10], group_cover | hit_cover, group_payload};
+    end
+  end
+
+endmodule

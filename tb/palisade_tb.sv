@@ -1,0 +1,1711 @@
+// Self-checking top-level testbench of Palisade-SVM.
+
+`timescale 1ns/1ps
+
+// STIMULUS SOURCE
+// Scene of one tile as a primitive per pixel, and the link words built from it.
+
+import palisade_model_pkg::*;
+
+localparam int STYLE_MIX = 0;
+localparam int STYLE_FULL = 1;
+localparam int STYLE_SPARSE = 2;
+localparam int STYLE_NOISE = 3;
+localparam int STYLE_BLOCKS = 4;
+localparam int STYLE_PARTIAL = 5;
+localparam int ORDER_MORTON = 0;
+localparam int ORDER_RASTER = 1;
+localparam int ORDER_SHUFFLE = 2;
+
+class scene_source;
+
+  logic [63:0] stimulus_state;
+  logic [639:0] out [$];
+
+  function new(int seed);
+    stimulus_state = mix64(64'(seed) ^ 64'h51A7);
+    flat_normals = 0;
+    noisy_fields = 0;
+    config_pct = 0;
+    family_base = 24'h123450;
+    mask_choices = '{24'hFFFFFF, 24'hFFFFF0, 24'hFFFF00, 24'h000000};
+  endfunction
+
+  function logic [63:0] next_random();
+    stimulus_state = stimulus_state ^ (stimulus_state << 13);
+    stimulus_state = stimulus_state ^ (stimulus_state >> 7);
+    stimulus_state = stimulus_state ^ (stimulus_state << 17);
+    return stimulus_state * 64'h2545F4914F6CDD1D;
+  endfunction
+
+  function int stimulus_range(int low, int high);
+    logic [63:0] value;
+    value = next_random();
+    return low + int'(value[62:31] % (high - low + 1));
+  endfunction
+
+  function bit stimulus_chance(int percent);
+    return stimulus_range(0, 99) < percent;
+  endfunction
+
+  function logic [31:0] stimulus_bits();
+    logic [63:0] value;
+    value = next_random();
+    return value[63:32];
+  endfunction
+
+  typedef struct {
+    logic [23:0] id;
+    real origin_x;
+    real origin_y;
+    real origin_z;
+    real slope_x;
+    real slope_y;
+    int normal_u;
+    int normal_v;
+    bit smooth;
+  } primitive_t;
+
+  primitive_t primitives [$];
+  int pixel_primitive [64][64];
+  bit flat_normals;
+  bit noisy_fields;
+  logic [23:0] family_base;
+
+
+
+  function logic [31:0] float_bits(real value);
+      logic [63:0] double_bits;
+    int exponent;
+    if (value == 0.0) begin
+      return 32'd0;
+    end
+    double_bits = $realtobits(value);
+    exponent = int'(double_bits[62:52]) - 1023 + 127;
+    if (exponent < 1) begin
+      exponent = 1;
+    end
+    if (exponent > 254) begin
+      exponent = 254;
+    end
+    return {double_bits[63], exponent[7:0], double_bits[51:29]};
+  endfunction
+
+  function int new_primitive(bit family);
+      primitive_t shape;
+    if (family) begin
+      shape.id = family_base | 24'(stimulus_range(0, 15));
+    end else begin
+      shape.id = stimulus_bits() & 24'hFFFFFF;
+    end
+    shape.origin_x = real'(stimulus_range(-5000, 5000)) / 8.0;
+    shape.origin_y = real'(stimulus_range(-5000, 5000)) / 8.0;
+    shape.origin_z = real'(stimulus_range(100, 90000)) / 16.0;
+    shape.slope_x = real'(stimulus_range(-300, 300)) / 64.0;
+    shape.slope_y = real'(stimulus_range(-300, 300)) / 64.0;
+    shape.normal_u = stimulus_range(-2047, 2047);
+    shape.normal_v = stimulus_range(-2047, 2047);
+    shape.smooth = !flat_normals && stimulus_chance(40);
+    primitives.push_back(shape);
+    return primitives.size() - 1;
+  endfunction
+
+  function void clear_scene();
+      primitives.delete();
+    for (int py = 0; py < 64; py++) begin
+      for (int px = 0; px < 64; px++) begin
+        pixel_primitive[py][px] = -1;
+      end
+    end
+  endfunction
+
+  // Triangle in quarter pixels, sampled at pixel centers
+  function void draw_triangle(int shape, int x0, int y0, int x1, int y1, int x2, int y2);
+      longint area;
+    int low_x;
+    int high_x;
+    int low_y;
+    int high_y;
+    area = longint'(x1 - x0) * (y2 - y0) - longint'(x2 - x0) * (y1 - y0);
+    if (area == 0) begin
+      return;
+    end
+    if (area < 0) begin
+      int swap_x;
+      int swap_y;
+      swap_x = x1;
+      swap_y = y1;
+      x1 = x2;
+      y1 = y2;
+      x2 = swap_x;
+      y2 = swap_y;
+    end
+    low_x = x0 < x1 ? (x0 < x2 ? x0 : x2) : (x1 < x2 ? x1 : x2);
+    high_x = x0 > x1 ? (x0 > x2 ? x0 : x2) : (x1 > x2 ? x1 : x2);
+    low_y = y0 < y1 ? (y0 < y2 ? y0 : y2) : (y1 < y2 ? y1 : y2);
+    high_y = y0 > y1 ? (y0 > y2 ? y0 : y2) : (y1 > y2 ? y1 : y2);
+    low_x = low_x / 4 - 1;
+    high_x = high_x / 4 + 1;
+    low_y = low_y / 4 - 1;
+    high_y = high_y / 4 + 1;
+    if (low_x < 0) low_x = 0;
+    if (low_y < 0) low_y = 0;
+    if (high_x > 63) high_x = 63;
+    if (high_y > 63) high_y = 63;
+    for (int py = low_y; py <= high_y; py++) begin
+      for (int px = low_x; px <= high_x; px++) begin
+        int center_x;
+        int center_y;
+        longint edge0;
+        longint edge1;
+        longint edge2;
+        center_x = px * 4 + 2;
+        center_y = py * 4 + 2;
+        edge0 = longint'(x1 - x0) * (center_y - y0) - longint'(y1 - y0) * (center_x - x0);
+        edge1 = longint'(x2 - x1) * (center_y - y1) - longint'(y2 - y1) * (center_x - x1);
+        edge2 = longint'(x0 - x2) * (center_y - y2) - longint'(y0 - y2) * (center_x - x2);
+        if (edge0 >= 0 && edge1 >= 0 && edge2 >= 0) begin
+          pixel_primitive[py][px] = shape;
+        end
+      end
+    end
+  endfunction
+
+  function void random_triangle(int shape, int size);
+      int center_x;
+    int center_y;
+    center_x = stimulus_range(-size, 256 + size);
+    center_y = stimulus_range(-size, 256 + size);
+    draw_triangle(shape,
+                  center_x + stimulus_range(-size, size), center_y + stimulus_range(-size, size),
+                  center_x + stimulus_range(-size, size), center_y + stimulus_range(-size, size),
+                  center_x + stimulus_range(-size, size), center_y + stimulus_range(-size, size));
+  endfunction
+
+  function void build_scene(int style, bit family);
+      clear_scene();
+    case (style)
+      STYLE_MIX: begin
+        int ground;
+        int count;
+        // Ground plane over most of the tile, background above a horizon
+        ground = new_primitive(family);
+        begin
+          int horizon;
+          horizon = stimulus_range(-20, 30);
+          for (int py = 0; py < 64; py++) begin
+            for (int px = 0; px < 64; px++) begin
+              if (py > horizon + px / 8) begin
+                pixel_primitive[py][px] = ground;
+              end
+            end
+          end
+        end
+        count = stimulus_range(1, 3);
+        for (int index = 0; index < count; index++) begin
+          random_triangle(new_primitive(family), stimulus_range(60, 200));
+        end
+        count = stimulus_range(6, 30);
+        for (int index = 0; index < count; index++) begin
+          random_triangle(new_primitive(family), stimulus_range(6, 40));
+        end
+      end
+      STYLE_FULL: begin
+        int whole;
+        whole = new_primitive(family);
+        draw_triangle(whole, -8, -8, 300, -8, -8, 300);
+        draw_triangle(whole, 300, -8, 300, 300, -8, 300);
+        random_triangle(new_primitive(family), stimulus_range(40, 120));
+      end
+      STYLE_SPARSE: begin
+        int count;
+        count = stimulus_range(3, 10);
+        for (int index = 0; index < count; index++) begin
+          random_triangle(new_primitive(family), stimulus_range(4, 24));
+        end
+      end
+      STYLE_NOISE: begin
+        int pool [8];
+        int low_y;
+        int high_y;
+        foreach (pool[index]) begin
+          pool[index] = new_primitive(family);
+        end
+        low_y = stimulus_range(0, 56);
+        high_y = low_y + stimulus_range(3, 7);
+        for (int py = low_y; py <= high_y; py++) begin
+          for (int px = 0; px < 64; px++) begin
+            if (stimulus_chance(85)) begin
+              pixel_primitive[py][px] = pool[stimulus_range(0, 7)];
+            end
+          end
+        end
+      end
+      STYLE_BLOCKS: begin
+        for (int by = 0; by < 16; by++) begin
+          for (int bx = 0; bx < 16; bx++) begin
+            if (stimulus_chance(40)) begin
+              int shape;
+              shape = new_primitive(family);
+              for (int pixel = 0; pixel < 16; pixel++) begin
+                pixel_primitive[by * 4 + pixel / 4][bx * 4 + pixel % 4] = shape;
+              end
+            end
+          end
+        end
+      end
+      default: begin
+        // Partly covered blocks: one shape with holes in most blocks
+        int main;
+        main = new_primitive(family);
+        for (int py = 0; py < 64; py++) begin
+          for (int px = 0; px < 64; px++) begin
+            if (stimulus_chance(70)) begin
+              pixel_primitive[py][px] = main;
+            end
+          end
+        end
+        random_triangle(new_primitive(family), stimulus_range(10, 60));
+      end
+    endcase
+  endfunction
+
+  // Sample of pixel (px, py) as the scene gives it
+  function logic [159:0] scene_sample(int px, int py);
+      logic [159:0] sample;
+    primitive_t shape;
+    int index;
+    int normal_u;
+    int normal_v;
+    sample = '0;
+    index = pixel_primitive[py][px];
+    sample[6:1] = px[5:0];
+    sample[12:7] = py[5:0];
+    if (index < 0) begin
+      if (noisy_fields) begin
+        sample[156:13] = {stimulus_bits(), stimulus_bits(), stimulus_bits(), stimulus_bits(), stimulus_bits()};
+      end
+      return sample;
+    end
+    shape = primitives[index];
+    sample[0] = 1;
+    sample[36:13] = shape.id;
+    sample[68:37] = float_bits(shape.origin_x + shape.slope_x * px);
+    sample[100:69] = float_bits(shape.origin_y + shape.slope_y * py);
+    sample[132:101] = float_bits(shape.origin_z + shape.slope_x * py + shape.slope_y * px);
+    normal_u = shape.normal_u;
+    normal_v = shape.normal_v;
+    if (shape.smooth) begin
+      normal_u = normal_u + px * 3;
+      normal_v = normal_v - py * 2;
+    end
+    sample[144:133] = normal_u[11:0];
+    sample[156:145] = normal_v[11:0];
+    return sample;
+  endfunction
+
+  function logic [639:0] quad_word(int qx, int qy);
+      logic [639:0] word;
+    for (int index = 0; index < 4; index++) begin
+      word[160*index +: 160] = scene_sample(qx + index % 2, qy + index / 2);
+      if (noisy_fields && index > 0) begin
+        word[160*index + 12 -: 12] = stimulus_bits();
+        word[160*index + 157] = stimulus_bits() & 1;
+        word[160*index + 158 +: 2] = stimulus_bits();
+      end
+    end
+    if (noisy_fields) begin
+      word[157] = stimulus_bits() & 1;
+      word[1] = stimulus_bits() & 1;
+      word[7] = stimulus_bits() & 1;
+    end
+    word[159:158] = KIND_QUAD;
+    return word;
+  endfunction
+
+  function bit quad_live(int qx, int qy);
+      return pixel_primitive[qy][qx] >= 0 || pixel_primitive[qy][qx + 1] >= 0
+           || pixel_primitive[qy + 1][qx] >= 0 || pixel_primitive[qy + 1][qx + 1] >= 0;
+  endfunction
+
+  function logic [639:0] reserved_noise();
+      logic [639:0] noise;
+    noise = '0;
+    if (noisy_fields) begin
+      for (int index = 0; index < 20; index++) begin
+        noise[32*index +: 32] = stimulus_bits();
+      end
+    end
+    return noise;
+  endfunction
+
+  function logic [639:0] begin_word(logic [7:0] tag);
+      logic [639:0] word;
+    word = reserved_noise();
+    word[7:0] = tag;
+    word[159:158] = KIND_BEGIN;
+    return word;
+  endfunction
+
+  function logic [639:0] end_word();
+      logic [639:0] word;
+    word = reserved_noise();
+    word[159:158] = KIND_END;
+    return word;
+  endfunction
+
+  function logic [639:0] config_word(logic [7:0] address, logic [31:0] data);
+      logic [639:0] word;
+    word = reserved_noise();
+    word[7:0] = address;
+    word[39:8] = data;
+    word[159:158] = KIND_CONFIG;
+    return word;
+  endfunction
+
+  // Quads of the scene in the given order, optionally with mid-tile writes
+  int config_pct;
+  logic [23:0] mask_choices [4];
+
+  function void push_quads(int order, int send_empty_pct);
+      int quad_x [1024];
+    int quad_y [1024];
+    for (int index = 0; index < 1024; index++) begin
+      int x;
+      int y;
+      x = 0;
+      y = 0;
+      if (order == ORDER_RASTER) begin
+        x = index % 32;
+        y = index / 32;
+      end else begin
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+          x |= ((index >> (2 * bit_index)) & 1) << bit_index;
+          y |= ((index >> (2 * bit_index + 1)) & 1) << bit_index;
+        end
+      end
+      quad_x[index] = x * 2;
+      quad_y[index] = y * 2;
+    end
+    if (order == ORDER_SHUFFLE) begin
+      for (int index = 1023; index > 0; index--) begin
+        int other;
+        int swap;
+        other = stimulus_range(0, index);
+        swap = quad_x[index];
+        quad_x[index] = quad_x[other];
+        quad_x[other] = swap;
+        swap = quad_y[index];
+        quad_y[index] = quad_y[other];
+        quad_y[other] = swap;
+      end
+    end
+    for (int index = 0; index < 1024; index++) begin
+      if (quad_live(quad_x[index], quad_y[index]) || stimulus_chance(send_empty_pct)) begin
+        out.push_back(quad_word(quad_x[index], quad_y[index]));
+        if (config_pct > 0 && stimulus_range(0, 999) < config_pct) begin
+          case (stimulus_range(0, 3))
+            0: out.push_back(config_word(8'h01, stimulus_bits()));
+            1: out.push_back(config_word(8'(stimulus_range(2, 255)), stimulus_bits()));
+            default: out.push_back(config_word(8'h00, {8'(stimulus_bits()), mask_choices[stimulus_range(0, 3)]}));
+          endcase
+        end
+      end
+    end
+  endfunction
+
+  // Quad with explicit primitives, live where the shape index is not negative
+  function logic [639:0] directed_quad(int qx, int qy, int p0, int p1, int p2, int p3);
+      int chosen [4];
+    chosen[0] = p0;
+    chosen[1] = p1;
+    chosen[2] = p2;
+    chosen[3] = p3;
+    for (int index = 0; index < 4; index++) begin
+      pixel_primitive[qy + index / 2][qx + index % 2] = chosen[index];
+    end
+    return quad_word(qx, qy);
+  endfunction
+
+endclass
+
+module palisade_tb;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic dr_valid;
+  logic dr_ready;
+  logic [639:0] dr_data;
+  logic ray_q_valid;
+  logic [165:0] ray_q_data;
+  logic ray_credit;
+  logic ray_hit0_valid;
+  logic [13:0] ray_hit0_data;
+  logic ray_hit0_ready;
+  logic ray_hit1_valid;
+  logic [13:0] ray_hit1_data;
+  logic ray_hit1_ready;
+  logic shd_valid;
+  logic shd_ready;
+  logic [79:0] shd_data;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  palisade dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dr_valid(dr_valid),
+    .dr_ready(dr_ready),
+    .dr_data(dr_data),
+    .ray_q_valid(ray_q_valid),
+    .ray_q_data(ray_q_data),
+    .ray_credit(ray_credit),
+    .ray_hit0_valid(ray_hit0_valid),
+    .ray_hit0_data(ray_hit0_data),
+    .ray_hit0_ready(ray_hit0_ready),
+    .ray_hit1_valid(ray_hit1_valid),
+    .ray_hit1_data(ray_hit1_data),
+    .ray_hit1_ready(ray_hit1_ready),
+    .shd_valid(shd_valid),
+    .shd_ready(shd_ready),
+    .shd_data(shd_data),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real period_ns;
+  longint max_cycles;
+
+  // RANDOM STREAMS
+  // Stimulus and timing draw from separate streams, so a change of timing
+  // leaves the input words of a run as they were.
+  logic [63:0] timing_state;
+
+  function automatic logic [63:0] next_random(ref logic [63:0] state);
+      state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state * 64'h2545F4914F6CDD1D;
+  endfunction
+
+  function automatic int timing_range(int low, int high);
+    logic [63:0] value;
+    value = next_random(timing_state);
+    return low + int'(value[62:31] % (high - low + 1));
+  endfunction
+
+  function automatic bit timing_chance(int percent);
+      return timing_range(0, 99) < percent;
+  endfunction
+
+  // TIMING KNOBS
+  // The test program changes these at the falling edge only.
+  int link_gap_pct;
+  int shd_ready_pct;
+  bit shd_stall;
+  int hit_latency_min;
+  int hit_latency_max;
+  int credit_latency_min;
+  int credit_latency_max;
+  bit credit_hold;
+  int extra_credit_pulses;
+  bit hold_all_hits;
+  logic [3:0] hold_banks;
+  int port_mode;                             // 0 random, 1 port 0, 2 port 1
+  bit latency_check;
+
+  // SCOREBOARD STATE
+  palisade_model model;
+
+  typedef struct {
+    logic [9:0] tag;
+    logic [3:0] hits;
+    longint due;
+    int port;
+    bit held;
+    bit stray;
+    int block_key;
+  } pending_hit_t;
+
+  typedef struct {
+    int block_key;
+    logic [3:0] hits;
+  } outstanding_t;
+
+  logic [639:0] link_queue [$];
+  pending_hit_t hit_pending [$];
+  outstanding_t outstanding [int];
+  longint credit_due [$];
+  longint last_hit_cycle [int];
+
+  bit port_busy [2];
+  pending_hit_t port_item [2];
+
+  longint cycle;
+  int dut_credits;
+  int credit_pulses_left;
+  int tiles_begun;
+  int words_taken;
+  int queries_seen;
+  int hits_taken;
+  int strays_taken;
+  int strays_sent;
+  longint idle_cycles;
+
+  // Link accounting for the throughput figure
+  longint link_words;
+  longint link_first;
+  longint link_last;
+
+  // Retire port state
+  bit shd_held;
+  logic [79:0] shd_previous;
+  bit head_seen_valid;
+  int latency_worst;
+  int latency_blocks;
+  int latency_worst_any;
+
+  // Counters for the summary
+  int ready_low_cycles;
+  int hit_ready_low_cycles;
+  int both_hits_cycles;
+  int shd_stall_cycles;
+  int resets_done;
+
+  // Reset sequencing
+  int reset_request;
+  int reset_length;
+  longint reset_assert_edge;
+  longint reset_release_edge;
+  int reset_phase;                           // 0 none, 1 asserted, 2 released
+  bit in_reset_window;
+  bit reset_cleared;
+  bit armed;                                 // first reset has acted
+
+  // Totals kept across resets
+  int total_queries;
+  int total_words;
+  int total_link_words;
+  int total_tiles;
+
+  // FAILURE
+  bit failed;
+
+  function automatic void fail(string message);
+      if (!failed) begin
+      $display("BENCH FAIL %s: cycle %0d: %s", test_name, cycle, message);
+    end
+    failed = 1;
+    $finish;
+  endfunction
+
+  // CLOCK
+  initial begin
+    clk = 0;
+    scan_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = 0;
+    end
+  end
+
+  // BENCH RESET
+  // The ray unit, the scoreboard and the model restart together with the block.
+  function automatic void clear_bench();
+      model.reset();
+    link_queue.delete();
+    hit_pending.delete();
+    outstanding.delete();
+    credit_due.delete();
+    last_hit_cycle.delete();
+    port_busy[0] = 0;
+    port_busy[1] = 0;
+    dut_credits = RAY_CREDITS;
+    tiles_begun = 0;
+    words_taken = 0;
+    queries_seen = 0;
+    hits_taken = 0;
+    link_words = 0;
+    link_first = -1;
+    link_last = -1;
+    shd_held = 0;
+    head_seen_valid = 0;
+    armed = 1;
+  endfunction
+
+  // QUERY PORT
+  function automatic void take_query();
+      query_t expected;
+    pending_hit_t hit;
+    outstanding_t record;
+    int key;
+    if (model.queries.size() == 0) begin
+      fail($sformatf("query %h with none expected", ray_q_data));
+    end
+    expected = model.queries.pop_front();
+    if (ray_q_data[165:8] !== expected.data[165:8]) begin
+      fail($sformatf("query %0d mismatch: got %h, expected %h (tile %0d block %0d,%0d)",
+                     queries_seen, ray_q_data[165:8], expected.data[165:8],
+                     expected.tile, expected.bx, expected.by));
+    end
+    if (dut_credits == 0) begin
+      fail("query issued with no ray credit");
+    end
+    dut_credits--;
+    if (outstanding.exists(int'(ray_q_data[9:0]))) begin
+      fail($sformatf("record %0d of bank %0d given out while it holds a group",
+                     ray_q_data[7:0], ray_q_data[9:8]));
+    end
+    key = expected.tile * 256 + expected.by * 16 + expected.bx;
+    record.block_key = key;
+    record.hits = expected.hits;
+    outstanding[int'(ray_q_data[9:0])] = record;
+    queries_seen++;
+    total_queries++;
+
+    hit.tag = ray_q_data[9:0];
+    hit.hits = expected.hits;
+    hit.due = cycle + timing_range(hit_latency_min, hit_latency_max);
+    hit.port = port_mode == 1 ? 0 : (port_mode == 2 ? 1 : timing_range(0, 1));
+    hit.held = hold_all_hits || hold_banks[ray_q_data[9:8]];
+    hit.stray = 0;
+    hit.block_key = key;
+    hit_pending.push_back(hit);
+    credit_due.push_back(cycle + timing_range(credit_latency_min, credit_latency_max));
+  endfunction
+
+  // HIT PORTS
+  function automatic void take_hit(int port);
+      pending_hit_t hit;
+    hit = port_item[port];
+    port_busy[port] = 0;
+    hits_taken++;
+    if (hit.stray) begin
+      strays_taken++;
+      return;
+    end
+    if (!outstanding.exists(int'(hit.tag))) begin
+      fail($sformatf("bench hit for record %0d of bank %0d has no query", hit.tag[7:0], hit.tag[9:8]));
+    end
+    outstanding.delete(int'(hit.tag));
+    last_hit_cycle[hit.block_key] = cycle;
+  endfunction
+
+  function automatic void drive_hit_port(int port);
+      int chosen;
+    if (port_busy[port]) begin
+      return;
+    end
+    chosen = -1;
+    for (int index = 0; index < hit_pending.size(); index++) begin
+      if (chosen < 0 && !hit_pending[index].held && hit_pending[index].due <= cycle
+          && hit_pending[index].port == port) begin
+        chosen = index;
+      end
+    end
+    if (chosen >= 0) begin
+      port_item[port] = hit_pending[chosen];
+      hit_pending.delete(chosen);
+      port_busy[port] = 1;
+    end
+  endfunction
+
+  // RETIRE PORT
+  function automatic void watch_retire();
+      word_t expected;
+    if (!shd_valid) begin
+      return;
+    end
+    if (model.words.size() == 0) begin
+      fail($sformatf("retire word %h with none expected", shd_data));
+    end
+    expected = model.words[0];
+
+    // First edge with the word valid
+    if (!head_seen_valid) begin
+      int key;
+      head_seen_valid = 1;
+      key = expected.tile * 256 + expected.by * 16 + expected.bx;
+      if (last_hit_cycle.exists(key)) begin
+        int latency;
+        latency = int'(cycle - last_hit_cycle[key]);
+        if (latency > latency_worst_any) begin
+          latency_worst_any = latency;
+        end
+        if (latency_check) begin
+          latency_blocks++;
+          if (latency > latency_worst) begin
+            latency_worst = latency;
+          end
+          if (latency > 9) begin
+            fail($sformatf("hit to word took %0d cycles for block %0d,%0d, above the limit of 9",
+                           latency, expected.bx, expected.by));
+          end
+        end
+      end
+    end
+
+    if (!shd_ready) begin
+      return;
+    end
+    if ((shd_data & expected.care) !== (expected.data & expected.care)) begin
+      fail($sformatf("retire word %0d (tile %0d block %0d,%0d) mismatch: got %h, expected %h, care %h",
+                     words_taken, expected.tile, expected.bx, expected.by,
+                     shd_data, expected.data, expected.care));
+    end
+    void'(model.words.pop_front());
+    if (last_hit_cycle.exists(expected.tile * 256 + expected.by * 16 + expected.bx)) begin
+      last_hit_cycle.delete(expected.tile * 256 + expected.by * 16 + expected.bx);
+    end
+    head_seen_valid = 0;
+    words_taken++;
+    total_words++;
+  endfunction
+
+  // LINK PORT
+  function automatic void take_link_word();
+      logic [639:0] word;
+    word = link_queue.pop_front();
+    if (word[159:158] == KIND_BEGIN) begin
+      // The begin may wait inside the link buffer, so up to two more are taken
+      if (tiles_begun - words_taken / 256 >= 6) begin
+        fail("tile begin accepted with six tiles in flight");
+      end
+      tiles_begun++;
+      total_tiles++;
+    end
+    model.step(word);
+    link_words++;
+    total_link_words++;
+    if (link_first < 0) begin
+      link_first = cycle;
+    end
+    link_last = cycle;
+  endfunction
+
+  // CYCLE PROCESS
+  // Reads the outputs as they stood before the edge, then drives the inputs
+  // for the next cycle with nonblocking assignments.
+  always @(posedge clk) begin
+    bit progress;
+    bit reset_checks;
+    cycle = cycle + 1;
+    progress = 0;
+
+    if (cycle > max_cycles) begin
+      fail("watchdog: run too long");
+    end
+
+    // Port rules
+    if (armed && ray_hit0_ready !== ray_hit1_ready) begin
+      fail("ray_hit0_ready and ray_hit1_ready differ");
+    end
+    if (shd_held && !in_reset_window && shd_valid !== 1'b1) begin
+      fail("shd_valid fell before the word was taken");
+    end
+    if (shd_held && !in_reset_window && shd_data !== shd_previous) begin
+      fail("shd_data changed while held");
+    end
+
+    // Outputs inside a reset
+    reset_checks = reset_phase != 0 && cycle >= reset_assert_edge + 4
+                   && (reset_phase == 1 || cycle <= reset_release_edge + 6);
+    if (reset_checks) begin
+      if (dr_ready !== 1'b0 || ray_hit0_ready !== 1'b0 || ray_hit1_ready !== 1'b0) begin
+        fail("a ready is high inside the reset");
+      end
+      if (shd_valid !== 1'b0 || ray_q_valid !== 1'b0) begin
+        fail("a valid is high inside the reset");
+      end
+    end
+    if (reset_phase == 2 && cycle == reset_release_edge + 7) begin
+      if (dr_ready !== 1'b1 || ray_hit0_ready !== 1'b1) begin
+        fail("readies not high from the sixth edge after the reset release");
+      end
+      reset_phase = 0;
+    end
+
+    // Transfers of this edge
+    if (!armed) begin
+      // Outputs are not judged before the first reset has acted
+    end else begin
+    if (dr_valid && dr_ready) begin
+      take_link_word();
+      progress = 1;
+    end
+    if (ray_q_valid) begin
+      if (!in_reset_window) begin
+        take_query();
+      end
+      progress = 1;
+    end
+    if (ray_hit0_valid && ray_hit0_ready) begin
+      take_hit(0);
+      progress = 1;
+    end
+    if (ray_hit1_valid && ray_hit1_ready) begin
+      take_hit(1);
+      progress = 1;
+    end
+    if (ray_credit && !in_reset_window) begin
+      if (dut_credits < RAY_CREDITS) begin
+        dut_credits++;
+      end
+      progress = 1;
+    end
+    watch_retire();
+    if (shd_valid && shd_ready) begin
+      progress = 1;
+    end
+    shd_held = shd_valid && !shd_ready;
+    shd_previous = shd_data;
+    end
+
+    // Statistics
+    if (!dr_ready && dr_valid) begin
+      ready_low_cycles++;
+    end
+    if (!ray_hit0_ready && (ray_hit0_valid || ray_hit1_valid)) begin
+      hit_ready_low_cycles++;
+    end
+    if (ray_hit0_valid && ray_hit1_valid && ray_hit0_data[9:8] == ray_hit1_data[9:8]) begin
+      both_hits_cycles++;
+    end
+    if (shd_valid && !shd_ready) begin
+      shd_stall_cycles++;
+    end
+
+    // Reset sequence
+    if (reset_phase == 1 && cycle == reset_assert_edge + 3) begin
+      clear_bench();
+      in_reset_window = 1;
+      reset_cleared = 1;
+      resets_done++;
+    end
+    if (reset_phase == 2 && cycle == reset_release_edge + 5) begin
+      in_reset_window = 0;
+    end
+    if (reset_phase == 1 && cycle == reset_assert_edge + reset_length) begin
+      rst_n <= 1;
+      reset_release_edge = cycle;
+      reset_phase = 2;
+    end
+    if (reset_request > 0 && reset_phase == 0) begin
+      rst_n <= 0;
+      reset_length = reset_request;
+      reset_request = 0;
+      reset_assert_edge = cycle;
+      reset_phase = 1;
+      reset_cleared = 0;
+    end
+
+    // Watchdog on progress
+    if (progress || (link_queue.size() == 0 && model.queries.size() == 0 && outstanding.num() == 0
+                     && model.words.size() == 0)) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+      if (idle_cycles > 6000) begin
+        fail("watchdog: no transfer for 6000 cycles with work pending");
+      end
+    end
+
+    // LINK DRIVE
+    if (!dr_valid || dr_ready || in_reset_window) begin
+      if (link_queue.size() > 0 && !timing_chance(link_gap_pct)) begin
+        dr_valid <= 1;
+        dr_data <= link_queue[0];
+      end else begin
+        dr_valid <= 0;
+        dr_data <= '0;
+      end
+    end
+
+    // RAY UNIT DRIVE
+    if (in_reset_window) begin
+      port_busy[0] = 0;
+      port_busy[1] = 0;
+    end else begin
+      drive_hit_port(0);
+      drive_hit_port(1);
+    end
+    ray_hit0_valid <= port_busy[0];
+    ray_hit0_data <= port_busy[0] ? {port_item[0].hits, port_item[0].tag} : 14'd0;
+    ray_hit1_valid <= port_busy[1];
+    ray_hit1_data <= port_busy[1] ? {port_item[1].hits, port_item[1].tag} : 14'd0;
+
+    begin
+      bit pulse;
+      pulse = 0;
+      if (!credit_hold && !in_reset_window) begin
+        for (int index = 0; index < credit_due.size(); index++) begin
+          if (!pulse && credit_due[index] <= cycle) begin
+            credit_due.delete(index);
+            pulse = 1;
+          end
+        end
+        if (!pulse && extra_credit_pulses > 0) begin
+          extra_credit_pulses--;
+          pulse = 1;
+        end
+      end
+      if (in_reset_window && (reset_phase == 1 || cycle < reset_release_edge + 3) && timing_chance(30)) begin
+        pulse = 1;
+      end
+      ray_credit <= pulse;
+    end
+
+    // SHADING DRIVE
+    shd_ready <= !shd_stall && timing_chance(shd_ready_pct);
+  end
+
+  // STIMULUS
+  scene_source scene;
+  int tiles_pushed;
+
+  // Whole tile; returns its number since the last reset
+  function automatic int push_tile(int style, int order, bit with_end, int send_empty_pct, bit family);
+      int number;
+    scene.build_scene(style, family);
+    number = tiles_pushed;
+    tiles_pushed++;
+    link_queue.push_back(scene.begin_word(8'(scene.stimulus_bits())));
+    scene.out.delete();
+    scene.push_quads(order, send_empty_pct);
+    foreach (scene.out[index]) begin
+      link_queue.push_back(scene.out[index]);
+    end
+    if (with_end) begin
+      link_queue.push_back(scene.end_word());
+    end
+    return number;
+  endfunction
+
+  // TEST PROGRAM HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_link_done();
+    while (link_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_queries_issued();
+    wait_link_done();
+    while (model.queries.size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic void release_hits(int bank);
+      for (int index = 0; index < hit_pending.size(); index++) begin
+      if (bank < 0 || int'(hit_pending[index].tag[9:8]) == bank) begin
+        hit_pending[index].held = 0;
+      end
+    end
+  endfunction
+
+  task automatic drain();
+    hold_all_hits = 0;
+    hold_banks = 0;
+    credit_hold = 0;
+    shd_stall = 0;
+    release_hits(-1);
+    while (link_queue.size() > 0 || model.queries.size() > 0 || outstanding.num() > 0
+           || hit_pending.size() > 0 || port_busy[0] || port_busy[1] || model.words.size() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic reset_block(int length);
+    reset_request = length;
+    @(negedge clk);
+    while (!reset_cleared) begin
+      @(negedge clk);
+    end
+    tiles_pushed = 0;
+  endtask
+
+  task automatic wait_reset_done();
+    while (reset_phase != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic void default_timing();
+      link_gap_pct = 0;
+    shd_ready_pct = 100;
+    shd_stall = 0;
+    hit_latency_min = 4;
+    hit_latency_max = 40;
+    credit_latency_min = 1;
+    credit_latency_max = 6;
+    credit_hold = 0;
+    hold_all_hits = 0;
+    hold_banks = 0;
+    port_mode = 0;
+  endfunction
+
+  function automatic void random_timing();
+      link_gap_pct = timing_chance(50) ? 0 : timing_range(1, 40);
+    shd_ready_pct = timing_chance(40) ? 100 : timing_range(20, 99);
+    hit_latency_min = timing_range(1, 20);
+    hit_latency_max = hit_latency_min + timing_range(0, 120);
+    credit_latency_min = timing_range(1, 10);
+    credit_latency_max = credit_latency_min + timing_range(0, 60);
+    port_mode = timing_chance(80) ? 0 : timing_range(1, 2);
+  endfunction
+
+  // Stray hits in a quiet window, so no record can be given out meanwhile
+  task automatic send_strays(int count);
+    int target;
+    wait_queries_issued();
+    target = strays_taken + count;
+    for (int index = 0; index < count; index++) begin
+      pending_hit_t hit;
+      logic [9:0] tag;
+      tag = 10'(scene.stimulus_bits());
+      while (outstanding.exists(int'(tag))) begin
+        tag = tag + 1;
+      end
+      hit.tag = tag;
+      hit.hits = 4'(scene.stimulus_bits());
+      hit.due = 0;
+      hit.port = scene.stimulus_range(0, 1);
+      hit.held = 0;
+      hit.stray = 1;
+      hit.block_key = -1;
+      hit_pending.push_back(hit);
+      strays_sent++;
+    end
+    while (strays_taken < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Credit check: with returns held, exactly RAY_CREDITS queries leave
+  task automatic credit_probe();
+    int start;
+    credit_hold = 1;
+    start = queries_seen;
+    void'(push_tile(STYLE_NOISE, ORDER_MORTON, 1, 0, 0));
+    wait_cycles(400);
+    if (queries_seen - start + model.queries.size() <= RAY_CREDITS) begin
+      fail("credit probe scene has too few groups");
+    end
+    if (queries_seen - start != RAY_CREDITS) begin
+      fail($sformatf("%0d queries left with credit returns held, expected %0d",
+                     queries_seen - start, RAY_CREDITS));
+    end
+    credit_hold = 0;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    default_timing();
+    hit_latency_min = 6;
+    hit_latency_max = 30;
+    credit_latency_min = 1;
+    credit_latency_max = 4;
+    link_queue.push_back(scene.config_word(8'h00, 32'h00FFFFFF));
+    for (int tile = 0; tile < 8; tile++) begin
+      void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 100, 0));
+    end
+    drain();
+    $display("FIGURE quad_rate_pct %0.2f", 100.0 * real'(link_words) / real'(link_last - link_first + 1));
+  endtask
+
+  task automatic test_latency();
+    int tiles [2];
+    default_timing();
+    hold_all_hits = 1;
+    latency_check = 1;
+    for (int round = 0; round < 2; round++) begin
+      int base_words;
+      tiles[round] = push_tile(round == 0 ? STYLE_SPARSE : STYLE_BLOCKS, ORDER_MORTON, 1, 0, 0);
+      base_words = tiles[round] * 256;
+      wait_queries_issued();
+      for (int block = 0; block < 256; block++) begin
+        int key;
+        int count;
+        int last;
+        key = tiles[round] * 256 + block;
+        count = 0;
+        last = -1;
+        foreach (hit_pending[index]) begin
+          if (hit_pending[index].block_key == key) begin
+            count++;
+            last = index;
+          end
+        end
+        if (count == 0) begin
+          continue;
+        end
+
+        // Sequencer waits on this block
+        while (words_taken < base_words + block) begin
+          @(negedge clk);
+        end
+        wait_cycles(16);
+        foreach (hit_pending[index]) begin
+          if (hit_pending[index].block_key == key && index != last) begin
+            hit_pending[index].held = 0;
+            hit_pending[index].due = 0;
+          end
+        end
+        if (count > 1) begin
+          wait_cycles(14);
+        end
+        foreach (hit_pending[index]) begin
+          if (hit_pending[index].block_key == key) begin
+            hit_pending[index].held = 0;
+            hit_pending[index].due = 0;
+            hit_pending[index].port = block % 2;
+          end
+        end
+        while (words_taken <= base_words + block) begin
+          @(negedge clk);
+        end
+      end
+    end
+    drain();
+    if (latency_blocks == 0) begin
+      fail("no block measured");
+    end
+    $display("latency: %0d blocks measured without contention", latency_blocks);
+    $display("FIGURE hit_to_word_cycles %0d", latency_worst);
+  endtask
+
+  task automatic test_reset();
+    default_timing();
+    for (int round = 0; round < 6; round++) begin
+      random_timing();
+      for (int tile = 0; tile < 3; tile++) begin
+        void'(push_tile(scene.stimulus_range(0, 5), ORDER_MORTON, 1, 10, 0));
+      end
+      if (round == 2) begin
+        // Reset while a tile begin waits for a slot
+        shd_stall = 1;
+        for (int tile = 0; tile < 4; tile++) begin
+          void'(push_tile(STYLE_SPARSE, ORDER_MORTON, 1, 0, 0));
+        end
+        begin
+          int baseline;
+          baseline = ready_low_cycles;
+          while (ready_low_cycles < baseline + 100) begin
+            @(negedge clk);
+          end
+        end
+        wait_cycles(scene.stimulus_range(50, 200));
+      end else begin
+        wait_cycles(scene.stimulus_range(60, 1200));
+      end
+      reset_block(round == 4 ? scene.stimulus_range(5, 12) : 4);
+      shd_stall = 0;
+
+      // Offered in the first cycle after the reset
+      void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      wait_reset_done();
+    end
+    default_timing();
+    extra_credit_pulses = 20;
+    drain();
+    credit_probe();
+    drain();
+  endtask
+
+  task automatic test_backpressure();
+    default_timing();
+
+    // Long retire stalls
+    for (int tile = 0; tile < 6; tile++) begin
+      void'(push_tile(tile % 2 ? STYLE_MIX : STYLE_BLOCKS, ORDER_MORTON, 1, 0, 0));
+    end
+    for (int stretch = 0; stretch < 6; stretch++) begin
+      shd_stall = 1;
+      wait_cycles(scene.stimulus_range(150, 700));
+      shd_stall = 0;
+      shd_ready_pct = scene.stimulus_range(10, 100);
+      wait_cycles(scene.stimulus_range(5, 80));
+    end
+    shd_ready_pct = 100;
+
+    // No credits for long stretches
+    for (int tile = 0; tile < 3; tile++) begin
+      void'(push_tile(STYLE_NOISE, ORDER_MORTON, 1, 0, 0));
+    end
+    for (int stretch = 0; stretch < 4; stretch++) begin
+      credit_hold = 1;
+      wait_cycles(scene.stimulus_range(200, 600));
+      credit_hold = 0;
+      wait_cycles(scene.stimulus_range(5, 60));
+    end
+    drain();
+
+    // Many hits held for one bank, then released together
+    hit_latency_min = 1;
+    hit_latency_max = 3;
+    for (int round = 0; round < 2; round++) begin
+      hold_banks = 4'b0001 << round * 2;
+      for (int tile = 0; tile < 2; tile++) begin
+        void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      end
+      wait_queries_issued();
+      wait_cycles(20);
+      foreach (hit_pending[index]) begin
+        hit_pending[index].port = index % 2;
+      end
+      hold_banks = 0;
+      release_hits(-1);
+      drain();
+    end
+
+    // One late block holds the retire order
+    default_timing();
+    hold_all_hits = 1;
+    void'(push_tile(STYLE_FULL, ORDER_MORTON, 1, 0, 0));
+    wait_queries_issued();
+    hold_all_hits = 0;
+    begin
+      int late;
+      late = hit_pending[0].block_key;
+      foreach (hit_pending[index]) begin
+        if (hit_pending[index].block_key != late) begin
+          hit_pending[index].held = 0;
+        end
+      end
+      for (int tile = 0; tile < 5; tile++) begin
+        void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      end
+      wait_cycles(2500);
+      shd_ready_pct = 30;
+      release_hits(-1);
+    end
+    drain();
+  endtask
+
+  task automatic test_review();
+    int p [16];
+    default_timing();
+
+    // R4 full table, three victims, then four
+    scene.clear_scene();
+    link_queue.push_back(scene.begin_word(8'hA0));
+    tiles_pushed++;
+    foreach (p[index]) begin
+      p[index] = scene.new_primitive(0);
+    end
+    link_queue.push_back(scene.directed_quad(0, 0, p[0], p[1], p[2], p[3]));
+    link_queue.push_back(scene.directed_quad(2, 0, p[4], p[5], p[6], p[7]));
+    link_queue.push_back(scene.directed_quad(0, 2, p[8], p[9], p[10], p[11]));
+    link_queue.push_back(scene.directed_quad(2, 2, p[12], p[12], p[13], p[14]));
+    link_queue.push_back(scene.directed_quad(4, 0, p[0], p[1], p[2], p[3]));
+
+    // R4 victim hit in the same step: the oldest entry is matched and taken
+    link_queue.push_back(scene.directed_quad(4, 2, p[0], p[5], p[15], -1));
+    link_queue.push_back(scene.directed_quad(6, 0, p[1], p[2], p[3], p[4]));
+    link_queue.push_back(scene.directed_quad(6, 2, p[1], p[6], p[7], p[8]));
+    link_queue.push_back(scene.directed_quad(6, 2, p[1], p[6], p[7], p[8]));
+
+    // R3 tile end right behind a quad of a new shape
+    link_queue.push_back(scene.directed_quad(8, 8, p[9], p[9], p[9], p[9]));
+    link_queue.push_back(scene.directed_quad(10, 8, p[10], -1, p[9], -1));
+    link_queue.push_back(scene.end_word());
+
+    // R3 tile begin right behind a quad of a new shape
+    scene.clear_scene();
+    p[0] = scene.new_primitive(0);
+    p[1] = scene.new_primitive(0);
+    link_queue.push_back(scene.begin_word(8'hA1));
+    tiles_pushed++;
+    link_queue.push_back(scene.directed_quad(60, 60, p[0], p[0], p[0], p[0]));
+    link_queue.push_back(scene.directed_quad(62, 62, p[1], -1, -1, p[1]));
+    link_queue.push_back(scene.begin_word(8'hA2));
+    tiles_pushed++;
+    link_queue.push_back(scene.directed_quad(0, 0, p[0], p[1], p[0], p[1]));
+    link_queue.push_back(scene.config_word(8'h00, 32'h00000000));
+    link_queue.push_back(scene.directed_quad(2, 0, p[0], p[1], -1, p[1]));
+    link_queue.push_back(scene.config_word(8'h00, 32'hFFFFFFFF));
+    link_queue.push_back(scene.end_word());
+    drain();
+
+    // R1 partly covered blocks after slot reuse
+    for (int tile = 0; tile < 4; tile++) begin
+      void'(push_tile(STYLE_FULL, ORDER_MORTON, 1, 0, 0));
+    end
+    for (int tile = 0; tile < 2; tile++) begin
+      void'(push_tile(STYLE_PARTIAL, ORDER_MORTON, 1, 0, 0));
+    end
+    drain();
+
+    // R7 closed bit after slot reuse with a fast sequencer
+    for (int tile = 0; tile < 4; tile++) begin
+      void'(push_tile(STYLE_SPARSE, ORDER_MORTON, 1, 0, 0));
+    end
+    wait_link_done();
+    drain();
+    link_gap_pct = 90;
+    hit_latency_min = 1;
+    hit_latency_max = 3;
+    void'(push_tile(STYLE_SPARSE, ORDER_MORTON, 1, 0, 0));
+    drain();
+    link_gap_pct = 0;
+
+    // R8 missing tile end, stray tile end, quads with no tile open
+    scene.build_scene(STYLE_MIX, 0);
+    link_queue.push_back(scene.quad_word(0, 0));
+    link_queue.push_back(scene.end_word());
+    void'(push_tile(STYLE_MIX, ORDER_MORTON, 0, 0, 0));
+    void'(push_tile(STYLE_SPARSE, ORDER_MORTON, 1, 0, 0));
+    link_queue.push_back(scene.end_word());
+    link_queue.push_back(scene.quad_word(0, 0));
+    drain();
+
+    // R2 late block with retire stalls
+    hold_all_hits = 1;
+    void'(push_tile(STYLE_BLOCKS, ORDER_MORTON, 1, 0, 0));
+    wait_queries_issued();
+    hold_all_hits = 0;
+    begin
+      int late;
+      late = hit_pending[0].block_key;
+      foreach (hit_pending[index]) begin
+        if (hit_pending[index].block_key != late) begin
+          hit_pending[index].held = 0;
+        end
+      end
+      void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      wait_cycles(400);
+      release_hits(-1);
+      for (int stretch = 0; stretch < 8; stretch++) begin
+        shd_stall = stretch % 2 == 0;
+        wait_cycles(scene.stimulus_range(3, 40));
+      end
+      shd_stall = 0;
+    end
+    drain();
+
+    // R11 raster order
+    void'(push_tile(STYLE_MIX, ORDER_RASTER, 1, 0, 0));
+    drain();
+
+    // Configuration write behind stalled quads, under two credit timings
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [63:0] saved;
+      saved = scene.stimulus_state;
+      credit_hold = 1;
+      scene.family_base = 24'h5A5A50;
+      scene.build_scene(STYLE_NOISE, 1);
+      link_queue.push_back(scene.begin_word(8'hC0));
+      tiles_pushed++;
+      for (int qy = 0; qy < 64; qy += 2) begin
+        for (int qx = 0; qx < 64; qx += 2) begin
+          if (scene.quad_live(qx, qy)) begin
+            link_queue.push_back(scene.quad_word(qx, qy));
+            if (qx == 32) begin
+              link_queue.push_back(scene.config_word(8'h00, qy % 4 ? 32'h00FFFFF0 : 32'hFFFFFFFF));
+            end
+          end
+        end
+      end
+      link_queue.push_back(scene.end_word());
+      link_queue.push_back(scene.config_word(8'h00, 32'h00FFFFFF));
+      wait_cycles(pass == 0 ? 150 : 20);
+      credit_hold = 0;
+      wait_cycles(pass == 0 ? 5 : 60);
+      credit_hold = 1;
+      wait_cycles(pass == 0 ? 40 : 300);
+      credit_hold = 0;
+      drain();
+      scene.stimulus_state = saved;
+    end
+
+    // R6 and R9 reset with queries in flight
+    hold_all_hits = 1;
+    void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+    wait_cycles(200);
+    reset_block(4);
+    hold_all_hits = 0;
+    void'(push_tile(STYLE_PARTIAL, ORDER_MORTON, 1, 0, 0));
+    wait_reset_done();
+    drain();
+  endtask
+
+  task automatic test_malformed();
+    int p [4];
+    default_timing();
+    scene.noisy_fields = 1;
+
+    // No tile open
+    scene.build_scene(STYLE_MIX, 0);
+    link_queue.push_back(scene.quad_word(0, 0));
+    link_queue.push_back(scene.quad_word(30, 20));
+    link_queue.push_back(scene.end_word());
+    link_queue.push_back(scene.config_word(8'h7F, 32'h00000000));
+    link_queue.push_back(scene.config_word(8'h00, 32'hFF00FFFF));
+
+    // Unknown addresses, threshold writes, masks with ignored bits
+    void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 30, 1));
+    for (int index = 0; index < 8; index++) begin
+      link_queue.push_back(scene.config_word(8'(scene.stimulus_range(2, 255)), scene.stimulus_bits()));
+    end
+    link_queue.push_back(scene.config_word(8'h01, 32'h00000000));
+    link_queue.push_back(scene.config_word(8'h00, 32'hFFFFFF0F));
+    void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 30, 1));
+    send_strays(12);
+
+    // Tile begin with a tile open, empty tiles, begin right after begin
+    void'(push_tile(STYLE_SPARSE, ORDER_MORTON, 0, 50, 0));
+    link_queue.push_back(scene.begin_word(8'h11));
+    tiles_pushed++;
+    link_queue.push_back(scene.begin_word(8'h12));
+    tiles_pushed++;
+    link_queue.push_back(scene.end_word());
+    link_queue.push_back(scene.end_word());
+    link_queue.push_back(scene.end_word());
+
+    // Quads with no live sample, repeated pixels
+    scene.clear_scene();
+    foreach (p[index]) begin
+      p[index] = scene.new_primitive(0);
+    end
+    link_queue.push_back(scene.begin_word(8'h20));
+    tiles_pushed++;
+    link_queue.push_back(scene.directed_quad(0, 0, -1, -1, -1, -1));
+    link_queue.push_back(scene.directed_quad(4, 4, p[0], p[0], p[1], -1));
+
+    // Equal rank keeps the entry's own sample
+    scene.primitives[p[0]].origin_x = 7.5;
+    scene.primitives[p[1]].origin_y = -3.25;
+    link_queue.push_back(scene.directed_quad(4, 4, p[0], p[0], p[1], -1));
+    scene.primitives[p[0]].origin_x = 9.5;
+    link_queue.push_back(scene.directed_quad(4, 4, p[0], -1, p[1], p[0]));
+    link_queue.push_back(scene.directed_quad(6, 6, p[2], p[2], p[2], p[2]));
+    link_queue.push_back(scene.directed_quad(9, 13, p[3], p[3], p[2], -1));
+    link_queue.push_back(scene.directed_quad(20, 20, p[1], p[2], p[3], p[0]));
+    link_queue.push_back(scene.directed_quad(20, 20, p[1], p[2], p[3], p[0]));
+    for (int index = 0; index < 12; index++) begin
+      link_queue.push_back(scene.directed_quad(40 + (index % 2) * 2, 40, p[index % 4], p[(index + 1) % 4],
+                                         p[(index + 2) % 4], -1));
+    end
+    for (int index = 0; index < 6; index++) begin
+      link_queue.push_back(scene.directed_quad(index * 4, 52, p[index % 4], -1, -1, p[(index + 3) % 4]));
+    end
+    link_queue.push_back(scene.directed_quad(0, 52, p[1], -1, -1, p[1]));
+    link_queue.push_back(scene.end_word());
+    drain();
+    send_strays(20);
+
+    // Random mix with noisy reserved fields and stray hits between tiles
+    for (int round = 0; round < 4; round++) begin
+      random_timing();
+      scene.config_pct = 4;
+      void'(push_tile(scene.stimulus_range(0, 5), scene.stimulus_chance(30) ? ORDER_SHUFFLE : ORDER_MORTON,
+                      scene.stimulus_chance(70), 30, scene.stimulus_chance(50)));
+      if (scene.stimulus_chance(50)) begin
+        link_queue.push_back(scene.end_word());
+        link_queue.push_back(scene.quad_word(scene.stimulus_range(0, 31) * 2, scene.stimulus_range(0, 31) * 2));
+      end
+      send_strays(4);
+    end
+    link_queue.push_back(scene.end_word());
+    drain();
+  endtask
+
+  task automatic test_raster();
+    palisade_model morton;
+    palisade_model raster;
+    logic [639:0] morton_words [$];
+    default_timing();
+    scene.flat_normals = 1;
+    model.normal_only = 1;
+
+    // Same scenes in both orders; the DUT sees the raster order
+    for (int tile = 0; tile < 3; tile++) begin
+      logic [63:0] scene_state;
+      int start;
+      scene_state = scene.stimulus_state;
+      start = link_queue.size();
+      void'(push_tile(tile == 1 ? STYLE_FULL : STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      for (int index = start; index < link_queue.size(); index++) begin
+        morton_words.push_back(link_queue[index]);
+      end
+      while (link_queue.size() > start) begin
+        void'(link_queue.pop_back());
+      end
+      scene.stimulus_state = scene_state;
+      tiles_pushed--;
+      void'(push_tile(tile == 1 ? STYLE_FULL : STYLE_MIX, ORDER_RASTER, 1, 0, 0));
+    end
+
+    // Only the query count may change
+    morton = new();
+    raster = new();
+    morton.normal_only = 1;
+    raster.normal_only = 1;
+    foreach (morton_words[index]) begin
+      morton.step(morton_words[index]);
+    end
+    foreach (link_queue[index]) begin
+      raster.step(link_queue[index]);
+    end
+    if (morton.words.size() != raster.words.size()) begin
+      fail("raster and Morton orders give different word counts");
+    end
+    foreach (raster.words[index]) begin
+      if (raster.words[index].data !== morton.words[index].data) begin
+        fail($sformatf("raster and Morton orders differ at word %0d: %h against %h", index, raster.words[index].data, morton.words[index].data));
+      end
+    end
+    $display("raster order %0d queries, Morton order %0d queries, %0d words alike",
+             raster.query_count, morton.query_count, raster.words.size());
+    if (raster.query_count <= morton.query_count) begin
+      fail("raster order did not raise the query count");
+    end
+    drain();
+  endtask
+
+  task automatic test_random();
+    int tiles;
+    default_timing();
+    tiles = 14;
+    for (int tile = 0; tile < tiles; tile++) begin
+      int style;
+      int order;
+      random_timing();
+      scene.config_pct = scene.stimulus_chance(40) ? scene.stimulus_range(1, 10) : 0;
+      scene.family_base = 24'(scene.stimulus_bits()) & 24'hFFFFF0;
+      style = scene.stimulus_range(0, 5);
+      order = scene.stimulus_chance(75) ? ORDER_MORTON : scene.stimulus_range(1, 2);
+      void'(push_tile(style, order, scene.stimulus_chance(85), scene.stimulus_chance(50) ? 0 : 20, scene.stimulus_chance(40)));
+      if (scene.stimulus_chance(15)) begin
+        link_queue.push_back(scene.end_word());
+        link_queue.push_back(scene.quad_word(scene.stimulus_range(0, 31) * 2, scene.stimulus_range(0, 31) * 2));
+      end
+      if (scene.stimulus_chance(20)) begin
+        hold_banks = 4'(scene.stimulus_range(1, 15));
+      end
+      if (scene.stimulus_chance(20)) begin
+        credit_hold = 1;
+        wait_cycles(scene.stimulus_range(20, 300));
+        credit_hold = 0;
+      end
+      if (scene.stimulus_chance(20)) begin
+        shd_stall = 1;
+        wait_cycles(scene.stimulus_range(20, 400));
+        shd_stall = 0;
+      end
+      while (link_queue.size() > 400) begin
+        @(negedge clk);
+      end
+      hold_banks = 0;
+      release_hits(-1);
+      if (scene.stimulus_chance(10)) begin
+        send_strays(scene.stimulus_range(1, 6));
+      end
+    end
+    link_queue.push_back(scene.end_word());
+    drain();
+  endtask
+
+  // MAIN
+  initial begin
+    rst_n = 1;
+    dr_valid = 0;
+    dr_data = '0;
+    ray_credit = 0;
+    ray_hit0_valid = 0;
+    ray_hit0_data = '0;
+    ray_hit1_valid = 0;
+    ray_hit1_data = '0;
+    shd_ready = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    cycle = 0;
+    failed = 0;
+    armed = 0;
+    idle_cycles = 0;
+    reset_request = 0;
+    reset_length = 0;
+    reset_assert_edge = 0;
+    reset_release_edge = 0;
+    reset_phase = 0;
+    in_reset_window = 0;
+    reset_cleared = 0;
+    extra_credit_pulses = 0;
+    latency_check = 0;
+    latency_worst = 0;
+    latency_blocks = 0;
+    latency_worst_any = 0;
+    ready_low_cycles = 0;
+    hit_ready_low_cycles = 0;
+    both_hits_cycles = 0;
+    shd_stall_cycles = 0;
+    resets_done = 0;
+    strays_taken = 0;
+    strays_sent = 0;
+    total_queries = 0;
+    total_words = 0;
+    total_link_words = 0;
+    total_tiles = 0;
+    tiles_pushed = 0;
+    model = new();
+    clear_bench();
+    armed = 0;
+    default_timing();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    scene = new(seed);
+    timing_state = mix64(64'(seed) ^ 64'hC10C);
+    max_cycles = 60000;
+
+    // Reset at power-up
+    @(negedge clk);
+    reset_block(8);
+    wait_reset_done();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset": test_reset();
+      "backpressure": test_backpressure();
+      "review": test_review();
+      "malformed": test_malformed();
+      "raster": test_raster();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("summary %s seed %0d: %0d cycles, %0d link words, %0d tiles, %0d queries, %0d hits, %0d stray hits, %0d words, %0d resets",
+             test_name, seed, cycle, total_link_words, total_tiles, total_queries, hits_taken + strays_taken,
+             strays_taken, total_words, resets_done - 1);
+    $display("summary stalls: link %0d, hit ready %0d, two hits to one bank %0d, retire %0d; worst hit to word %0d",
+             ready_low_cycles, hit_ready_low_cycles, both_hits_cycles, shd_stall_cycles, latency_worst_any);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
