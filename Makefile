@@ -83,3 +83,11 @@ bench:
 # The flow reaches detailed placement so far, so sign-off judges each level early.
 signoff: $(foreach level,$(LEVELS),report-$(level) early-$(level))
 	signoff run signoff/palisade.toml --early build/palisade/1_synth.v
+
+# TOP LEVEL AND PARTITION VIEWS
+include flow/palisade/palisade.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -100,14 +100,17 @@ module retire_seq (
 
       assign fill_entry[3*q +: 3] = awaited[24*q + 3*read_index +: 3];
 
+      integer k;
       always @(posedge clk) begin
         if (!rst_n) begin
           awaited[24*q +: 24] <= 24'd0;
           awaited_write[3*q +: 3] <= 3'd0;
           awaited_read[3*q +: 3] <= 3'd0;
         end else begin
-          if (push) begin
-            awaited[24*q + 3*write_index +: 3] <= allocate_pointer;
+          for (k = 0; k < 8; k = k + 1) begin
+            if (push & (write_index == k)) begin
+              awaited[24*q + 3*k +: 3] <= allocate_pointer;
+            end
           end
           awaited_write[3*q +: 3] <= write_index + {2'd0, push};
           awaited_read[3*q +: 3] <= read_index + {2'd0, ret_rsp_valid[q]};

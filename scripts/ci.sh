@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Continuous-integration steps, in two lanes: sign-off of the sources, and the flow.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS $name"
+    return 0
+  fi
+  echo "FAIL $name (build/ci/$name.log)"
+  tail -n 20 "build/ci/$name.log"
+  return 1
+}
+
+# SOURCES: lock, design, bench and mutants at every level
+sources() {
+  local level
+  for level in palisade grouper match_bank; do
+    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level"
+  done
+}
+
+# FLOW: partitions to placement, checks, views, top synthesis, early sign-off
+flow() {
+  step place_grouper make place-grouper || return
+  step flow_checks_grouper env LEVEL=grouper STAGE_IN=build/grouper/7_place.odb openroad -exit -no_init -threads 4 scripts/flow_checks.tcl
+  step flow_checks_fail_on_bad_sdc bash -c '! env LEVEL=grouper CHECK_SDC=tests/cases/grouper_bad_name.sdc STAGE_IN=build/grouper/7_place.odb openroad -exit -no_init -threads 4 scripts/flow_checks.tcl'
+  step place_match_bank make place-match_bank || return
+  step check_floorplan make check-floorplan
+  step check_floorplan_fails_on_bad_pin make check-floorplan-fails
+  step early_grouper signoff run signoff/grouper.toml --early build/grouper/7_place.odb --out build/ci/early_grouper
+  step early_match_bank signoff run signoff/match_bank.toml --early build/match_bank/7_place.odb --out build/ci/early_match_bank
+  step palisade_synth make palisade-synth || return
+  step early_palisade signoff run signoff/palisade.toml --early build/palisade/1_synth.v --out build/ci/early_palisade
+}
+
+sources > build/ci/sources.out 2>&1 &
+sources_job=$!
+flow > build/ci/flow.out 2>&1
+wait $sources_job
+cat build/ci/flow.out build/ci/sources.out
+
+passed=$(cat build/ci/flow.out build/ci/sources.out | grep -c '^PASS ')
+failed=$(cat build/ci/flow.out build/ci/sources.out | grep -c '^FAIL ')
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
