@@ -11,7 +11,7 @@ S1 and S2 are cases that the specification closes in its own sizing.
 
 Tests are runs of the one bench (``+test=NAME``), and runs of the flow where the case is physical.
 The test column names the run only.
-Its result is entered here once that run exists.
+The bench results are from the signoff bench run of every level on the committed RTL, where all ten runs pass.
 
 .. list-table::
    :header-rows: 1

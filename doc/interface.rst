@@ -241,7 +241,7 @@ Registers are written only by configuration words on the link, and are not reada
 
 A configuration write takes effect exactly at its place in the word sequence.
 Every quad accepted before it is grouped with the old setting, and every quad after it with the new one, whatever the back pressure.
-The grouper holds the write in decode until all older words have passed the match stage, then holds younger words until the new value has reached the grouper (5 cycles in all).
+The grouper holds the write in decode until all older words have passed the match stage, then holds younger words until the new value has come back through the configuration registers (3 cycles in all when the pipeline is moving).
 
 Grouping
 --------
@@ -261,7 +261,8 @@ Candidates of a quad
 ~~~~~~~~~~~~~~~~~~~~
 
 The live samples of a quad are taken in order 0 to 3.
-The masked primitive is ``prim & PRIM_MASK``.
+The masked primitive is ``prim & PRIM_MASK``, with the mask in force when the quad is grouped.
+An open entry keeps the masked primitive that it was opened with, so a change of ``PRIM_MASK`` can leave open entries that no later quad matches until they are evicted or flushed.
 A sample whose masked primitive equals that of an earlier sample of the quad joins that sample's candidate; otherwise it starts a new candidate.
 A quad thus gives zero to four candidates, in the order of their first samples.
 A candidate's coverage has the bits of its samples' pixels, and its representative is its sample of lowest rank.
@@ -319,7 +320,7 @@ For each quad, in one step:
 Tiles
 ~~~~~
 
-* A tile begin while no tile is open opens a tile in the next tile slot, and waits (``dr_ready`` low) while all four slots are in flight.
+* A tile begin while no tile is open opens a tile in the next tile slot, and waits in decode while all four slots are in flight. The link buffer can still take the tile begin and up to two more words before ``dr_ready`` falls.
 * A tile begin while a tile is open first ends that tile, exactly as a tile end would, then opens the new tile.
 * A tile end flushes every valid entry to the query queue in ascending index order, then queues a tile-end message for its tile. The tile is then closed to the grouper.
 * A quad or a tile end that arrives with no tile open is accepted and dropped.
@@ -334,7 +335,7 @@ Groups and tile-end messages leave the query queue in order.
 A group needs one ray credit and one record token of its block's bank.
 It then leaves as a query on ``ray_q_*`` and, in the same cycle, as a record write to its bank.
 A tile-end message goes to all four banks and needs neither.
-The grouper starts with ``RAY_CREDITS`` = 32 credits, and each ``ray_credit`` pulse returns one.
+The grouper starts with ``RAY_CREDITS`` = 32 credits, and each cycle with ``ray_credit`` high returns one, so consecutive cycles return one credit each.
 A pulse that arrives while the grouper already holds 32 credits is ignored, as is every pulse while the block is in reset.
 
 Shadow query
@@ -459,7 +460,7 @@ This holds without contention: the block's tile has been closed, its retire requ
 The cycle count runs from the edge that accepts the hit to the first edge that samples ``shd_valid`` high with the word.
 
 Throughput: the link accepts one word a cycle when credits, tokens and shading keep up.
-A tile end costs one cycle for every four open groups that it flushes, and a configuration write costs 5 cycles.
+A tile end that flushes V open groups takes floor(V/4) + 1 cycles at the match stage, and a configuration write costs 3 cycles.
 
 Reset
 -----
@@ -469,7 +470,7 @@ The minimum reset is ``rst_n`` low for 4 cycles of ``clk``, with ``clk`` running
 
 If ``rst_n`` falls after edge E0, the logic enters reset at edge E3: from just after E3, ``dr_ready``, ``ray_hit0_ready``, ``ray_hit1_ready``, ``shd_valid`` and ``ray_q_valid`` are low.
 Transfers on edges up to and including E3 are accepted and then lost in the reset.
-If ``rst_n`` rises after edge Ek, the logic leaves reset at edge Ek+5, and ``dr_ready`` and the hit readies are high from edge Ek+6 on.
+If ``rst_n`` rises after edge Ek, the logic leaves reset at edge Ek+5. ``dr_ready`` and the hit readies stay low up to and including edge Ek+6 and are high just after it, so the first transfer can be taken at edge Ek+7.
 
 A reset empties every pipeline and queue, frees every record, opens every slot as fresh with no tile open, sets the configuration registers to their reset values and the credit count to 32.
 ``ray_credit`` pulses are ignored while in reset.

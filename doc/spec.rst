@@ -50,13 +50,40 @@ The grouper and the match bank are hardened partitions, and the bank is one bloc
      - 12
      -
 
-The cell counts of the first synthesis are entered beside the planned figures once that run exists.
+The first synthesis (ORFS, CORNER = WC, before scan) gave these counts.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - level
+     - planned
+     - ``OPEN_GROUPS`` = 12
+     - ``OPEN_GROUPS`` = 8
+   * - ``grouper``
+     - 22,000
+     - 49,686
+     - 38,264
+   * - ``match_bank`` (each)
+     - 18,500
+     - 20,536
+     - 20,536
+   * - top, own cells
+     - 10,000
+     - 9,857
+     - 9,862
+   * - total
+     - 106,000
+     - 141,687
+     - 130,270
+
+We set ``OPEN_GROUPS`` to 8, the value in the accepted range that comes nearest the planned sizes.
+The grouper stays far above its estimate for reasons that no setting of the table removes: the 594-bit input register and skid buffer, the 16-entry query queue of 147-bit groups, and the synchronous reset on every data register.
 
 The top instantiates both partitions with no parameter override.
 Every size is therefore a default in the RTL.
 
 The sizing parameter is ``OPEN_GROUPS``, the number of entries of the grouper's open-group table.
-We plan 12, and any value from 8 to 16 is accepted.
+We planned 12, and any value from 8 to 16 is accepted. The design uses 8, as derived under the first synthesis below.
 A smaller table stays correct and only issues more queries, because a group evicted early is opened again by the next quad of its block and primitive.
 
 .. list-table:: Fixed sizes
@@ -157,7 +184,7 @@ Grouper
 -------
 
 The grouper turns the link words into groups and issues the groups as queries.
-It takes one word a cycle in six steps.
+It takes one word a cycle in five steps. Decode and quad merge share one stage of about 15 logic levels.
 
 .. list-table::
    :header-rows: 1
@@ -169,18 +196,15 @@ It takes one word a cycle in six steps.
      - input
      - input register and skid buffer
    * - G1
-     - decode
-     - word kind, tiles, configuration writes, quad position, masked primitives
+     - decode and quad merge
+     - word kind, tiles, configuration writes, quad position, masked primitives, one to four candidates with coverage and representative
    * - G2
-     - quad merge
-     - one to four candidates with coverage and representative
-   * - G3
      - match and allocate
      - compare with the open-group table, merge, allocate, evict, flush
    * - queue
      - query queue
      - up to four groups in a cycle, one out
-   * - G4
+   * - G3
      - query issue
      - credit and token, then query and record write
 
@@ -200,7 +224,7 @@ The tile state is an open flag, the open tile's slot and the number of slots in 
 ``tile_free`` pulses from the top lower that number.
 
 * A tile begin takes the next slot and sends ``tile_begin_valid`` with the slot and the tile tag to the retire sequencer. It waits while four slots are in flight.
-* A tile begin while a tile is open first passes down a tile end for the open tile, then opens the new one in the next cycle.
+* A tile begin while a tile is open first passes down a tile end for the open tile, and opens the new one in the same cycle when a slot is free.
 * A tile end passes down the pipeline in order and clears the open flag.
 * A quad or tile end with no tile open is dropped here.
 * For a quad, decode takes the position from sample 0, derives each sample's pixel index and rank, and applies ``PRIM_MASK`` to the four primitive IDs.
@@ -209,25 +233,8 @@ A configuration write is held in decode until every older word has left the matc
 It then goes out on ``cfg_wr_*``, and younger words wait until the new value is back at the grouper's ``cfg_*`` input register.
 A write thus takes effect at its place in the word sequence, whatever the back pressure.
 
-.. list-table:: Configuration write, counted from the edge that loads it into decode
-   :header-rows: 1
-
-   * - edge
-     - event
-   * - 0
-     - write in decode, older words in quad merge and match
-   * - 1
-     - the last older word leaves quad merge
-   * - 2
-     - the last older word leaves match
-   * - 3
-     - ``cfg_wr_*`` output register loaded
-   * - 4
-     - the top's configuration register written
-   * - 5
-     - the grouper's ``cfg_*`` input register holds the new value, and the next word enters decode
-
-This is the cost of 5 cycles that *Palisade-SVM interface* states under Latency.
+The write leaves on ``cfg_wr_*`` from a register, the top's configuration register takes it at the next edge, and the new value is back at the grouper one edge later.
+When the pipeline is moving this costs 3 cycles, which *Palisade-SVM interface* states under Latency.
 ``PRIM_MASK`` is used in decode and ``SPLIT_THRESHOLD`` in match, so both see the new value from the first younger word on.
 
 Quad merge
@@ -242,6 +249,8 @@ Match and allocate
 ~~~~~~~~~~~~~~~~~~
 
 This stage holds the open-group table of ``OPEN_GROUPS`` entries in flip-flops.
+Only the valid bits, the ages and the keys are written inside the match loop.
+Coverage, rank and sample data are written one cycle later from registered selects, and every reader takes the stored value with that pending write applied, so the loop carries no wide data mux.
 
 .. list-table:: Open-group entry
    :header-rows: 1
@@ -613,7 +622,7 @@ The cycles below assume the conditions given there.
 
 The path from the hit port registers to any bank and back to the retire buffer runs around the keep-out, and each leg must fit one cycle.
 The bench run ``+test=latency`` prints the figure as ``FIGURE hit_to_word_cycles``.
-The measured figure is entered here once that run exists.
+The bench measures 7 cycles (``FIGURE hit_to_word_cycles 7``, signoff bench run at ``OPEN_GROUPS`` = 8).
 
 Clocks and modes
 ----------------
@@ -773,7 +782,28 @@ Outlines
 * At 0.11 um2 a cell this gives about 51 x 102 um for the grouper and 76 x 76 um for the bank, and a die of about 250 um. These are estimates.
 * Gaps between neighbouring partitions, and between a partition and the die edge, are channels of at most 12 um. The open region (north band and the space below the grouper) holds the top's own logic, the keep-out and decap.
 
-The outlines derived from the first synthesis are entered here, and are then fixed at RTL freeze.
+The outlines below come from the synthesis at ``OPEN_GROUPS`` = 8 and the starting utilizations, with 1.08 um between core and die on every side.
+They are fixed at RTL freeze.
+
+.. list-table:: Derived outlines
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - note
+   * - ``grouper``
+     - 77.49 x 152.82
+     - 11,842
+     - core 2:1 at 47%
+   * - ``match_bank``
+     - 84.294 x 84.51
+     - 7,124
+     - square to the row grid, 51% counting macros
+   * - ``palisade``
+     - 282.15 x 282.15
+     - 79,609
+     - grouper and two bank columns with channels of at most 12 um, rounded to the row grid
 
 Placement
 ~~~~~~~~~
@@ -806,7 +836,7 @@ The mirrored orientations turn every bank's hit, record and retire pins toward t
 The keep-out for the array's thermal sensor is 30 x 30 um, off center in the north band, between the hit pins and the bank array.
 It holds no cell, and no wire or via below M5.
 The hit path is planned around it.
-Its coordinates are entered here with the derived outlines.
+It lies at (170.208, 218.970) to (200.208, 248.970) um on the 282.15 um die, above the channel between the bank columns.
 
 Pins
 ~~~~
@@ -907,13 +937,13 @@ For IR analysis each macro is taken at a fixed power.
      - 24 mW
 
 The cells' power comes from the activity of the bench's sustained workload.
-The figures from the first powered run are entered here.
+Power has not been run yet, because it needs the routed netlist.
 
 Test
 ----
 
 * Scan flops are ASAP7 ``SDFHx*``, swapped in after synthesis by the project's own script and stitched by location within each level.
-* The block has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The grouper has 3, each bank 1, and the top 1 for its own flops. Chains are of about equal length, and the lengths after insertion are entered here.
+* The block has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The grouper has 3, each bank 1, and the top 1 for its own flops. Chains are of about equal length. After insertion the grouper's chains hold 2,368, 2,368 and 2,366 flops and each bank's chain 2,885. The top's own chain is not stitched yet.
 * Each chain lies within one level, so every chain is on one clock tree and needs no lockup latch.
 * The partitions declare their scan ports in the RTL, so that their RTL and LEF agree.
 * Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, so every gate is open during shift.
@@ -949,7 +979,7 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
 
 The match and retire protocol (tokens, record writes, credits, out-of-order hits, tile close, raster-order retire) is model-checked by ``make model``.
 One model covers the messages between grouper, banks, ray unit and retire sequencer, and one covers the bank pipeline cycle by cycle.
-What the models find, and what they leave out, is entered here once they have run.
+What the models find, and what they leave out, is in *Protocol models*.
 
 Final drop
 ----------

@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for every run of the flow that decided something.
+Timing is at the SS corner with the sign-off derates (5% on cells and nets, 10% on the SRAMs), 27 ps setup and 8 ps hold uncertainty, ideal clocks and placement parasitics.
+Hold is the worst hold slack at SS before any hold repair.
+Overflow and DRC count are empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - ``grouper``, ``OPEN_GROUPS`` = 12
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 49,686 cells, 6,729 um2
+   * - R02
+     - ``match_bank``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 20,536 cells, 3,414 um2 with macros
+   * - R03
+     - ``grouper``, ``OPEN_GROUPS`` = 12, first RTL
+     - detailed placement
+     - -217
+     -
+     -
+     -
+     -
+     -
+   * - R04
+     - ``grouper``, ``OPEN_GROUPS`` = 12, targets by balanced counts
+     - detailed placement
+     - -6.0
+     - -34
+     - +1.0
+     -
+     -
+     - 53% utilization
+   * - R05
+     - ``match_bank``
+     - detailed placement
+     - -0.7
+     - -1.1
+     - +13.1
+     -
+     -
+     - 3,755 um2, 56% utilization, 20,804 cells
+   * - R06
+     - ``grouper``, ``OPEN_GROUPS`` = 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,264 cells
+   * - R07
+     - ``grouper``, ``OPEN_GROUPS`` = 8
+     - detailed placement
+     - -22.7
+     - -22.7
+     - +2.6
+     -
+     -
+     - 6,102 um2, 54% utilization, 38,958 cells
+   * - R08
+     - ``palisade``, views of R04 and R05
+     - detailed placement
+     - +22.1
+     - 0
+     - +42.0
+     -
+     -
+     - 291.6 um die, 9,672 own cells
+   * - R09
+     - ``palisade``, views of R05 and R07
+     - detailed placement
+     - +30.5
+     - 0
+     - +42.2
+     -
+     -
+     - 282.15 um die, 9,647 own cells, 53% utilization
+
+Records
+-------
+
+* ``r01_sizing.rst``: first synthesis and the choice of ``OPEN_GROUPS`` (R01, R02, R06).
+* ``r03_match_loop.rst``: the grouper's match loop from -217 ps to within the placement limit (R03, R04, R07).
+* ``r08_top_floorplan.rst``: the top's die and partition placement (R08, R09).
+
+Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``.
+Worst paths of R05, R07 and R09 are in ``excerpts/``.
