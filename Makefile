@@ -64,6 +64,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call partition,$(level))))
 
+# BACK END OF THE PARTITIONS
+include flow/backend.mk
+
 # CHECKS
 check-floorplan: $(foreach level,$(LEVELS),place-$(level))
 	$(foreach level,$(LEVELS),env LEVEL=$(level) STAGE_IN=build/$(level)/7_place.odb $(OPENROAD) scripts/check_floorplan.tcl &&) true

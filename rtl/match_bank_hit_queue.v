@@ -55,15 +55,18 @@ module match_bank_hit_queue (
   wire [3:0]  write_pointer_next = write_pointer + 4'd1;
 
   // QUEUE UPDATE
+  integer e;
   always @(posedge clk) begin
     if (!rst_n) begin
       entries <= 192'd0;
     end else begin
-      if (push_first) begin
-        entries[12*write_pointer +: 12] <= push_first_data;
-      end
-      if (push_second) begin
-        entries[12*write_pointer_next +: 12] <= input_hit1;
+      for (e = 0; e < 16; e = e + 1) begin
+        if (push_first && write_pointer == e[3:0]) begin
+          entries[12*e +: 12] <= push_first_data;
+        end
+        if (push_second && write_pointer_next == e[3:0]) begin
+          entries[12*e +: 12] <= input_hit1;
+        end
       end
     end
   end

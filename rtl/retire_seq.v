@@ -68,6 +68,7 @@ module retire_seq (
   wire tile_push = tile_begin_valid;
   wire tile_pop = issue & tile_done;
 
+  integer t;
   always @(posedge clk) begin
     if (!rst_n) begin
       tiles <= 40'd0;
@@ -75,8 +76,10 @@ module retire_seq (
       tile_read <= 2'd0;
       tile_count <= 3'd0;
     end else begin
-      if (tile_push) begin
-        tiles[10*tile_write +: 10] <= tile_begin_data;
+      for (t = 0; t < 4; t = t + 1) begin
+        if (tile_push && tile_write == t[1:0]) begin
+          tiles[10*t +: 10] <= tile_begin_data;
+        end
       end
       tile_write <= tile_write + {1'b0, tile_push};
       tile_read <= tile_read + {1'b0, tile_pop};

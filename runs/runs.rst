@@ -99,6 +99,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      -
      - 282.15 um die, 9,647 own cells, 53% utilization
+   * - R10
+     - ``match_bank``, macros on the 2.16 um grid
+     - GDS, extracted
+     - -1.4
+     - -5.9
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 21,809 cells, 57.4% utilization
 
 Records
 -------
@@ -106,6 +115,7 @@ Records
 * ``r01_sizing.rst``: first synthesis and the choice of ``OPEN_GROUPS`` (R01, R02, R06).
 * ``r03_match_loop.rst``: the grouper's match loop from -217 ps to within the placement limit (R03, R04, R07).
 * ``r08_top_floorplan.rst``: the top's die and partition placement (R08, R09).
+* ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10).
 
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``.
 Worst paths of R05, R07 and R09 are in ``excerpts/``.

@@ -158,8 +158,10 @@ if {[catch {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       fail "macro $name leaves the core"
     }
-    # Flush means within one row of the core edge in y, or on it in x
-    if {[$box xMin] != [$core xMin] && [$core yMax] - [$box yMax] >= $row_height && [$box yMin] != [$core yMin]} {
+    # Flush means on the core edge in x, or within one 2.16 um macro grid step of it in y.
+    # Macros stand on that grid to keep their M4 pins on track, and the rows left above them still run the core's width.
+    set macro_step [expr {round(2.16 * $dbu)}]
+    if {[$box xMin] != [$core xMin] && [$core yMax] - [$box yMax] >= $macro_step && [$box yMin] - [$core yMin] >= $macro_step} {
       fail "macro $name is not flush with a core edge"
     }
     foreach other $macro_boxes {

@@ -12,7 +12,7 @@ step() {
     return 0
   fi
   echo "FAIL $name (build/ci/$name.log)"
-  tail -n 20 "build/ci/$name.log"
+  tail -n 20 "build/ci/$name.log" | sed "s/^/    /"
   return 1
 }
 

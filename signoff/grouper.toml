@@ -3,8 +3,8 @@ design = "designs/grouper.json"
 
 [files]
 synth = "build/grouper/1_synth.v"
-odb = "build/grouper/6_final.odb"
-gds = "build/grouper/6_final.gds"
+odb = "build/grouper/10_final.odb"
+gds = "build/grouper/10_final.gds"
 
 [[mode]]
 name = "func"

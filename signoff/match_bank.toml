@@ -3,8 +3,8 @@ design = "designs/match_bank.json"
 
 [files]
 synth = "build/match_bank/1_synth.v"
-odb = "build/match_bank/6_final.odb"
-gds = "build/match_bank/6_final.gds"
+odb = "build/match_bank/10_final.odb"
+gds = "build/match_bank/10_final.gds"
 
 [[mode]]
 name = "func"

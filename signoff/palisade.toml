@@ -25,13 +25,13 @@ model = ["model/fakeregfile_128x64.v"]
 [[macro]]
 name = "grouper"
 lef = "build/views/grouper.lef"
-gds = "build/grouper/6_final.gds"
+gds = "build/grouper/10_final.gds"
 lib = { slow = "build/views/grouper_slow.lib", typical = "build/views/grouper_typical.lib", fast = "build/views/grouper_fast.lib" }
 
 [[macro]]
 name = "match_bank"
 lef = "build/views/match_bank.lef"
-gds = "build/match_bank/6_final.gds"
+gds = "build/match_bank/10_final.gds"
 lib = { slow = "build/views/match_bank_slow.lib", typical = "build/views/match_bank_typical.lib", fast = "build/views/match_bank_fast.lib" }
 
 [[inserted]]

@@ -1,6 +1,10 @@
 source flow/tcl/open.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so the partition's views and the top see one driver and one load.
+buffer_ports
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density $place_density
 

@@ -1,0 +1,29 @@
+BACKEND_THREADS := 8
+BACKEND_OPENROAD := openroad -exit -no_init -threads $(BACKEND_THREADS)
+
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level))
+
+# BACK END OF A PARTITION
+# $(1) level; each stage hashes its scripts, constraints and the previous database, as the front stages do.
+define backend
+BACKEND_SETTINGS_$(1) := flow/tcl/corners.tcl flow/$(1)/settings.tcl flow/$(1)/flow.sdc flow/sdc/$(1)_func.sdc
+BACKEND_RUN_$(1) = env LEVEL=$(1) STAGE_IN=build/$(1)/$$(1) STAGE_OUT=build/$(1)/$$(2) $(BACKEND_OPENROAD)
+
+cts-$(1): place-$(1)
+	@$(STAGE) build/$(1)/8_cts.odb build/$(1)/7_place.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/cts.tcl -- \
+	  $$(call BACKEND_RUN_$(1),7_place.odb,8_cts.odb) flow/tcl/cts.tcl
+
+route-$(1): cts-$(1)
+	@$(STAGE) build/$(1)/9_route.odb build/$(1)/8_cts.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/route.tcl -- \
+	  $$(call BACKEND_RUN_$(1),8_cts.odb,9_route.odb) flow/tcl/route.tcl
+
+final-$(1): route-$(1)
+	@$(STAGE) build/$(1)/10_final.odb build/$(1)/9_route.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
+	  $$(call BACKEND_RUN_$(1),9_route.odb,10_final.odb) flow/tcl/finish.tcl
+
+gds-$(1): final-$(1)
+	@$(STAGE) build/$(1)/10_final.gds build/$(1)/10_final.odb build/$(1)/10_final.def flow/$(1)/settings.tcl flow/tcl/gds.tcl -- \
+	  tclsh flow/tcl/gds.tcl $(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend,$(level))))

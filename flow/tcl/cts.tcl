@@ -1,0 +1,90 @@
+source flow/tcl/corners.tcl
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder gives the macros a tree of their own, clocked well apart from the registers. Their clock pins
+# leave the clock net here, and get leaf buffers of their own on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_clocks $inst $iterm
+    $iterm disconnect
+  }
+}
+puts "CTS [dict size $macro_clocks] macros set aside"
+
+# CLOCK TREE
+# The platform's clock wire (51 ohm/um) is far above M5's, where the trunk runs.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+  -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# MACRO CLOCKS ON THE LEAVES
+# Each macro clock pin gets a buffer of its own, driven by the net that feeds the nearest register leaf, so that it
+# is clocked with the registers. The pin channel has no rows, so the buffer stands at the nearest row and one
+# buffer for each 25 fF pin keeps the slew across the channel low.
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  lappend leaves [list [[$inst findITerm A] getNet] {*}[$inst getLocation]]
+}
+set index 0
+dict for {macro iterms} $macro_clocks {
+  set bbox [$macro getBBox]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - [$bbox xMax]) < abs($x - [$bbox xMin])} {
+      set x [expr {[$bbox xMax] + $dbu}]
+    } else {
+      set x [expr {[$bbox xMin] - $dbu}]
+    }
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    set pin "[$macro getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
+    puts "CTS $pin on a leaf buffer below [$best getName]"
+    incr index
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clock clk
+report_clock_skew
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc [file join flow $level flow.sdc]
+estimate_parasitics -placement
+report_corners "before repair"
+
+# REPAIR
+# Hold keeps a margin for extraction and for flat timing at the top.
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_corners final
+
+write_db $::env(STAGE_OUT)
