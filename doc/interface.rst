@@ -253,7 +253,7 @@ The rules below define it exactly, and the reference model implements them.
 Open-group table
 ~~~~~~~~~~~~~~~~
 
-The grouper keeps ``OPEN_GROUPS`` entries (12 in this design).
+The grouper keeps ``OPEN_GROUPS`` entries (8 in this design).
 An entry holds a group: its block, its masked primitive ID, its 16-bit coverage, and its representative sample (position, normal and the rank of its pixel).
 Each entry has an allocation age. A hit on an entry does not change its age.
 
@@ -372,6 +372,7 @@ Shadow query
      - refinement
      - depth-split fields, 0 in the base revision
 
+``ray_q_data`` is undefined in cycles with ``ray_q_valid`` low.
 Bits 9:0 form the tag. Records are given out by the banks as they free up, so the tag of a query is not a function of the input words.
 The ray unit answers each query with exactly one hit mask on either return port, in any order and after any latency of at least one cycle.
 

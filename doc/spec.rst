@@ -144,7 +144,7 @@ The quad at pixel ``(qx, qy)`` has coordinates ``x = qx[5:1]`` and ``y = qy[5:1]
 The four quads of a block are then consecutive, in the order (0,0), (1,0), (0,1), (1,1) inside the block, and the blocks follow each other in Morton order too.
 
 Grouping is correct for any order.
-In raster order the two quad rows of a block arrive 32 quads apart. The 16 blocks of a row need more than 12 entries, so groups are evicted before the block's second row comes, and each block and primitive costs about two queries.
+In raster order the two quad rows of a block arrive 32 quads apart. The 16 blocks of a row need more than the table holds, so groups are evicted before the block's second row comes, and each block and primitive costs about two queries.
 The integration rule that asks for Morton order is in *Palisade-SVM integration notes*, section Depth resolve.
 
 Word layouts
@@ -782,7 +782,7 @@ Outlines
 * At 0.11 um2 a cell this gives about 51 x 102 um for the grouper and 76 x 76 um for the bank, and a die of about 250 um. These are estimates.
 * Gaps between neighbouring partitions, and between a partition and the die edge, are channels of at most 12 um. The open region (north band and the space below the grouper) holds the top's own logic, the keep-out and decap.
 
-The outlines below come from the synthesis at ``OPEN_GROUPS`` = 8 and the starting utilizations, with 1.08 um between core and die on every side.
+The outlines below (runs R11 to R13) come from the synthesis at ``OPEN_GROUPS`` = 8 and the starting utilizations, with 1.08 um between core and die on every side.
 They are fixed at RTL freeze.
 
 .. list-table:: Derived outlines
@@ -797,12 +797,12 @@ They are fixed at RTL freeze.
      - 11,842
      - core 2:1 at 47%
    * - ``match_bank``
-     - 84.294 x 84.51
-     - 7,124
+     - 83.862 x 83.97
+     - 7,042
      - square to the row grid, 51% counting macros
    * - ``palisade``
-     - 282.15 x 282.15
-     - 79,609
+     - 281.34 x 281.34
+     - 79,152
      - grouper and two bank columns with channels of at most 12 um, rounded to the row grid
 
 Placement
@@ -836,7 +836,7 @@ The mirrored orientations turn every bank's hit, record and retire pins toward t
 The keep-out for the array's thermal sensor is 30 x 30 um, off center in the north band, between the hit pins and the bank array.
 It holds no cell, and no wire or via below M5.
 The hit path is planned around it.
-It lies at (170.208, 218.970) to (200.208, 248.970) um on the 282.15 um die, above the channel between the bank columns.
+It lies at (169.776, 218.160) to (199.776, 248.160) um on the 281.34 um die, above the channel between the bank columns.
 
 Pins
 ~~~~

@@ -46,3 +46,5 @@ That AND takes the local reset register, whose net reaches 3,600 loads through a
 It is within the placement limit of -45 ps.
 The fix is a separate, kept copy of the last reset stage that drives only the port gates; it is not made yet.
 Clock tree, hold repair and routing have not been run on any of these databases.
+
+With ``buffer_ports`` added to the place stage (R11), the same path from the reset register to ``ray_q_valid`` places at -6.2 ps.

@@ -108,6 +108,33 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 21,809 cells, 57.4% utilization
+   * - R11
+     - ``grouper``, port buffers
+     - detailed placement
+     - -6.2
+     - -6.2
+     - +5.6
+     -
+     -
+     - 6,028 um2, 53% utilization, 39,311 cells
+   * - R12
+     - ``match_bank``, port buffers, macros on the 2.16 um grid, constant-index hit queue
+     - detailed placement
+     - -28.4
+     - -28.4
+     - +28.9
+     -
+     -
+     - 3,676 um2, 55% utilization, 20,340 cells (20,120 at synthesis)
+   * - R13
+     - ``palisade``, views of R11 and R12
+     - detailed placement
+     - +17.3
+     - 0
+     - +42.7
+     -
+     -
+     - 281.34 um die, 9,527 own cells
 
 Records
 -------
@@ -118,4 +145,5 @@ Records
 * ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10).
 
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``.
-Worst paths of R05, R07 and R09 are in ``excerpts/``.
+Worst paths of R11, R12 and R13 and the sign-off summary of R10 are in ``excerpts/``.
+In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

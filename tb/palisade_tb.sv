@@ -1117,6 +1117,298 @@ module palisade_tb;
     credit_hold = 0;
   endtask
 
+  // TABLE SWEEP
+  // A second model follows the words as they are queued, so that each quad can be aimed at
+  // one entry, target and candidate of the table as it will then stand. The aimed candidate's
+  // rank equals the entry's or lies one below, so the low rank bits decide the merge. An entry
+  // merged in place takes no further merge until it leaves, so that its query shows the result.
+  typedef struct {
+    int evict;                               // the entry leaves in the same step
+    int count;                               // candidates of the quad
+    int target;
+    int entry;
+    int focus;                               // candidate that meets the entry
+    int place;                               // quad of the block
+    int samples;                             // live sample mask
+    int key;
+  } sweep_choice_t;
+
+  palisade_model sweep_plan;
+  int sweep_covered [int];
+  int sweep_shape [int];                     // primitive ID to scene index
+  int sweep_merged [OPEN_GROUPS];            // primitive ID merged in place, or -1
+  int sweep_order [$];                       // entries in target order
+  int sweep_origin;
+  int sweep_aimed;
+  int sweep_evicting;
+
+  function automatic int sweep_rank(int place, int sample);
+      return RANK[((place / 2) * 2 + sample / 2) * 4 + (place % 2) * 2 + sample % 2];
+  endfunction
+
+  // Equal even or odd, one below an even or odd rank, lower, higher
+  function automatic int sweep_relation(int rank, int entry_rank);
+      if (rank == entry_rank) begin
+      return entry_rank % 2;
+    end
+    if (rank == entry_rank - 1) begin
+      return 2 + entry_rank % 2;
+    end
+    return rank < entry_rank ? 4 : 5;
+  endfunction
+
+  function automatic int sweep_fresh();
+      int index;
+    index = scene.new_primitive(0);
+    while (sweep_shape.exists(int'(scene.primitives[index].id))) begin
+      index = scene.new_primitive(0);
+    end
+    sweep_shape[int'(scene.primitives[index].id)] = index;
+    return index;
+  endfunction
+
+  function automatic void sweep_push(logic [639:0] word);
+      link_queue.push_back(word);
+    sweep_plan.step(word);
+  endfunction
+
+  // Every live sample gets a new position, so that each query shows which sample it kept
+  function automatic void sweep_quad(int block_x, int block_y, int place, int shapes [4]);
+      foreach (shapes[index]) begin
+      if (shapes[index] >= 0) begin
+        sweep_origin++;
+        scene.primitives[shapes[index]].origin_x = real'(sweep_origin) / 4.0;
+      end
+    end
+    sweep_push(scene.directed_quad(block_x * 4 + (place % 2) * 2, block_y * 4 + (place / 2) * 2,
+                                   shapes[0], shapes[1], shapes[2], shapes[3]));
+  endfunction
+
+  function automatic int sweep_shape_of(int entry);
+      return sweep_shape[int'(sweep_plan.table_entries[entry].prim)];
+  endfunction
+
+  // Free entries in ascending index, then valid entries from oldest to youngest
+  function automatic void sweep_targets();
+      sweep_order.delete();
+    for (int index = 0; index < OPEN_GROUPS; index++) begin
+      if (!sweep_plan.table_entries[index].valid) begin
+        sweep_order.push_back(index);
+      end
+    end
+    for (int rank = 0; rank < OPEN_GROUPS; rank++) begin
+      int oldest;
+      oldest = -1;
+      for (int index = 0; index < OPEN_GROUPS; index++) begin
+        if (sweep_plan.table_entries[index].valid && !(index inside {sweep_order})
+            && (oldest < 0 || sweep_plan.table_entries[index].age < sweep_plan.table_entries[oldest].age)) begin
+          oldest = index;
+        end
+      end
+      if (oldest >= 0) begin
+        sweep_order.push_back(oldest);
+      end
+    end
+  endfunction
+
+  function automatic void sweep_step(int block_x, int block_y);
+      sweep_choice_t choices [$];
+    sweep_choice_t open [$];
+    sweep_choice_t choice;
+    bit usable [OPEN_GROUPS];
+    int usable_count;
+    int shapes [4];
+    sweep_targets();
+    usable_count = 0;
+    for (int index = 0; index < OPEN_GROUPS; index++) begin
+      usable[index] = sweep_plan.table_entries[index].valid
+                      && sweep_merged[index] != int'(sweep_plan.table_entries[index].prim);
+      usable_count += usable[index];
+    end
+
+    // Possible aims
+    for (int evict = 0; evict < 2; evict++) begin
+      for (int count = 1; count <= 4; count++) begin
+        for (int entry = 0; entry < OPEN_GROUPS; entry++) begin
+          int target;
+          if (!usable[entry]) begin
+            continue;
+          end
+          target = 0;
+          if (evict) begin
+            while (target < count - 1 && sweep_order[target] != entry) begin
+              target++;
+            end
+            if (target == count - 1) begin
+              continue;
+            end
+          end else if (usable_count < count) begin
+            continue;
+          end
+          for (int focus = 0; focus < count; focus++) begin
+            for (int place = 0; place < 4; place++) begin
+              for (int samples = 1; samples < 16; samples++) begin
+                int seen;
+                int sample;
+                if ($countones(samples) != count) begin
+                  continue;
+                end
+                seen = 0;
+                sample = 0;
+                for (int index = 0; index < 4; index++) begin
+                  if (samples[index]) begin
+                    if (seen == focus) begin
+                      sample = index;
+                    end
+                    seen++;
+                  end
+                end
+                choice.evict = evict;
+                choice.count = count;
+                choice.target = target;
+                choice.entry = entry;
+                choice.focus = focus;
+                choice.place = place;
+                choice.samples = samples;
+                choice.key = evict * 1000 + target * 200 + entry * 24 + focus * 6
+                             + sweep_relation(sweep_rank(place, sample), sweep_plan.table_entries[entry].rep.rank);
+                choices.push_back(choice);
+                if (!sweep_covered.exists(choice.key)) begin
+                  open.push_back(choice);
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // New groups only, often with a rank 7 or 15 pixel
+    if (choices.size() == 0 || (open.size() == 0 && scene.stimulus_chance(50)) || scene.stimulus_chance(15)) begin
+      int place;
+      int samples;
+      if (scene.stimulus_chance(40)) begin
+        place = scene.stimulus_chance(50) ? 1 : 3;
+        samples = 8 | scene.stimulus_range(0, 7);
+      end else begin
+        place = scene.stimulus_range(0, 3);
+        samples = scene.stimulus_range(1, 15);
+      end
+      foreach (shapes[index]) begin
+        shapes[index] = samples[index] ? sweep_fresh() : -1;
+      end
+      sweep_quad(block_x, block_y, place, shapes);
+      return;
+    end
+
+    if (open.size() > 0) begin
+      choice = open[scene.stimulus_range(0, open.size() - 1)];
+    end else begin
+      choice = choices[scene.stimulus_range(0, choices.size() - 1)];
+    end
+
+    // Aimed quad
+    begin
+      int others [$];
+      int candidate;
+      for (int index = 0; index < OPEN_GROUPS; index++) begin
+        if (usable[index] && index != choice.entry) begin
+          others.push_back(index);
+        end
+      end
+      candidate = 0;
+      for (int index = 0; index < 4; index++) begin
+        shapes[index] = -1;
+        if (choice.samples & (1 << index)) begin
+          if (candidate == choice.focus) begin
+            shapes[index] = sweep_shape_of(choice.entry);
+          end else if (choice.evict) begin
+            shapes[index] = sweep_fresh();
+          end else begin
+            int pick;
+            pick = scene.stimulus_range(0, others.size() - 1);
+            shapes[index] = sweep_shape_of(others[pick]);
+            others.delete(pick);
+          end
+          candidate++;
+        end
+      end
+    end
+    if (!choice.evict) begin
+      sweep_merged[choice.entry] = int'(sweep_plan.table_entries[choice.entry].prim);
+    end
+    sweep_covered[choice.key] = 1;
+    sweep_aimed++;
+    sweep_evicting += choice.evict;
+    sweep_quad(block_x, block_y, choice.place, shapes);
+  endfunction
+
+  task automatic table_sweep(int tiles);
+    logic [63:0] saved;
+    int shapes [4];
+    saved = scene.stimulus_state;
+    scene.stimulus_state = mix64(saved ^ 64'h7AB1E);
+    sweep_plan = new();
+    sweep_covered.delete();
+    sweep_shape.delete();
+    sweep_origin = 0;
+    sweep_aimed = 0;
+    sweep_evicting = 0;
+    foreach (sweep_merged[index]) begin
+      sweep_merged[index] = -1;
+    end
+    scene.clear_scene();
+    sweep_push(scene.config_word(8'h00, 32'h00FFFFFF));
+
+    // Candidate 3 on an equal odd rank at each entry
+    for (int entry = 0; entry < OPEN_GROUPS; entry++) begin
+      int held;
+      int place;
+      sweep_push(scene.begin_word(8'(entry)));
+      tiles_pushed++;
+      for (int index = 0; index < entry; index++) begin
+        shapes[0] = sweep_fresh();
+        shapes[1] = -1;
+        shapes[2] = -1;
+        shapes[3] = -1;
+        sweep_quad(5, 9, 0, shapes);
+      end
+      place = entry % 2 ? 3 : 1;
+      held = sweep_fresh();
+      shapes = '{-1, -1, -1, held};
+      sweep_quad(5, 9, place, shapes);
+      shapes[0] = sweep_fresh();
+      shapes[1] = sweep_fresh();
+      shapes[2] = sweep_fresh();
+      shapes[3] = held;
+      sweep_quad(5, 9, place, shapes);
+      sweep_push(scene.end_word());
+    end
+
+    // Aimed merges, one block a tile, at most 31 groups of it
+    for (int tile = 0; tile < tiles; tile++) begin
+      int block_x;
+      int block_y;
+      int start;
+      int steps;
+      block_x = scene.stimulus_range(0, 15);
+      block_y = scene.stimulus_range(0, 15);
+      sweep_push(scene.begin_word(8'(scene.stimulus_bits())));
+      tiles_pushed++;
+      start = sweep_plan.query_count;
+      steps = scene.stimulus_chance(20) ? scene.stimulus_range(0, 4) : 60;
+      for (int step = 0; step < steps && sweep_plan.query_count - start < 20; step++) begin
+        sweep_step(block_x, block_y);
+      end
+      if (tile == tiles - 1 || scene.stimulus_chance(75)) begin
+        sweep_push(scene.end_word());
+      end
+    end
+    scene.stimulus_state = saved;
+    $display("table sweep: %0d aimed quads, %0d evict their entry, %0d cases", sweep_aimed, sweep_evicting,
+             sweep_covered.num());
+  endtask
+
   // TESTS
   task automatic test_workload();
     default_timing();
@@ -1344,6 +1636,10 @@ module palisade_tb;
     link_queue.push_back(scene.directed_quad(2, 0, p[0], p[1], -1, p[1]));
     link_queue.push_back(scene.config_word(8'h00, 32'hFFFFFFFF));
     link_queue.push_back(scene.end_word());
+    drain();
+
+    // Merges and evictions aimed at every entry
+    table_sweep(24);
     drain();
 
     // R1 partly covered blocks after slot reuse

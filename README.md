@@ -4,28 +4,28 @@ Palisade-SVM is the shadow visibility merger that sits behind the depth resolve 
 It takes one 2x2 quad a cycle, groups samples by primitive and 4x4 coarse block, sends one shadow query per group to the ray unit, scatters the returned hit masks into per-block visibility, and releases finished blocks to shading in raster order.
 It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `grouper` partition and four copies of the `match_bank` partition, with 12 SRAM macros.
 
-![Top level after placement (run R09)](runs/palisade_place.png)
+![Top level after placement (run R13)](runs/palisade_place.png)
 
-The design is **not signed off**. The trial netlist is complete: every level is placed, and the back end from clock tree to GDS has not been run on any level yet.
+The design is **not signed off**. The trial netlist is complete and every level is placed. The back end from clock tree to GDS has run on the bank only (R10), and no level has had a full `signoff run` yet.
 
 ## Targets and results
 
-Figures come from the runs named, on the tree of commit 30f89ee (`OPEN_GROUPS` = 8). Timing is at SS with the sign-off derates and uncertainty, ideal clocks and placement parasitics.
+Figures come from the runs named in runs/runs.rst, on the tree of commit f1f2c6f (`OPEN_GROUPS` = 8). Timing is at SS with the sign-off derates and uncertainty, ideal clocks and placement parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps, placed WNS no worse than -45 ps | grouper -22.7 ps, bank -0.7 ps, top +30.5 ps | R07, R05, R09 |
+| main clock at SS, 0.63 V, 100 C | 909 ps, placed WNS no worse than -45 ps | grouper -6.2 ps, bank -28.4 ps, top +17.3 ps | R11, R12, R13 |
 | scan shift clock | 10 ns, asynchronous | constrained (shift SDC); not timed on a built tree | `signoff --early` |
 | uncertainty | setup 27 ps, hold 8 ps | in every SDC; early sign-off `sdc` passes | `signoff --early` |
 | I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; partition budgets derived in doc/spec.rst | `signoff --early` |
-| SLVT cells | at most 35% | grouper 13.8%, bank 19.1%, top 25.8% | R07, R05, R09 |
-| outlines | square top, grouper 2:1 west, square banks | top 282.15 um square, grouper 77.49 x 152.82 um, bank 84.294 x 84.51 um | R09 |
-| starting utilization | grouper 47%, bank 51% | set at floorplan; 54% and 56% after placement | R07, R05 |
-| top channels | at most 12 um | 11.77 to 11.93 um | R09 |
+| SLVT cells | at most 35% | grouper 13.7%, bank 17.9%, top 27.6% | R11, R12, R13 |
+| outlines | square top, grouper 2:1 west, square banks | top 281.34 um square, grouper 77.49 x 152.82 um, bank 83.862 x 83.97 um | R13 |
+| starting utilization | grouper 47%, bank 51% | set at floorplan; 53% and 55% after placement | R11, R12 |
+| top channels | at most 12 um | 11.77 to 11.93 um | R13 |
 | routing layers | partitions M6, top M7 | set in the flow; not routed yet | |
-| pin sides | depth resolve west, ray unit north, shading east | placed so, checked by `make check-floorplan` | R05, R07, R09 |
-| keep-out | 30 x 30 um, no cells, no routing below M5 | at (170.2, 219.0) to (200.2, 249.0) um, blockage and M1 to M4 obstructions | R09 |
-| static IR drop | under 3% per rail, 1.5% per level | not run | |
+| pin sides | depth resolve west, ray unit north, shading east | placed so, checked by `make check-floorplan` | R11, R12, R13 |
+| keep-out | 30 x 30 um, no cells, no routing below M5 | at (169.8, 218.2) to (199.8, 248.2) um, blockage and M1 to M4 obstructions | R13 |
+| static IR drop | under 3% per rail, 1.5% per level | bank 0.74%; grouper and top not run | R10 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
 | size | grouper 22,000, bank 18,500, top 10,000 cells | 38,264, 20,536, 9,862 at first synthesis | R06, R02, runs/r01_sizing.rst |
@@ -59,6 +59,7 @@ Open, each also listed in `signoff/pending` where `signoff` judges it:
 
 - Clock tree, routing, GDS, power and IR drop at every level, and the full `signoff run`.
 - The top's own scan chain is not stitched.
-- Mutants: the bank's RTL as Yosys reads it behaved differently from the RTL in the first mutant run; see runs/ for the state.
-- The grouper's worst placed path is the reset gate of `ray_q_valid` (runs/r03_match_loop.rst).
+- Mutants: grouper 25 of 30 (83%), bank 23 of 30 and 11 of 20 in control logic, top 24 of 30, against 85% and 70%. The survivors and the reasons some cannot be seen at a port are in `signoff/pending`.
+- The bank's first routed run missed setup by 1.4 ps and one slew limit (runs/r10_bank_backend.rst).
+- The depth-split fields are constants in the base revision, so 52 top-level endpoints have no clocked path (`signoff --early` at the top).
 - The locked size figures (`cells` 44,000, 37,000 and 20,000) are twice the requirements' estimates of 22,000, 18,500 and 10,000.
