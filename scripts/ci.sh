@@ -34,6 +34,7 @@ flow() {
   step check_floorplan_fails_on_bad_pin make check-floorplan-fails
   step early_grouper signoff run signoff/grouper.toml --early build/grouper/7_place.odb --out build/ci/early_grouper
   step early_match_bank signoff run signoff/match_bank.toml --early build/match_bank/7_place.odb --out build/ci/early_match_bank
+  step views make views || return
   step palisade_synth make palisade-synth || return
   step early_palisade signoff run signoff/palisade.toml --early build/palisade/1_synth.v --out build/ci/early_palisade
 }
