@@ -135,6 +135,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      -
      - 281.34 um die, 9,527 own cells
+   * - R14
+     - ``match_bank``, R12 through ``make gds-match_bank``, full ``signoff run``
+     - GDS, signed-off checks
+     - +0.04
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 21,369 cells, 56.9% utilization, 7,042 um2 die
 
 Records
 -------
@@ -142,7 +151,7 @@ Records
 * ``r01_sizing.rst``: first synthesis and the choice of ``OPEN_GROUPS`` (R01, R02, R06).
 * ``r03_match_loop.rst``: the grouper's match loop from -217 ps to within the placement limit (R03, R04, R07).
 * ``r08_top_floorplan.rst``: the top's die and partition placement (R08, R09).
-* ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10).
+* ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10, R14).
 
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``.
 Worst paths of R11, R12 and R13 and the sign-off summary of R10 are in ``excerpts/``.

@@ -6,7 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Top level after placement (run R13)](runs/palisade_place.png)
 
-The design is **not signed off**. The trial netlist is complete and every level is placed. The back end from clock tree to GDS has run on the bank only (R10), and no level has had a full `signoff run` yet.
+The design is **not signed off**. The trial netlist is complete and every level is placed. The back end from clock tree to GDS has run on the bank only. Its full `signoff run` (R14) passes every check except mutants, which stay open, and record, which had no runs/signoff.csv to compare with. The grouper and the top have not been routed.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures come from the runs named in runs/runs.rst, on the tree of commit f1f2c6f
 | routing layers | partitions M6, top M7 | set in the flow; not routed yet | |
 | pin sides | depth resolve west, ray unit north, shading east | placed so, checked by `make check-floorplan` | R11, R12, R13 |
 | keep-out | 30 x 30 um, no cells, no routing below M5 | at (169.8, 218.2) to (199.8, 248.2) um, blockage and M1 to M4 obstructions | R13 |
-| static IR drop | under 3% per rail, 1.5% per level | bank 0.74%; grouper and top not run | R10 |
+| static IR drop | under 3% per rail, 1.5% per level | bank 0.76%; grouper and top not run | R14 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
 | size | grouper 22,000, bank 18,500, top 10,000 cells | 38,264, 20,536, 9,862 at first synthesis | R06, R02, runs/r01_sizing.rst |
@@ -57,9 +57,9 @@ Landed:
 
 Open, each also listed in `signoff/pending` where `signoff` judges it:
 
-- Clock tree, routing, GDS, power and IR drop at every level, and the full `signoff run`.
+- Clock tree, routing, GDS, power and IR drop of the grouper and the top, and their full `signoff run`; flat timing; the scan shift and four-state simulations; RTL freeze.
 - The top's own scan chain is not stitched.
 - Mutants: grouper 25 of 30 (83%), bank 23 of 30 and 11 of 20 in control logic, top 24 of 30, against 85% and 70%. The survivors and the reasons some cannot be seen at a port are in `signoff/pending`.
-- The bank's first routed run missed setup by 1.4 ps and one slew limit (runs/r10_bank_backend.rst).
+- The bank's routed setup margin is 0.04 ps at SS (R14).
 - The depth-split fields are constants in the base revision, so 52 top-level endpoints have no clocked path (`signoff --early` at the top).
 - The locked size figures (`cells` 44,000, 37,000 and 20,000) are twice the requirements' estimates of 22,000, 18,500 and 10,000.
