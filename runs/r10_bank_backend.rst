@@ -52,5 +52,5 @@ The grouper and the top have not been taken past placement.
 
 Run R14 took the committed bank (R12, with port buffers and the constant-index hit queue) through the same stages by ``make gds-match_bank``, with detailed routing in 16 minutes and 0 violations.
 The full ``signoff run signoff/match_bank.toml`` on it (``runs/excerpts/match_bank_signoff_full.txt``) passed 26 checks, among them bench, coverage, gatesim, equiv, rtl, structure, crossings, slack in both modes at SS, TT and FF (setup +0.04 ps, hold +8.8 ps), electrical, clocks (skew 22 ps), power (31.1 mW), IR drop (0.76%), routing, DRC and LVS.
-Mutants stayed open (23 of 30, and 11 of 20 in control logic), and ``record`` failed because ``runs/signoff.csv`` did not exist yet.
+Mutants stayed open (23 of 30, and 11 of 20 in control logic), and ``record`` failed because ``runs/signoff.csv`` did not exist yet. A second full run with ``--record`` wrote that file and ended in SIGNOFF OPEN, with mutants the only open check.
 The setup margin of 0.04 ps is thin, so any change to the bank needs the repair margins raised.

@@ -153,6 +153,7 @@ Records
 * ``r08_top_floorplan.rst``: the top's die and partition placement (R08, R09).
 * ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10, R14).
 
+``signoff.csv`` holds the main figures of R14, written by ``signoff run signoff/match_bank.toml --record``; the record check compares later runs with it.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``.
 Worst paths of R11, R12 and R13 and the sign-off summary of R10 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

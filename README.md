@@ -6,7 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Top level after placement (run R13)](runs/palisade_place.png)
 
-The design is **not signed off**. The trial netlist is complete and every level is placed. The back end from clock tree to GDS has run on the bank only. Its full `signoff run` (R14) passes every check except mutants, which stay open, and record, which had no runs/signoff.csv to compare with. The grouper and the top have not been routed.
+The design is **not signed off**. The trial netlist is complete and every level is placed. The back end from clock tree to GDS has run on the bank only. Its full `signoff run` (R14) gives SIGNOFF OPEN: 26 checks pass and only mutants stay open. The grouper and the top have not been routed.
 
 ## Targets and results
 
