@@ -13,7 +13,7 @@ COMMON := flow/tcl/open.tcl
 .PHONY: all model bench signoff check-floorplan check-floorplan-fails \
         $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pins-$(level) macros-$(level) pdn-$(level) scan-$(level) place-$(level) report-$(level) early-$(level))
 
-all: $(foreach level,$(LEVELS),place-$(level))
+all: palisade-gds
 
 # STAGES OF A PARTITION
 # $(1) level; every stage hashes its scripts, settings and the previous database.
@@ -83,9 +83,16 @@ model:
 bench:
 	$(foreach level,palisade $(LEVELS),signoff run signoff/$(level).toml --only design,bench &&) true
 
-# The flow reaches detailed placement so far, so sign-off judges each level early.
-signoff: $(foreach level,$(LEVELS),report-$(level) early-$(level))
-	signoff run signoff/palisade.toml --early build/palisade/1_synth.v
+# SIGN-OFF
+# Every level from the sources to GDS, the command at every level, then the project's own checks. A failing step
+# stops none of the others, and the target fails if any did.
+signoff: palisade-gds
+	@status=0; \
+	for level in match_bank grouper palisade; do \
+	  signoff run signoff/$$level.toml -j 8 --record || status=1; \
+	done; \
+	$(MAKE) -k scan-shift four-state check-targets flat-timing || status=1; \
+	exit $$status
 
 # TOP LEVEL AND PARTITION VIEWS
 include flow/palisade/palisade.mk

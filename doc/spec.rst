@@ -939,11 +939,38 @@ For IR analysis each macro is taken at a fixed power.
 The cells' power comes from the activity of the bench's sustained workload.
 Power has not been run yet, because it needs the routed netlist.
 
+Clock trees
+-----------
+
+Each level has one tree of BUFx12 cells, built with the clock wires' resistance taken at M5, where the trunk runs.
+The tree builder would give the SRAMs a macro tree of their own, clocked well away from the registers.
+Each SRAM clock pin therefore leaves the clock net before the tree is built and gets its own buffer on the nearest register leaf afterwards.
+
+At the top the partitions are sinks of the top's tree.
+Each partition's Liberty view gives its own insertion delay as the clock pin's clock tree path, and the tree builder balances the partitions' registers against the top's own with it.
+Each view is written from the routed partition in a session for its corner only.
+
+Port budgets count from the mean clock arrival at the registers, so every level reads its SDC again between the tree and timing repair.
+Hold is repaired with a margin of 15 ps, because flat timing reads hold inside a partition a few ps worse than the partition alone.
+
+.. list-table:: Clock tree limits at SS
+   :header-rows: 1
+
+   * - level
+     - skew at the registers
+     - insertion delay
+   * - ``grouper``, ``match_bank``
+     - 40 ps
+     - 300 ps
+   * - ``palisade``
+     - 60 ps
+     - 400 ps
+
 Test
 ----
 
 * Scan flops are ASAP7 ``SDFHx*``, swapped in after synthesis by the project's own script and stitched by location within each level.
-* The block has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The grouper has 3, each bank 1, and the top 1 for its own flops. Chains are of about equal length. After insertion the grouper's chains hold 2,368, 2,368 and 2,366 flops and each bank's chain 2,885. The top's own chain is not stitched yet.
+* The block has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The grouper has 3, each bank 1, and the top 1 for its own flops. Chains are of about equal length. After insertion the grouper's chains hold 2,368, 2,368 and 2,366 flops and each bank's chain 2,885. The top's own flops form chain 7, stitched by the same script.
 * Each chain lies within one level, so every chain is on one clock tree and needs no lockup latch.
 * The partitions declare their scan ports in the RTL, so that their RTL and LEF agree.
 * Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, so every gate is open during shift.

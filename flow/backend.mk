@@ -23,7 +23,7 @@ final-$(1): route-$(1)
 
 gds-$(1): final-$(1)
 	@$(STAGE) build/$(1)/10_final.gds build/$(1)/10_final.odb build/$(1)/10_final.def flow/$(1)/settings.tcl flow/tcl/gds.tcl -- \
-	  tclsh flow/tcl/gds.tcl $(1)
+	  tclsh flow/tcl/gds.tcl $(1) 10_final
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend,$(level))))

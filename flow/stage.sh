@@ -9,6 +9,13 @@ while [ "$1" != "--" ]; do
 done
 shift
 
+for file in $inputs; do
+  if [ ! -f "$file" ]; then
+    echo "FAILED: $output needs $file, which is missing"
+    exit 1
+  fi
+done
+
 # Content hash of the inputs and the command
 hash=$( { for file in $inputs; do sha256sum < "$file"; done; echo "$*"; } | sha256sum | cut -d' ' -f1 )
 if [ -f "$output" ] && [ -f "$output.sha256" ] && [ "$(cat "$output.sha256")" = "$hash" ]; then

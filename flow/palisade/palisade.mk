@@ -3,85 +3,107 @@ PLATFORM_DIR ?= $(ORFS_FLOW)/platforms/asap7
 PALISADE_CPUS ?= 11-14
 PYTHON_EXE ?= python3
 OPENROAD_PINNED = taskset -c $(PALISADE_CPUS) openroad -threads 4 -no_init -exit
+PARTITIONS := grouper match_bank
+VIEW_CORNERS := slow typical fast
 
 # PARTITION VIEWS
-# Each view comes from the partition's routed database once it exists, else from its latest placed one.
-VIEWS_DIR ?= build/views
-VIEW_ODB_grouper ?= $(firstword $(wildcard build/grouper/*_final*.odb) $(lastword $(sort $(wildcard build/grouper/*_route*.odb))) \
-                        $(lastword $(sort $(wildcard build/grouper/*_place*.odb))))
-VIEW_ODB_match_bank ?= $(firstword $(wildcard build/match_bank/*_final*.odb) $(lastword $(sort $(wildcard build/match_bank/*_route*.odb))) \
-                        $(lastword $(sort $(wildcard build/match_bank/*_place*.odb))))
-VIEW_CORNERS = slow typical fast
+# The views come from the routed partitions. CI builds them from the placed databases instead (VIEW_STAGE=7_place),
+# which is enough for the top's synthesis and early sign-off.
+VIEW_STAGE ?= 10_final
+VIEW_GOAL_10_final := final
+VIEW_GOAL_7_place := place
+VIEWS_DIR := build/views
 
-.PHONY: views views-grouper views-match_bank
-views: views-grouper views-match_bank
+.PHONY: views $(foreach partition,$(PARTITIONS),views-$(partition))
+views: $(foreach partition,$(PARTITIONS),views-$(partition))
 
-views-grouper: $(VIEWS_DIR)/grouper.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/grouper_$(corner).lib)
-views-match_bank: $(VIEWS_DIR)/match_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/match_bank_$(corner).lib)
-
-.SECONDEXPANSION:
-$(VIEWS_DIR)/%.lef: $$(VIEW_ODB_$$*) flow/views/abstract.tcl
-	mkdir -p $(VIEWS_DIR)
-	VIEW_DESIGN=$* VIEW_ODB=$< VIEW_DIR=$(VIEWS_DIR) \
-	  $(OPENROAD_PINNED) flow/views/abstract.tcl > $(VIEWS_DIR)/$*_lef.log 2>&1
-
-define view_corner
-$(VIEWS_DIR)/%_$(1).lib: $$$$(VIEW_ODB_$$$$*) flow/views/timing_model.tcl flow/sdc/$$$$*_func.sdc
-	mkdir -p $(VIEWS_DIR)
-	VIEW_DESIGN=$$* VIEW_CORNER=$(1) VIEW_ODB=$$< VIEW_SDC=flow/sdc/$$*_func.sdc VIEW_DIR=$(VIEWS_DIR) \
-	  VIEW_SPEF=$$(wildcard build/signoff/$$*/parasitics/$(1).spef) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD_PINNED) flow/views/timing_model.tcl > $(VIEWS_DIR)/$$*_$(1).log 2>&1
+# $(1) partition. Each corner's Liberty is written in a session of its own, since with several corners loaded the
+# fast view takes the slow clock-to-output.
+define partition_views
+views-$(1): $(VIEW_GOAL_$(VIEW_STAGE))-$(1)
+	@mkdir -p $(VIEWS_DIR)
+	@$(STAGE) $(VIEWS_DIR)/$(1).lef build/$(1)/$(VIEW_STAGE).odb flow/views/abstract.tcl -- \
+	  env VIEW_DESIGN=$(1) VIEW_ODB=build/$(1)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEWS_DIR) \
+	  $(OPENROAD_PINNED) flow/views/abstract.tcl
+	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) $(VIEWS_DIR)/$(1)_$(corner).lib build/$(1)/$(VIEW_STAGE).odb \
+	  $(wildcard build/$(1)/$(VIEW_STAGE).spef) flow/views/timing_model.tcl flow/sdc/$(1)_func.sdc -- \
+	  env VIEW_DESIGN=$(1) VIEW_CORNER=$(corner) VIEW_ODB=build/$(1)/$(VIEW_STAGE).odb VIEW_SDC=flow/sdc/$(1)_func.sdc \
+	  VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(if $(filter 10_final,$(VIEW_STAGE)),build/$(1)/10_final.spef) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_PINNED) flow/views/timing_model.tcl &&) true
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
-# TOP SYNTHESIS
-PALISADE_ORFS = $(abspath build/palisade/orfs)
-PALISADE_ORFS_RESULTS = $(PALISADE_ORFS)/results/asap7/palisade/base
-
-.PHONY: palisade-synth palisade-floorplan palisade-pdn palisade-place palisade
-palisade-synth: build/palisade/1_synth.v
-palisade-floorplan: build/palisade/2_1_floorplan.odb
-palisade-pdn: build/palisade/2_2_pdn.odb
-palisade-place: build/palisade/3_2_place.odb
-palisade: palisade-report
-
-# The platform overwrites DONT_USE_CELLS, so DFFHQx4, which has no scan twin, is barred on the command line.
-build/palisade/1_synth.v: rtl/*.v flow/palisade/config.mk flow/palisade/flow.sdc flow/sdc/palisade_func.sdc \
-                          $(VIEWS_DIR)/grouper_slow.lib $(VIEWS_DIR)/match_bank_slow.lib
-	mkdir -p build/palisade
-	taskset -c $(PALISADE_CPUS) $(MAKE) -C $(ORFS_FLOW) DESIGN_CONFIG=$(abspath flow/palisade/config.mk) \
-	  WORK_HOME=$(PALISADE_ORFS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(PALISADE_ORFS_RESULTS)/1_2_yosys.v \
-	  > build/palisade/synth.log 2>&1
-	cp $(PALISADE_ORFS_RESULTS)/1_2_yosys.v $@
+VIEW_FILES := $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition).lef \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(partition)_$(corner).lib))
+VIEW_LEFS := $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition).lef)
 
 # TOP STAGES
-PALISADE_STAGE = VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_PINNED)
-PALISADE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(VIEWS_DIR)/grouper.lef $(VIEWS_DIR)/match_bank.lef
+# Each stage hashes its scripts, settings, views and the previous database, as the partitions' stages do.
+PALISADE_ORFS = $(abspath build/palisade/orfs)
+PALISADE_ORFS_RESULTS = $(PALISADE_ORFS)/results/asap7/palisade/base
+PALISADE_RTL := $(addprefix rtl/,palisade.v scan_clock_mux.v reset_sync.v reset_retime.v config_regs.v hit_ports.v \
+                  retire_seq.v palisade_defs.vh)
+PALISADE_STAGE = env VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_PINNED)
+PALISADE_COMMON := flow/palisade/libraries.tcl flow/palisade/partitions.tcl flow/palisade/settings.tcl \
+                   flow/palisade/flow.sdc flow/sdc/palisade_func.sdc $(VIEW_FILES)
+PALISADE_BACKEND = env LEVEL=palisade STAGE_IN=build/palisade/$(1) STAGE_OUT=build/palisade/$(2) $(BACKEND_OPENROAD)
+PALISADE_BACKEND_SETTINGS := flow/tcl/corners.tcl flow/palisade/settings.tcl flow/palisade/flow.sdc \
+                             flow/sdc/palisade_func.sdc $(VIEW_FILES)
 
-.PHONY: palisade-scan palisade-report
-palisade-scan: build/palisade/3_1_scan.odb
-palisade-report: build/palisade/3_2_place.rpt
+.PHONY: palisade palisade-synth palisade-floorplan palisade-pdn palisade-scan palisade-place palisade-report \
+        palisade-cts palisade-route palisade-final palisade-gds
+palisade: palisade-gds
 
-build/palisade/2_1_floorplan.odb: build/palisade/1_synth.v flow/palisade/floorplan.tcl flow/palisade/pin_regions.tcl \
-                                  flow/palisade/libraries.tcl $(VIEWS_DIR)/grouper.lef $(VIEWS_DIR)/match_bank.lef
-	$(PALISADE_STAGE) flow/palisade/floorplan.tcl > build/palisade/2_1_floorplan.log 2>&1
+# The platform overwrites DONT_USE_CELLS, so DFFHQx4, which has no scan twin, is barred on the command line.
+palisade-synth: views
+	@mkdir -p build/palisade
+	@$(STAGE) build/palisade/1_synth.v $(PALISADE_RTL) flow/palisade/config.mk $(PALISADE_COMMON) -- \
+	  sh -c 'rm -rf $(PALISADE_ORFS) && taskset -c $(PALISADE_CPUS) $(MAKE) -C $(ORFS_FLOW) \
+	    DESIGN_CONFIG=$(abspath flow/palisade/config.mk) WORK_HOME=$(PALISADE_ORFS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(PALISADE_ORFS_RESULTS)/1_2_yosys.v && \
+	    cp $(PALISADE_ORFS_RESULTS)/1_2_yosys.v build/palisade/1_synth.v'
 
-build/palisade/2_2_pdn.odb: build/palisade/2_1_floorplan.odb flow/palisade/pdn.tcl
-	$(PALISADE_STAGE) flow/palisade/pdn.tcl > build/palisade/2_2_pdn.log 2>&1
+palisade-floorplan: palisade-synth
+	@$(STAGE) build/palisade/2_1_floorplan.odb build/palisade/1_synth.v flow/palisade/floorplan.tcl \
+	  flow/palisade/pin_regions.tcl $(PALISADE_COMMON) -- $(PALISADE_STAGE) flow/palisade/floorplan.tcl
+
+palisade-pdn: palisade-floorplan
+	@$(STAGE) build/palisade/2_2_pdn.odb build/palisade/2_1_floorplan.odb flow/palisade/pdn.tcl $(PALISADE_COMMON) -- \
+	  $(PALISADE_STAGE) flow/palisade/pdn.tcl
 
 # Scan flops replace the top's plain flops with the partitions' own script.
-build/palisade/3_1_scan.odb: build/palisade/2_2_pdn.odb flow/tcl/scan.tcl flow/tcl/open.tcl flow/palisade/settings.tcl \
-                             flow/palisade/flow.sdc
-	LEVEL=palisade MODE=flow STAGE_IN=build/palisade/2_2_pdn.odb STAGE_OUT=$@ \
-	  $(OPENROAD_PINNED) flow/tcl/scan.tcl > build/palisade/3_1_scan.log 2>&1
+palisade-scan: palisade-pdn
+	@$(STAGE) build/palisade/3_1_scan.odb build/palisade/2_2_pdn.odb flow/tcl/scan.tcl flow/tcl/open.tcl \
+	  $(PALISADE_COMMON) -- env LEVEL=palisade MODE=flow STAGE_IN=build/palisade/2_2_pdn.odb \
+	  STAGE_OUT=build/palisade/3_1_scan.odb $(OPENROAD_PINNED) flow/tcl/scan.tcl
 
-build/palisade/3_2_place.odb: build/palisade/3_1_scan.odb flow/palisade/place.tcl flow/palisade/pin_regions.tcl \
-                              flow/palisade/libraries.tcl flow/palisade/flow.sdc flow/sdc/palisade_func.sdc
-	$(PALISADE_STAGE) flow/palisade/place.tcl > build/palisade/3_2_place.log 2>&1
+palisade-place: palisade-scan
+	@$(STAGE) build/palisade/3_2_place.odb build/palisade/3_1_scan.odb flow/palisade/place.tcl flow/tcl/stitch.tcl \
+	  flow/palisade/pin_regions.tcl $(PALISADE_COMMON) -- $(PALISADE_STAGE) flow/palisade/place.tcl
 
-build/palisade/3_2_place.rpt: build/palisade/3_2_place.odb flow/palisade/report.tcl flow/palisade/picture.py
-	$(PALISADE_STAGE) flow/palisade/report.tcl > $@ 2>&1
-	$(PYTHON_EXE) flow/palisade/picture.py build/palisade/3_2_place.def build/palisade/3_2_place.png $(PALISADE_LEFS)
+palisade-report: palisade-place
+	@$(STAGE) build/palisade/3_2_place.rpt build/palisade/3_2_place.odb flow/palisade/report.tcl \
+	  flow/palisade/picture.py $(PALISADE_COMMON) -- sh -c '$(PALISADE_STAGE) flow/palisade/report.tcl \
+	    > build/palisade/3_2_place.rpt && $(PYTHON_EXE) flow/palisade/picture.py build/palisade/3_2_place.def \
+	    build/palisade/3_2_place.png $(PALISADE_LEFS)'
+
+# BACK END OF THE TOP
+palisade-cts: palisade-place
+	@$(STAGE) build/palisade/4_cts.odb build/palisade/3_2_place.odb flow/palisade/cts.tcl \
+	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,3_2_place.odb,4_cts.odb) flow/palisade/cts.tcl
+
+palisade-route: palisade-cts
+	@$(STAGE) build/palisade/5_route.odb build/palisade/4_cts.odb flow/tcl/route.tcl \
+	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,4_cts.odb,5_route.odb) flow/tcl/route.tcl
+
+palisade-final: palisade-route
+	@$(STAGE) build/palisade/6_final.odb build/palisade/5_route.odb flow/tcl/finish.tcl \
+	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,5_route.odb,6_final.odb) flow/tcl/finish.tcl
+
+palisade-gds: palisade-final gds-grouper gds-match_bank
+	@$(STAGE) build/palisade/6_final.gds build/palisade/6_final.odb build/palisade/6_final.def flow/tcl/gds.tcl \
+	  flow/palisade/settings.tcl $(VIEW_LEFS) build/grouper/10_final.gds build/match_bank/10_final.gds -- \
+	  tclsh flow/tcl/gds.tcl palisade 6_final
+
+PALISADE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEW_LEFS)

@@ -30,6 +30,10 @@ global_placement -skip_io -density 0.60
 source [file join [file dirname [info script]] pin_regions.tcl]
 global_placement -timing_driven -density 0.60
 
+# SCAN CHAIN
+source [file join [file dirname [info script]] settings.tcl]
+source flow/tcl/stitch.tcl
+
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

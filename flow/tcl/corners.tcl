@@ -1,6 +1,9 @@
 set level $::env(LEVEL)
 set kit /opt/orfs/flow/platforms/asap7
 source [file join flow $level settings.tcl]
+if {![info exists partitions]} {
+  set partitions {}
+}
 
 source $kit/liberty_suppressions.tcl
 
@@ -16,6 +19,9 @@ foreach {corner flavour} {slow SS fast FF} {
   }
   foreach macro $macros {
     read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
+  }
+  foreach partition $partitions {
+    read_liberty -corner $corner [file join build views ${partition}_$corner.lib]
   }
 }
 

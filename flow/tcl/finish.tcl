@@ -13,6 +13,7 @@ global_connect
 
 write_db $::env(STAGE_OUT)
 write_def $stem.def
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $stem.v
 
 # EXTRACTION
 # The database and DEF are written first, since extraction drops the router's patches.

@@ -3,9 +3,12 @@ source flow/tcl/corners.tcl
 set logs [file join build $level logs]
 
 # LAYERS
-# Partitions route up to M6, where the top meets their supply pins.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# Partitions route up to M6, where the top meets their supply pins, and the top up to M7.
+if {![info exists top_layer]} {
+  set top_layer M6
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # MACRO PIN ACCESS
 # The read multiplexers pack the first rows beside the macro pins, and the router then found no way out of some
@@ -32,7 +35,7 @@ proc endcap_edge {edge direction} {
 }
 
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] ni $macros} continue
   set bbox [$inst getBBox]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL"} {

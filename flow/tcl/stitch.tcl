@@ -15,10 +15,32 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
 
+# Port bits of the chains, 0 to n-1 unless the level names them
+if {![info exists scan_bits]} {
+  set scan_bits {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_bits $chain
+  }
+}
+proc scan_port {stem bit} {
+  if {[$::block findBTerm $stem] ne "NULL"} {
+    return $stem
+  }
+  return "$stem\[$bit\]"
+}
+
 # Feed-through buffers that the RTL leaves between scan_in and scan_out
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set port_name [expr {$scan_chains == 1 ? "scan_out" : "scan_out\[$chain\]"}]
-  set out_net [[$block findBTerm $port_name] getNet]
+# Where synthesis joins the two ports on one net, the output gets a net of its own.
+foreach bit $scan_bits {
+  set in_term [$block findBTerm [scan_port scan_in $bit]]
+  set out_term [$block findBTerm [scan_port scan_out $bit]]
+  set out_net [$out_term getNet]
+  if {$out_net eq [$in_term getNet]} {
+    $out_term disconnect
+    set out_net [odb::dbNet_create $block "scan_out_${bit}_chain"]
+    $out_term connect $out_net
+    continue
+  }
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
       odb::dbInst_destroy [$iterm getInst]
@@ -30,8 +52,8 @@ set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set column_width [expr {12 * $dbu}]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set in_name [expr {$scan_chains == 1 ? "scan_in" : "scan_in\[$chain\]"}]
-  set out_name [expr {$scan_chains == 1 ? "scan_out" : "scan_out\[$chain\]"}]
+  set in_name [scan_port scan_in [lindex $scan_bits $chain]]
+  set out_name [scan_port scan_out [lindex $scan_bits $chain]]
   set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   set left [lindex $stripe 0 0]
   set right [lindex $stripe end 0]
