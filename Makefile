@@ -97,6 +97,9 @@ signoff: palisade-gds
 # TOP LEVEL AND PARTITION VIEWS
 include flow/palisade/palisade.mk
 
+# PROJECT CHECKS
+include scripts/simulation.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

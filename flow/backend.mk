@@ -1,7 +1,7 @@
 BACKEND_THREADS := 8
 BACKEND_OPENROAD := openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level))
 
 # BACK END OF A PARTITION
 # $(1) level; each stage hashes its scripts, constraints and the previous database, as the front stages do.
@@ -17,9 +17,16 @@ route-$(1): cts-$(1)
 	@$(STAGE) build/$(1)/9_route.odb build/$(1)/8_cts.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/route.tcl -- \
 	  $$(call BACKEND_RUN_$(1),8_cts.odb,9_route.odb) flow/tcl/route.tcl
 
-final-$(1): route-$(1)
-	@$(STAGE) build/$(1)/10_final.odb build/$(1)/9_route.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
-	  $$(call BACKEND_RUN_$(1),9_route.odb,10_final.odb) flow/tcl/finish.tcl
+# Timing repair on the routed database with extracted parasitics
+eco-$(1): route-$(1)
+	@$(STAGE) build/$(1)/9_route.spef build/$(1)/9_route.odb flow/tcl/extract.tcl -- \
+	  $$(call BACKEND_RUN_$(1),9_route.odb,9_route.spef) flow/tcl/extract.tcl
+	@$(STAGE) build/$(1)/9_eco.odb build/$(1)/9_route.odb build/$(1)/9_route.spef $$(BACKEND_SETTINGS_$(1)) \
+	  flow/tcl/eco.tcl -- env STAGE_SPEF=build/$(1)/9_route.spef $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) flow/tcl/eco.tcl
+
+final-$(1): eco-$(1)
+	@$(STAGE) build/$(1)/10_final.odb build/$(1)/9_eco.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
+	  $$(call BACKEND_RUN_$(1),9_eco.odb,10_final.odb) flow/tcl/finish.tcl
 
 gds-$(1): final-$(1)
 	@$(STAGE) build/$(1)/10_final.gds build/$(1)/10_final.odb build/$(1)/10_final.def flow/$(1)/settings.tcl flow/tcl/gds.tcl -- \

@@ -12,6 +12,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_STAGE ?= 10_final
 VIEW_GOAL_10_final := final
 VIEW_GOAL_7_place := place
+VIEW_GOAL_8_cts := cts
 VIEWS_DIR := build/views
 
 .PHONY: views $(foreach partition,$(PARTITIONS),views-$(partition))

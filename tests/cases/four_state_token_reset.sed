@@ -1,0 +1,1 @@
+/unused_tokens <= 4'd0;/d
