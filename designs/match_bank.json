@@ -63,7 +63,9 @@
       "+test=raster",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=crowd",
+      "+test=hits"
     ],
     "instance": "dut.u_bank0"
   },

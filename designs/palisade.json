@@ -45,7 +45,9 @@
       "+test=raster",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=crowd",
+      "+test=hits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1003,6 +1003,10 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
      - raster quad order, same words, more queries
    * - ``+test=workload``
      - ``FIGURE quad_rate_pct``, at least 99, and the activity for power
+   * - ``+test=crowd``
+     - record exhaustion and return at each bank (more than 256 groups with hits held), more than 31 groups in flight for one block, and 17 groups in flight in every tile slot of every bank
+   * - ``+test=hits``
+     - full hit queues at one and two hits a cycle, twin hits in one cycle, a stray hit to every record, and a record write and hit lookup in the same cycle
 
 The match and retire protocol (tokens, record writes, credits, out-of-order hits, tile close, raster-order retire) is model-checked by ``make model``.
 One model covers the messages between grouper, banks, ray unit and retire sequencer, and one covers the bank pipeline cycle by cycle.

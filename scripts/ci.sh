@@ -20,7 +20,7 @@ step() {
 sources() {
   local level
   for level in palisade grouper match_bank; do
-    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level"
+    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "build/ci/signoff_$level"
   done
 }
 
@@ -34,8 +34,8 @@ flow() {
   step check_floorplan_fails_on_bad_pin make check-floorplan-fails
   step early_grouper signoff run signoff/grouper.toml --early build/grouper/7_place.odb --out build/ci/early_grouper
   step early_match_bank signoff run signoff/match_bank.toml --early build/match_bank/7_place.odb --out build/ci/early_match_bank
-  step views make views || return
-  step palisade_synth make palisade-synth || return
+  step views make views VIEW_STAGE=7_place || return
+  step palisade_synth make palisade-synth VIEW_STAGE=7_place || return
   step early_palisade signoff run signoff/palisade.toml --early build/palisade/1_synth.v --out build/ci/early_palisade
 }
 

@@ -522,6 +522,7 @@ module palisade_tb;
   bit hold_all_hits;
   logic [3:0] hold_banks;
   int port_mode;                             // 0 random, 1 port 0, 2 port 1
+  logic [15:0] hold_coverage [int];          // block key to the coverage of a group held back
   bit latency_check;
 
   // SCOREBOARD STATE
@@ -558,6 +559,7 @@ module palisade_tb;
   int words_taken;
   int queries_seen;
   int hits_taken;
+  int bank_queries [4];
   int strays_taken;
   int strays_sent;
   longint idle_cycles;
@@ -675,12 +677,14 @@ module palisade_tb;
     outstanding[int'(ray_q_data[9:0])] = record;
     queries_seen++;
     total_queries++;
+    bank_queries[ray_q_data[9:8]]++;
 
     hit.tag = ray_q_data[9:0];
     hit.hits = expected.hits;
     hit.due = cycle + timing_range(hit_latency_min, hit_latency_max);
     hit.port = port_mode == 1 ? 0 : (port_mode == 2 ? 1 : timing_range(0, 1));
-    hit.held = hold_all_hits || hold_banks[ray_q_data[9:8]];
+    hit.held = hold_all_hits || hold_banks[ray_q_data[9:8]]
+               || (hold_coverage.exists(key) && hold_coverage[key] == expected.data[145:130]);
     hit.stray = 0;
     hit.block_key = key;
     hit_pending.push_back(hit);
@@ -1921,6 +1925,440 @@ module palisade_tb;
     drain();
   endtask
 
+  // CROWDED BLOCKS
+  // Every group of a crowded block is one pixel of a primitive of its own, so a block can
+  // be given any number of groups. Beyond sixteen groups its pixels repeat.
+  int crowd_groups [256];                    // groups of each block, by * 16 + bx
+  int crowd_order [$];                       // blocks in link order
+  int crowd_blocks_held;
+
+  // Block of a bank from its place among the bank's 64 blocks (the slot's low six bits)
+  function automatic int bank_block(int bank, int index);
+    int block_x;
+    int block_y;
+    block_x = (index % 8) * 2 + bank % 2;
+    block_y = (index / 8) * 2 + ((bank / 2) ^ (index % 2));
+    return block_y * 16 + block_x;
+  endfunction
+
+  function automatic int morton_block(int step);
+    int block_x;
+    int block_y;
+    block_x = 0;
+    block_y = 0;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      block_x |= ((step >> (2 * bit_index)) & 1) << bit_index;
+      block_y |= ((step >> (2 * bit_index + 1)) & 1) << bit_index;
+    end
+    return block_y * 16 + block_x;
+  endfunction
+
+  // Quad of one block with a new primitive on each marked pixel
+  function automatic void pixel_quad(int block, int place, bit chosen [16]);
+    int shapes [4];
+    bit live;
+    live = 0;
+    for (int index = 0; index < 4; index++) begin
+      int pixel;
+      pixel = ((place / 2) * 2 + index / 2) * 4 + (place % 2) * 2 + index % 2;
+      shapes[index] = chosen[pixel] ? scene.new_primitive(0) : -1;
+      live |= chosen[pixel];
+    end
+    if (live) begin
+      link_queue.push_back(scene.directed_quad((block % 16) * 4 + (place % 2) * 2, (block / 16) * 4 + (place / 2) * 2,
+                                               shapes[0], shapes[1], shapes[2], shapes[3]));
+    end
+  endfunction
+
+  function automatic void crowd_block(int block, int groups);
+    int left;
+    bit chosen [16];
+    left = groups;
+    while (left > 0) begin
+      int take;
+      take = left > 16 ? 16 : left;
+      foreach (chosen[pixel]) begin
+        chosen[pixel] = 0;
+      end
+      for (int count = 0; count < take; count++) begin
+        int pixel;
+        pixel = scene.stimulus_range(0, 15);
+        while (chosen[pixel]) begin
+          pixel = (pixel + 1) % 16;
+        end
+        chosen[pixel] = 1;
+      end
+      for (int place = 0; place < 4; place++) begin
+        pixel_quad(block, place, chosen);
+      end
+      left -= take;
+    end
+  endfunction
+
+  function automatic void crowd_clear();
+    foreach (crowd_groups[block]) begin
+      crowd_groups[block] = 0;
+    end
+    crowd_order.delete();
+  endfunction
+
+  function automatic void crowd_morton();
+    crowd_order.delete();
+    for (int step = 0; step < 256; step++) begin
+      if (crowd_groups[morton_block(step)] > 0) begin
+        crowd_order.push_back(morton_block(step));
+      end
+    end
+  endfunction
+
+  // Tile of the crowded blocks in list order; returns its number since the last reset
+  function automatic int crowd_tile();
+    int number;
+    number = tiles_pushed;
+    tiles_pushed++;
+    scene.clear_scene();
+    link_queue.push_back(scene.begin_word(8'(scene.stimulus_bits())));
+    foreach (crowd_order[index]) begin
+      crowd_block(crowd_order[index], crowd_groups[crowd_order[index]]);
+    end
+    link_queue.push_back(scene.end_word());
+    return number;
+  endfunction
+
+  // Tile end taken and every query of the tile issued
+  task automatic wait_tile_issued(int tile);
+    while (model.tiles_closed <= tile || (model.queries.size() > 0 && model.queries[0].tile <= tile)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic bit block_outstanding(int key);
+    foreach (outstanding[tag]) begin
+      if (outstanding[tag].block_key == key) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Held hits of one block, one a cycle on alternating ports
+  function automatic int release_block(int key);
+    int order;
+    order = 0;
+    foreach (hit_pending[index]) begin
+      if (hit_pending[index].block_key == key) begin
+        hit_pending[index].held = 0;
+        hit_pending[index].due = cycle + order;
+        hit_pending[index].port = order % 2;
+        order++;
+      end
+    end
+    return order;
+  endfunction
+
+  // Each block's hits go out only once its retire request waits at the head of its bank,
+  // so a count that reaches zero early retires the block without its later hits.
+  task automatic release_at_retire(int tile);
+    int base;
+    base = tile * 256;
+    wait_tile_issued(tile);
+    for (int block = 0; block < 256; block++) begin
+      int key;
+      bit any;
+      key = base + block;
+      any = 0;
+      foreach (hit_pending[index]) begin
+        any |= hit_pending[index].block_key == key;
+      end
+      if (!any) begin
+        continue;
+      end
+      while (words_taken < base + block) begin
+        @(negedge clk);
+      end
+      wait_cycles(4);
+      void'(release_block(key));
+      while (words_taken <= base + block) begin
+        @(negedge clk);
+      end
+      crowd_blocks_held++;
+    end
+  endtask
+
+  task automatic test_crowd();
+    int previous;
+    default_timing();
+    max_cycles = 150000;
+    crowd_blocks_held = 0;
+
+    // Record exhaustion and return. With the hits held, one bank gives out exactly its
+    // 256 records, and gives all of them out again after the hits have come back.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int tile;
+        int start;
+        int saturated;
+        int seen;
+        int quiet;
+        hold_all_hits = 1;
+        crowd_clear();
+
+        // A block of 40 groups, past the count's saturation, leads the tile
+        saturated = bank_block(bank, scene.stimulus_range(0, 63));
+        crowd_groups[saturated] = 40;
+        crowd_order.push_back(saturated);
+        while (crowd_order.size() < 20) begin
+          int block;
+          block = bank_block(bank, scene.stimulus_range(0, 63));
+          if (crowd_groups[block] == 0) begin
+            crowd_groups[block] = 16;
+            crowd_order.push_back(block);
+          end
+        end
+        start = bank_queries[bank];
+        tile = crowd_tile();
+
+        seen = -1;
+        quiet = 0;
+        while (quiet < 300) begin
+          @(negedge clk);
+          if (queries_seen != seen) begin
+            seen = queries_seen;
+            quiet = 0;
+          end else begin
+            quiet++;
+          end
+        end
+        if (model.queries.size() == 0) begin
+          fail("record probe scene has too few groups");
+        end
+        if (bank_queries[bank] - start != 256) begin
+          fail($sformatf("%0d queries to bank %0d left with its hits held, expected its 256 records",
+                         bank_queries[bank] - start, bank));
+        end
+
+        // The saturated block's hits all land before its tile can close, so that its
+        // slot is clean when the tile slot comes round again
+        void'(release_block(tile * 256 + saturated));
+        while (block_outstanding(tile * 256 + saturated)) begin
+          @(negedge clk);
+        end
+        wait_cycles(200);
+        drain();
+      end
+    end
+
+    // Slot sweep. In five rounds of the four tile slots, every block of every bank has
+    // 17 groups in flight once, and a few others have one or two.
+    hold_all_hits = 1;
+    previous = -1;
+    for (int round = 0; round < 20; round++) begin
+      int tile;
+      crowd_clear();
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int index = 13 * (round / 4); index < 13 * (round / 4) + 13 && index < 64; index++) begin
+          crowd_groups[bank_block(bank, index)] = 17;
+        end
+        for (int extra = 0; extra < 8; extra++) begin
+          int block;
+          block = bank_block(bank, scene.stimulus_range(0, 63));
+          if (crowd_groups[block] == 0) begin
+            crowd_groups[block] = scene.stimulus_range(1, 2);
+          end
+        end
+      end
+      crowd_morton();
+      tile = crowd_tile();
+      if (previous >= 0) begin
+        release_at_retire(previous);
+      end
+      previous = tile;
+    end
+    release_at_retire(previous);
+    drain();
+    $display("crowd: %0d blocks retired while their hits were let out", crowd_blocks_held);
+  endtask
+
+  // HIT PORT CASES
+  // Each held hit goes out on port 0 with a copy on port 1 in the same cycle. The copy
+  // has the other bits and must be dropped, because the first hit has freed the record.
+  task automatic twin_hits(int tile);
+    wait_tile_issued(tile);
+    forever begin
+      int chosen;
+      int target;
+      pending_hit_t hit;
+      pending_hit_t twin;
+      chosen = -1;
+      foreach (hit_pending[index]) begin
+        if (chosen < 0 && hit_pending[index].block_key / 256 == tile) begin
+          chosen = index;
+        end
+      end
+      if (chosen < 0) begin
+        break;
+      end
+      hit = hit_pending[chosen];
+      hit_pending.delete(chosen);
+      hit.held = 0;
+      hit.due = 0;
+      hit.port = 0;
+      twin = hit;
+      twin.port = 1;
+      twin.hits = ~hit.hits;
+      twin.stray = 1;
+      twin.block_key = -1;
+      hit_pending.push_front(twin);
+      hit_pending.push_front(hit);
+      strays_sent++;
+      target = hits_taken + 2;
+      while (hits_taken < target) begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // Tile of single-pixel quads that visit the four blocks of each Morton step in turn,
+  // so that a block's record writes and hit lookups alternate
+  function automatic int interleaved_tile(int groups);
+    int number;
+    bit chosen [16];
+    int pixels [4][16];
+    number = tiles_pushed;
+    tiles_pushed++;
+    scene.clear_scene();
+    link_queue.push_back(scene.begin_word(8'(scene.stimulus_bits())));
+    for (int quartet = 0; quartet < 64; quartet++) begin
+      for (int member = 0; member < 4; member++) begin
+        for (int pixel = 0; pixel < 16; pixel++) begin
+          pixels[member][pixel] = pixel;
+        end
+        for (int pixel = 15; pixel > 0; pixel--) begin
+          int other;
+          int swap;
+          other = scene.stimulus_range(0, pixel);
+          swap = pixels[member][pixel];
+          pixels[member][pixel] = pixels[member][other];
+          pixels[member][other] = swap;
+        end
+      end
+      for (int group = 0; group < groups; group++) begin
+        for (int member = 0; member < 4; member++) begin
+          int pixel;
+          pixel = pixels[member][group];
+          if (group == groups - 1) begin
+            hold_coverage[number * 256 + morton_block(quartet * 4 + member)] = 16'd1 << pixel;
+          end
+          foreach (chosen[index]) begin
+            chosen[index] = index == pixel;
+          end
+          pixel_quad(morton_block(quartet * 4 + member), ((pixel / 4) / 2) * 2 + (pixel % 4) / 2, chosen);
+        end
+      end
+    end
+    link_queue.push_back(scene.end_word());
+    return number;
+  endfunction
+
+  task automatic test_hits();
+    int tile;
+    default_timing();
+    max_cycles = 150000;
+
+    // Full hit queues. The held hits of one bank come back on both ports, two a cycle and
+    // then one a cycle, while record writes to the same bank hold its record table.
+    for (int round = 0; round < 8; round++) begin
+      int bank;
+      int start;
+      int low;
+      int order;
+      bank = round % 4;
+      hold_banks = 4'b0001 << bank;
+      crowd_clear();
+      while (crowd_order.size() < 10) begin
+        int block;
+        block = bank_block(bank, scene.stimulus_range(0, 63));
+        if (crowd_groups[block] == 0) begin
+          crowd_groups[block] = 16;
+          crowd_order.push_back(block);
+        end
+      end
+      start = bank_queries[bank];
+      low = hit_ready_low_cycles;
+      void'(crowd_tile());
+      while (bank_queries[bank] - start < 48) begin
+        @(negedge clk);
+      end
+      order = 0;
+      foreach (hit_pending[index]) begin
+        if (int'(hit_pending[index].tag[9:8]) == bank) begin
+          hit_pending[index].held = 0;
+          hit_pending[index].due = round < 4 ? 0 : cycle + order;
+          hit_pending[index].port = order % 2;
+          order++;
+        end
+      end
+      hold_banks = 0;
+      drain();
+      if (hit_ready_low_cycles == low) begin
+        fail($sformatf("hit ready never fell with bank %0d's queue filling", bank));
+      end
+    end
+
+    // Twin hits in the same cycle, first with every record of every bank in use
+    for (int round = 0; round < 2; round++) begin
+      hold_all_hits = 1;
+      crowd_clear();
+      foreach (crowd_groups[block]) begin
+        crowd_groups[block] = round == 0 ? 4 : scene.stimulus_range(0, 3);
+      end
+      crowd_morton();
+      tile = crowd_tile();
+      twin_hits(tile);
+      drain();
+    end
+
+    // Stray hits to every record of every bank, a bank at a time so that its hit queue
+    // fills. Every record holds an older group, so a stray taken as a hit would write a
+    // slot that one of the next four tiles retires.
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int record = 0; record < 256; record++) begin
+        pending_hit_t hit;
+        hit.tag = 10'(bank * 256 + record);
+        hit.hits = 4'hF;
+        hit.due = 0;
+        hit.port = record % 2;
+        hit.held = 0;
+        hit.stray = 1;
+        hit.block_key = -1;
+        hit_pending.push_back(hit);
+        strays_sent++;
+      end
+    end
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      void'(push_tile(round % 2 ? STYLE_SPARSE : STYLE_PARTIAL, ORDER_MORTON, 1, 0, 0));
+    end
+    drain();
+
+    // Record write and hit lookup of one slot in the same cycle, in every slot. Hits come
+    // back after one cycle, so that each lands beside the next record write of its block,
+    // except the block's last, which waits for the block's retire request.
+    hit_latency_min = 1;
+    hit_latency_max = 1;
+    begin
+      int tiles [4];
+      for (int round = 0; round < 4; round++) begin
+        tiles[round] = interleaved_tile(8);
+      end
+      foreach (tiles[round]) begin
+        release_at_retire(tiles[round]);
+      end
+    end
+    hold_coverage.delete();
+    drain();
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1;
@@ -1958,6 +2396,9 @@ module palisade_tb;
     resets_done = 0;
     strays_taken = 0;
     strays_sent = 0;
+    foreach (bank_queries[bank]) begin
+      bank_queries[bank] = 0;
+    end
     total_queries = 0;
     total_words = 0;
     total_link_words = 0;
@@ -1992,6 +2433,8 @@ module palisade_tb;
       "malformed": test_malformed();
       "raster": test_raster();
       "random": test_random();
+      "crowd": test_crowd();
+      "hits": test_hits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

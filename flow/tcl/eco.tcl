@@ -18,14 +18,20 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only endpoints that miss are repaired, and hold is checked again after, since a resized driver can speed a
-# short path.
+# Threshold swaps come first. They keep every cell's footprint and pins, so the routing stands as it is. Only
+# endpoints that still miss get the general repair, whose new and moved cells are routed again. Hold is checked
+# again after, since a faster driver can break a short path.
 if {![info exists top_layer]} {
   set top_layer M6
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -start_incremental
-repair_timing -setup -setup_margin 3 -skip_last_gasp
+repair_timing -setup -setup_margin 3 -match_cell_footprint -skip_gate_cloning -skip_buffering -skip_pin_swap \
+  -skip_buffer_removal -skip_size_down -skip_last_gasp
+report_corners "after threshold swaps"
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 3 -skip_last_gasp
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 
@@ -35,7 +41,11 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    set same_cell [expr {[regsub {_75t_\w+$} $master {}] eq [regsub {_75t_\w+$} [lindex $now 0] {}]}]
+    if {$same_cell && [lrange $now 1 2] eq [list $x $y]} continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -53,8 +63,24 @@ global_route -end_incremental -congestion_report_file [file join $logs 9_eco_con
 
 # DETAILED ROUTE
 if {[dict size $touched]} {
+  # The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That net loses its
+  # wires as well, and the route starts again.
   set drc_report [file join $logs 9_eco_drc.rpt]
-  detailed_route -output_drc $drc_report -verbose 1
+  set stage_log [file join $logs [file rootname [file tail $::env(STAGE_OUT)]].log]
+  for {set attempt 0} {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {incr attempt} {
+    set file [open $stage_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+      error $message
+    }
+    set pin [string map {\\ {}} [lindex $pins end]]
+    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+    puts "ECO [$net getName] on $pin loses its wires too"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set markers 0
   set file [open $drc_report]
   foreach line [split [read $file] "\n"] {
