@@ -11,7 +11,7 @@ S1 and S2 are cases that the specification closes in its own sizing.
 
 Tests are runs of the one bench (``+test=NAME``), and runs of the flow where the case is physical.
 The test column names the run only.
-The bench results are from the signoff bench run of every level on the committed RTL, where all ten runs pass.
+The bench results are from the signoff bench run of every level on the committed RTL, where all twelve runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +94,21 @@ The bench results are from the signoff bench run of every level on the committed
      - ``+test=review`` (16 primitives in one block, count reaches 16)
 
 Checked and found sound: the field widths, the partition outlines at 47% and 51%, a record write reaching its bank before any hit for it, the 5-bit query count, the port budgets, the pin count on the west edge, the split of the IR drop between levels, and shift timing at 100 MHz.
+
+Open findings
+-------------
+
+B1 was found by the bench while it was being extended for the bank's saturating counts, and is not fixed in the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - case
+     - finding
+     - severity
+     - status
+   * - B1
+     - A block with more than 31 groups in flight saturates its query count, and its word is undefined by the interface. If its retire comes before its last hits land, those hits write its slot after the slot has been released. The next tile that uses the slot then retires the old bits instead of zeros.
+     - medium
+     - Reproduced on the committed RTL with a copy of the bench. Either the interface must state that the slot's next word is also undefined, or the bank must drop hits for a released slot. ``+test=crowd`` lands every hit of its saturated block before the tile closes, so it does not cover this case.

@@ -873,7 +873,10 @@ Pins
      - ``clk``, ``rst_n``, ``scan_*``
    * - ``match_bank`` (R0)
      - east, lower part
-     - every pin, nearest the array center
+     - ``hit_*``, ``bk_*``, ``tok_*``, nearest the array center
+   * - ``match_bank`` (R0)
+     - south
+     - ``ret_*``, ``clk``, ``rst_n``, ``scan_*``, toward the channel between the bank rows
 
 Bank macros
 ~~~~~~~~~~~

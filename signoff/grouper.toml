@@ -62,3 +62,23 @@ input_pct = [0.0, 70.0]
 output_pct = [0.0, 70.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["dr_data[157]", "dr_data[161]", "dr_data[162]", "dr_data[163]", "dr_data[164]", "dr_data[165]",
+  "dr_data[166]", "dr_data[167]", "dr_data[168]", "dr_data[169]", "dr_data[170]", "dr_data[171]", "dr_data[172]",
+  "dr_data[317]", "dr_data[318]", "dr_data[319]", "dr_data[321]", "dr_data[322]", "dr_data[323]", "dr_data[324]",
+  "dr_data[325]", "dr_data[326]", "dr_data[327]", "dr_data[328]", "dr_data[329]", "dr_data[330]", "dr_data[331]",
+  "dr_data[332]", "dr_data[477]", "dr_data[478]", "dr_data[479]", "dr_data[481]", "dr_data[482]", "dr_data[483]",
+  "dr_data[484]", "dr_data[485]", "dr_data[486]", "dr_data[487]", "dr_data[488]", "dr_data[489]", "dr_data[490]",
+  "dr_data[491]", "dr_data[492]", "dr_data[637]", "dr_data[638]", "dr_data[639]"]
+reason = "reserved sample bits and the kind and position fields of samples 1 to 3, which the interface leaves unread (Palisade-SVM interface, Quad)"
+
+[[allow]]
+what = "constant_output"
+names = ["ray_q_data[146]", "ray_q_data[147]", "ray_q_data[148]", "ray_q_data[149]", "ray_q_data[150]",
+  "ray_q_data[151]", "ray_q_data[152]", "ray_q_data[153]", "ray_q_data[154]", "ray_q_data[155]", "ray_q_data[156]",
+  "ray_q_data[157]", "ray_q_data[158]", "ray_q_data[159]", "ray_q_data[160]", "ray_q_data[161]", "ray_q_data[162]",
+  "ray_q_data[163]", "ray_q_data[164]", "ray_q_data[165]", "bk_data[32]", "bk_data[33]", "bk_data[34]",
+  "bk_data[35]", "bk_data[36]", "bk_data[37]", "bk_data[38]", "bk_data[39]"]
+reason = "the depth-split fields of the query and the record message, which the base revision drives as zero and the final revision fills"

@@ -52,7 +52,7 @@ PALISADE_BACKEND_SETTINGS := flow/tcl/corners.tcl flow/palisade/settings.tcl flo
                              flow/sdc/palisade_func.sdc $(VIEW_FILES)
 
 .PHONY: palisade palisade-synth palisade-floorplan palisade-pdn palisade-scan palisade-place palisade-report \
-        palisade-cts palisade-route palisade-final palisade-gds
+        palisade-cts palisade-route palisade-eco palisade-final palisade-gds
 palisade: palisade-gds
 
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4, which has no scan twin, is barred on the command line.
@@ -97,9 +97,17 @@ palisade-route: palisade-cts
 	@$(STAGE) build/palisade/5_route.odb build/palisade/4_cts.odb flow/tcl/route.tcl \
 	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,4_cts.odb,5_route.odb) flow/tcl/route.tcl
 
-palisade-final: palisade-route
-	@$(STAGE) build/palisade/6_final.odb build/palisade/5_route.odb flow/tcl/finish.tcl \
-	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,5_route.odb,6_final.odb) flow/tcl/finish.tcl
+# Timing repair on the routed database with extracted parasitics, as in the partitions
+palisade-eco: palisade-route
+	@$(STAGE) build/palisade/5_route.spef build/palisade/5_route.odb flow/tcl/extract.tcl -- \
+	  $(call PALISADE_BACKEND,5_route.odb,5_route.spef) flow/tcl/extract.tcl
+	@$(STAGE) build/palisade/5_eco.odb build/palisade/5_route.odb build/palisade/5_route.spef flow/tcl/eco.tcl \
+	  $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_route.spef \
+	  $(call PALISADE_BACKEND,5_route.odb,5_eco.odb) flow/tcl/eco.tcl
+
+palisade-final: palisade-eco
+	@$(STAGE) build/palisade/6_final.odb build/palisade/5_eco.odb flow/tcl/finish.tcl \
+	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,5_eco.odb,6_final.odb) flow/tcl/finish.tcl
 
 palisade-gds: palisade-final gds-grouper gds-match_bank
 	@$(STAGE) build/palisade/6_final.gds build/palisade/6_final.odb build/palisade/6_final.def flow/tcl/gds.tcl \

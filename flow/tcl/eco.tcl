@@ -18,14 +18,18 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Threshold swaps come first. They keep every cell's footprint and pins, so the routing stands as it is. Only
-# endpoints that still miss get the general repair, whose new and moved cells are routed again. Hold is checked
-# again after, since a faster driver can break a short path.
+# Threshold swaps come first. They keep every cell's footprint and pins, so only their own nets are routed
+# again. Endpoints that still miss get the general repair, whose new and moved cells are routed again as well.
+# Hold is checked again after, since a faster driver can break a short path.
 if {![info exists top_layer]} {
   set top_layer M6
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -start_incremental
+
+# Long port wires that the placement estimate underrated break the slew limit on the extracted wires.
+repair_design -slew_margin 5
+
 repair_timing -setup -setup_margin 3 -match_cell_footprint -skip_gate_cloning -skip_buffering -skip_pin_swap \
   -skip_buffer_removal -skip_size_down -skip_last_gasp
 report_corners "after threshold swaps"
@@ -51,6 +55,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# A resized cell's nets lose their wires in the resizer, threshold swaps included.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    dict set touched [$net getName] $net
   }
 }
 puts "ECO [dict size $touched] nets to route again"
