@@ -98,7 +98,7 @@ signoff: palisade-gds
 include flow/palisade/palisade.mk
 
 # PROJECT CHECKS
-include scripts/simulation.mk scripts/targets.mk
+include scripts/simulation.mk scripts/targets.mk scripts/flat_timing.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -782,28 +782,45 @@ Outlines
 * At 0.11 um2 a cell this gives about 51 x 102 um for the grouper and 76 x 76 um for the bank, and a die of about 250 um. These are estimates.
 * Gaps between neighbouring partitions, and between a partition and the die edge, are channels of at most 12 um. The open region (north band and the space below the grouper) holds the top's own logic, the keep-out and decap.
 
-The outlines below (runs R11 to R13) come from the synthesis at ``OPEN_GROUPS`` = 8 and the starting utilizations, with 1.08 um between core and die on every side.
-They are fixed at RTL freeze.
+RTL freeze
+^^^^^^^^^^
 
-.. list-table:: Derived outlines
+The RTL is frozen at commit f1f2c6f, the tree on which every level was taken to GDS (runs R15 to R19).
+After freeze an RTL change needs a reason from a report, a review finding or a failing test, and is made as an ECO.
+Review finding B1 (*Palisade-SVM design review*, Open findings) is such a reason and is not applied yet.
+
+The outlines are fixed with it.
+Each partition's core is its measured cell and macro area after synthesis, over its starting utilization, at the aspect of the rules above and rounded up to the site and row grid.
+The die adds 1.08 um on every side.
+The top's die holds the grouper and two bank columns with channels of at most 12 um, and its core stands two rows in from the die edge.
+
+.. list-table:: Outlines at RTL freeze
    :header-rows: 1
 
    * - level
+     - cell and macro area (um2)
+     - utilization
+     - core (um)
      - die (um)
      - die area (um2)
-     - note
    * - ``grouper``
-     - 77.49 x 152.82
+     - 5,333.5
+     - 47%
+     - 75.330 x 150.660
+     - 77.490 x 152.820
      - 11,842
-     - core 2:1 at 47%
    * - ``match_bank``
-     - 83.862 x 83.97
+     - 3,403.9
+     - 51%
+     - 81.702 x 81.810
+     - 83.862 x 83.970
      - 7,042
-     - square to the row grid, 51% counting macros
    * - ``palisade``
-     - 281.34 x 281.34
+     - partitions and 9,594 own cells
+     -
+     - 280.260 x 280.260
+     - 281.340 x 281.340
      - 79,152
-     - grouper and two bank columns with channels of at most 12 um, rounded to the row grid
 
 Placement
 ~~~~~~~~~

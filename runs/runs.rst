@@ -144,6 +144,42 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 21,369 cells, 56.9% utilization, 7,042 um2 die
+   * - R15
+     - ``match_bank``, rebuilt in the committed flow with the ECO stage, full ``signoff run``
+     - GDS, SIGNOFF PASS
+     - +3.95 (flow, extracted)
+     - 0
+     - +6.05 (FF)
+     - 0
+     - 0
+     - 21,369 cells, 56.9% utilization
+   * - R16
+     - ``grouper``, committed flow, full ``signoff run``
+     - GDS, SIGNOFF FAIL (open nets, port slew)
+     - -3.80 routed, +5.24 after threshold swaps (flow)
+     - 0
+     - +10.60 (FF, flow), +3.3 (sign-off)
+     - 0
+     - 0
+     - 47,128 cells, 59.4% utilization
+   * - R17
+     - ``palisade``, first tree, then partitions balanced one by one
+     - clock tree
+     - -11.9, then +4.6
+     - -22.6, then 0
+     - +14.5 (FF)
+     -
+     -
+     -
+   * - R18
+     - ``palisade``, routed on the views of R15 and R16, full ``signoff run``
+     - GDS, SIGNOFF FAIL (V6 spacing, setup, levels)
+     - +3.92 (flow), -2.0 (sign-off)
+     - 0 (flow)
+     - +8.61 (FF)
+     - 0
+     - 0 router, 20,444 V6 spacing in sign-off
+     - 12,065 own cells, 41,661 um2, 53% utilization
 
 Records
 -------
@@ -152,8 +188,9 @@ Records
 * ``r03_match_loop.rst``: the grouper's match loop from -217 ps to within the placement limit (R03, R04, R07).
 * ``r08_top_floorplan.rst``: the top's die and partition placement (R08, R09).
 * ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10, R14).
+* ``r15_first_full_pass.rst``: every level to GDS and full sign-off, the ECO stage, the top's clock balance and flat timing (R15 to R18).
 
-``signoff.csv`` holds the main figures of R14, written by ``signoff run signoff/match_bank.toml --record``; the record check compares later runs with it.
-Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``.
-Worst paths of R11, R12 and R13 and the sign-off summary of R10 are in ``excerpts/``.
+``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R15, R16 and R18.
+Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` (R16), ``match_bank_final.png`` (R15) and ``palisade_final.png`` (R18).
+Worst paths of R11, R12, R13 and R16 and the sign-off summaries of R10, R14, R15, R16 and R18 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

@@ -16,12 +16,16 @@ step() {
   return 1
 }
 
-# SOURCES: lock, design, bench and mutants at every level
+# SOURCES: lock, design, bench, mutants and coverage at every level
+# The levels run side by side, three cores each, since one after another they took about half an hour.
 sources() {
   local level
   for level in palisade grouper match_bank; do
-    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "build/ci/signoff_$level"
+    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j 3 \
+      --out "build/ci/signoff_$level" > "build/ci/sources_$level.out" &
   done
+  wait
+  cat build/ci/sources_*.out
 }
 
 # FLOW: partitions to placement, checks, views, top synthesis, early sign-off

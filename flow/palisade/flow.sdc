@@ -5,3 +5,8 @@ source [file join [file dirname [info script]] .. sdc palisade_func.sdc]
 # Functional mode holds scan_en low, and shifting runs at 10 ns, so setup from the enable at the main clock is no
 # path of any mode. It is cut here for repair only. Hold from it stays, so that shift paths get their buffers.
 set_false_path -setup -from [get_ports scan_en]
+
+# Flat timing counts the port budgets from the mean of every register, the partitions' included, and read the
+# top's port paths up to 15 ps worse than the partitions' views do. The flow repairs with that much more setup
+# uncertainty.
+set_clock_uncertainty -setup 42 [get_clocks clk]

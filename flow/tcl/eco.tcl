@@ -27,8 +27,28 @@ if {![info exists top_layer]} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -start_incremental
 
-# Long port wires that the placement estimate underrated break the slew limit on the extracted wires.
-repair_design -slew_margin 5
+# PORT SLEW
+# A port buffer that the placer drew toward its logic can drive a long wire to its pin, which the placement
+# estimate underrated. Each one within 5% of the libraries' 320 ps slew limit on the extracted wires gets the
+# next stronger buffer.
+# The general repair_design also resizes many cells whose wires then go, and cost the bank 6 ps of setup.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set driver {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $driver] != 1 || [get_property $driver slew_max] < 0.95 * 320} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  set steps {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f}
+  if {![dict exists $steps [lindex [split $master _] 0]]} continue
+  set stronger [dict get $steps [lindex [split $master _] 0]]
+  puts "ECO [$bterm getName] at [format %.0f [get_property $driver slew_max]] ps, $master to $stronger"
+  $inst swapMaster [[ord::get_db] findMaster [regsub {^[^_]+} $master $stronger]]
+}
 
 repair_timing -setup -setup_margin 3 -match_cell_footprint -skip_gate_cloning -skip_buffering -skip_pin_swap \
   -skip_buffer_removal -skip_size_down -skip_last_gasp
@@ -84,8 +104,13 @@ if {[dict size $touched]} {
     if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
       error $message
     }
-    set pin [string map {\\ {}} [lindex $pins end]]
-    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+    # The database keeps the netlist's escapes in instance names, the log may not.
+    set pin [lindex $pins end]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
     puts "ECO [$net getName] on $pin loses its wires too"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
