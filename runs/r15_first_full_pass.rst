@@ -26,6 +26,11 @@ It took four tries to get right, and each failure is worth keeping:
 * Threshold swaps alone brought the grouper to +5.24 ps, but sign-off found three open nets. The resizer strips the wires of every cell it swaps, and our list of nets to route left out cells whose footprint had not changed. The ECO now routes every net left without wires.
 * Sign-off also found three output pins over the 320 ps slew limit (``ray_q_data[4]`` at 368 ps), whose port buffers stand over 130 um from their pins. A general ``repair_design`` in the ECO resized 42 bank cells and cost the bank 6 ps of setup (+3.95 to -2.20 ps), so only the port buffers near the limit are swapped for stronger ones.
 
+The last try on the grouper swapped the three port buffers for BUFx4f and routed 18 nets again.
+The router stopped three times with DRT-1231 on untouched flops (``SE``, ``SI`` and ``D`` pins), each time after a full pass of about 9 minutes, and after the third restart it settled at 1,103 markers (1,076 of them metal spacing on M1 and M2) for 64 iterations, 73 minutes in all.
+The grouper therefore stays at its R16 database, and the ECO stage now fails when its route leaves any marker.
+The next attempt is a full detailed route from the guides with every wire removed, which took about 35 minutes in the grouper's own route stage.
+
 Top clock
 ---------
 

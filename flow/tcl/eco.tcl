@@ -125,6 +125,9 @@ if {[dict size $touched]} {
   }
   close $file
   puts "DRC $markers markers after the ECO's detailed route"
+  if {$markers > 0} {
+    error "the ECO's detailed route left $markers markers"
+  }
 }
 check_antennas
 

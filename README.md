@@ -7,7 +7,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 ![Routed top level (run R18)](runs/palisade_final.png)
 
 The design is **not signed off**. Every level has been taken to GDS in the committed flow and through a full `signoff run` in both modes at SS, TT and FF (runs R15 to R18, runs/r15_first_full_pass.rst).
-The match bank gives SIGNOFF PASS (R15). The grouper's run (R16) failed on three open nets and three output slews, which the ECO stage has been changed to mend; that rerun had not finished when this was written. The top's run (R18) failed on V6 spacing in its grid, 2 ps of setup at a shading port, and its partitions' own results; the fixes are committed but not yet run. The RTL is frozen at commit f1f2c6f (doc/spec.rst, RTL freeze).
+The match bank gives SIGNOFF PASS (R15). The grouper's run (R16) failed on three open nets and three output slews. The ECO stage was changed to mend both, but its incremental route on the grouper ended at 1,103 markers, so the grouper stays at R16 and a full detailed route from the guides is the next attempt. The top's run (R18) failed on V6 spacing in its grid, 2 ps of setup at a shading port, and its partitions' own results; the fixes are committed but not yet run. The RTL is frozen at commit f1f2c6f (doc/spec.rst, RTL freeze).
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.95 ps setup (signoff PASS); grouper +8.2 ps before its ECO rerun; top -2.0 ps | R15, R16, R18 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.95 ps setup (SIGNOFF PASS); grouper +8.2 ps (R16, with three open nets); top -2.0 ps | R15, R16, R18 |
 | hold | 8 ps uncertainty, all corners | bank +8.8 ps, grouper +3.3 ps, top passes | R15, R16, R18 |
 | scan shift clock | 10 ns, asynchronous | shift mode passes at every level | R15, R16, R18 |
 | I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; the top misses 2.0 ps at `shd_ready` | R18 |
