@@ -18,20 +18,41 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Threshold swaps come first. They keep every cell's footprint and pins, so only their own nets are routed
-# again. Endpoints that still miss get the general repair, whose new and moved cells are routed again as well.
-# Hold is checked again after, since a faster driver can break a short path.
+# Threshold swaps come first, made on the database itself before the router's incremental mode starts. A swap
+# keeps the cell's footprint and pins, so every wire stays valid and no net is routed again. (The resizer's own
+# swaps run inside the incremental global route, whose callback strips the nets of each swapped cell, and the
+# grouper's incremental detailed route of those nets did not converge: see runs/runs.rst, R19.) Only what the
+# swaps leave goes to the general repair, whose new, resized and moved cells are routed again.
 if {![info exists top_layer]} {
   set top_layer M6
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-global_route -start_incremental
+
+# The fastest threshold flavour of a cell with the same footprint, or nothing if it is already the fastest
+proc fastest_twin {master} {
+  if {![regexp {^(.*_75t_)(L|R|SL)$} $master -> stem flavour] || $flavour eq "SL"} {
+    return {}
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} {
+    return {}
+  }
+  return $twin
+}
+
+proc swap_to {inst twin reason} {
+  puts "ECO [$inst getName] [[$inst getMaster] getName] to [$twin getName] ($reason)"
+  $inst swapMaster $twin
+}
 
 # PORT SLEW
 # A port buffer that the placer drew toward its logic can drive a long wire to its pin, which the placement
-# estimate underrated. Each one within 5% of the libraries' 320 ps slew limit on the extracted wires gets the
-# next stronger buffer.
+# estimate underrated. Each one within 5% of the libraries' 320 ps slew limit on the extracted wires first takes
+# its fastest threshold flavour. Where that leaves it within 2% of the limit (the extracted wires here gave the
+# same slew as sign-off's on R16), it takes the next stronger buffer instead, which is routed again.
 # The general repair_design also resizes many cells whose wires then go, and cost the bank 6 ps of setup.
+set port_limit 320
+set upsize {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
   set driver {}
@@ -40,94 +61,171 @@ foreach bterm [$block getBTerms] {
       set driver [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  if {[llength $driver] != 1 || [get_property $driver slew_max] < 0.95 * 320} continue
+  if {[llength $driver] != 1 || [get_property $driver slew_max] < 0.95 * $port_limit} continue
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set master [[$inst getMaster] getName]
-  set steps {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f}
-  if {![dict exists $steps [lindex [split $master _] 0]]} continue
-  set stronger [dict get $steps [lindex [split $master _] 0]]
-  puts "ECO [$bterm getName] at [format %.0f [get_property $driver slew_max]] ps, $master to $stronger"
-  $inst swapMaster [[ord::get_db] findMaster [regsub {^[^_]+} $master $stronger]]
-}
-
-repair_timing -setup -setup_margin 3 -match_cell_footprint -skip_gate_cloning -skip_buffering -skip_pin_swap \
-  -skip_buffer_removal -skip_size_down -skip_last_gasp
-report_corners "after threshold swaps"
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 3 -skip_last_gasp
-}
-repair_timing -hold -hold_margin 5
-detailed_placement
-
-# NETS TO ROUTE AGAIN
-# Every net on a new, resized or moved cell loses its wires, so the router connects it afresh.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y
-    set same_cell [expr {[regsub {_75t_\w+$} $master {}] eq [regsub {_75t_\w+$} [lindex $now 0] {}]}]
-    if {$same_cell && [lrange $now 1 2] eq [list $x $y]} continue
+  set slew [get_property $driver slew_max]
+  set twin [fastest_twin $master]
+  if {$twin ne ""} {
+    swap_to $inst $twin "[$bterm getName] at [format %.0f $slew] ps"
+    set slew [get_property $driver slew_max]
+    puts "ECO [$bterm getName] now at [format %.0f $slew] ps"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+  if {$slew >= 0.98 * $port_limit} {
+    lappend upsize $bterm $inst
+  }
+}
+
+# SETUP BY THRESHOLD SWAPS
+# The worst path's slowest stage that is not yet of the fastest flavour takes it, until the worst slack clears
+# the margin. Clock tree cells are left alone, since they would move the tree's balance.
+proc setup_swaps {margin limit} {
+  set count 0
+  while {$count < $limit} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+    if {![llength $ends] || [get_property [lindex $ends 0] slack] >= $margin} {
+      break
+    }
+    set slowest {}
+    set slowest_delay -1
+    set previous {}
+    foreach point [get_property [lindex $ends 0] points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        set twin [fastest_twin [[$inst getMaster] getName]]
+        if {$twin ne "" && $net ne "NULL" && [$net getSigType] ne "CLOCK" && $arrival - $previous > $slowest_delay} {
+          set slowest [list $inst $twin]
+          set slowest_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {![llength $slowest]} {
+      break
+    }
+    swap_to {*}$slowest "worst path at [format %.2f [get_property [lindex $ends 0] slack]] ps"
+    incr count
+  }
+  return $count
+}
+set hold_before [sta::worst_slack_cmd min]
+puts "ECO [setup_swaps 3 200] threshold swaps for setup"
+report_corners "after threshold swaps"
+
+# GENERAL REPAIR
+# Needed when setup still misses, when the swaps broke a hold path that held before, or for port buffers that
+# must grow. Everything it changes is routed again below.
+set general [expr {[sta::worst_slack_cmd max] < 0 || [llength $upsize]
+  || ([sta::worst_slack_cmd min] < 5 && [sta::worst_slack_cmd min] < $hold_before)}]
+if {$general} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  set steps {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f}
+  foreach {bterm inst} $upsize {
+    set master [[$inst getMaster] getName]
+    set size [lindex [split $master _] 0]
+    if {[dict exists $steps $size]} {
+      set stronger [[ord::get_db] findMaster [regsub {^[^_]+} $master [dict get $steps $size]]]
+      swap_to $inst $stronger "[$bterm getName] still near the limit"
+    }
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 3 -skip_last_gasp
+  }
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+}
+
+if {$general} {
+  # NETS TO ROUTE AGAIN
+  # Every net on a new, resized or moved cell loses its wires, so the router connects it afresh.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      set same_cell [expr {[regsub {_75t_\w+$} $master {}] eq [regsub {_75t_\w+$} [lindex $now 0] {}]}]
+      if {$same_cell && [lrange $now 1 2] eq [list $x $y]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # A resized cell's nets lose their wires in the resizer, threshold swaps included.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
       dict set touched [$net getName] $net
     }
   }
-}
-# A resized cell's nets lose their wires in the resizer, threshold swaps included.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-    dict set touched [$net getName] $net
-  }
-}
-puts "ECO [dict size $touched] nets to route again"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file [file join $logs 9_eco_congestion.rpt]
-
-# DETAILED ROUTE
-if {[dict size $touched]} {
-  # The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That net loses its
-  # wires as well, and the route starts again.
-  set drc_report [file join $logs 9_eco_drc.rpt]
-  set stage_log [file join $logs [file rootname [file tail $::env(STAGE_OUT)]].log]
-  for {set attempt 0} {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {incr attempt} {
-    set file [open $stage_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-      error $message
-    }
-    # The database keeps the netlist's escapes in instance names, the log may not.
-    set pin [lindex $pins end]
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    puts "ECO [$net getName] on $pin loses its wires too"
+  puts "ECO [dict size $touched] nets to route again"
+  dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set markers 0
-  set file [open $drc_report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
+  global_route -end_incremental -congestion_report_file [file join $logs 9_eco_congestion.rpt]
+
+  # DETAILED ROUTE
+  if {[dict size $touched]} {
+    # The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That net loses its
+    # wires as well, and the route starts again.
+    set drc_report [file join $logs 9_eco_drc.rpt]
+    set stage_log [file join $logs [file rootname [file tail $::env(STAGE_OUT)]].log]
+    for {set attempt 0} {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {incr attempt} {
+      set file [open $stage_log]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+      close $file
+      if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+        error $message
+      }
+      # The database keeps the netlist's escapes in instance names, the log may not.
+      set pin [lindex $pins end]
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      puts "ECO [$net getName] on $pin loses its wires too"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set markers 0
+    set file [open $drc_report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $file
+    puts "DRC $markers markers after the ECO's detailed route"
+    if {$markers > 0} {
+      error "the ECO's detailed route left $markers markers"
     }
   }
-  close $file
-  puts "DRC $markers markers after the ECO's detailed route"
-  if {$markers > 0} {
-    error "the ECO's detailed route left $markers markers"
+} else {
+  # Nothing was routed again: every signal net must still have its wires.
+  set bare 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      puts "ECO [$net getName] has no wires"
+      incr bare
+    }
   }
+  if {$bare} {
+    error "$bare nets lost their wires in the threshold swaps"
+  }
+  puts "ECO threshold swaps only; no net routed again"
 }
 check_antennas
 
