@@ -6,13 +6,13 @@ grouper,core_area_um2,11349.2
 grouper,die_area_um2,11842
 grouper,excepted_endpoints,0
 grouper,exceptions,2
-grouper,hold_slack_ns,0.003285
+grouper,hold_slack_ns,0.002849
 grouper,period_ns,0.909
-grouper,power_mw,12.21
-grouper,setup_slack_ns,0.008163
+grouper,power_mw,12.2106
+grouper,setup_slack_ns,0.004279
 grouper,synth_cells,38264
 grouper,timed_endpoints,28994
-grouper,wire_length_um,354691
+grouper,wire_length_um,354787
 match_bank,bench_hit_to_word_cycles,7
 match_bank,bench_quad_rate_pct,99.89
 match_bank,cell_area_um2,2863.79
