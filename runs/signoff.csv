@@ -15,30 +15,30 @@ grouper,timed_endpoints,28994
 grouper,wire_length_um,354787
 match_bank,bench_hit_to_word_cycles,7
 match_bank,bench_quad_rate_pct,99.89
-match_bank,cell_area_um2,2863.79
+match_bank,cell_area_um2,2863.76
 match_bank,core_area_um2,6684.04
 match_bank,die_area_um2,7041.89
 match_bank,excepted_endpoints,0
 match_bank,exceptions,2
-match_bank,hold_slack_ns,0.00881
+match_bank,hold_slack_ns,0.008767
 match_bank,period_ns,0.909
-match_bank,power_mw,31.0648
-match_bank,setup_slack_ns,0.003955
+match_bank,power_mw,31.0647
+match_bank,setup_slack_ns,0.003007
 match_bank,synth_cells,20117
 match_bank,timed_endpoints,12364
-match_bank,wire_length_um,133690
+match_bank,wire_length_um,133689
 palisade,bench_hit_to_word_cycles,7
 palisade,bench_quad_rate_pct,99.89
-palisade,cell_area_um2,1414.26
+palisade,cell_area_um2,1411.3
 palisade,core_area_um2,78545.7
 palisade,die_area_um2,79152.2
 palisade,excepted_endpoints,12
 palisade,exceptions,8
-palisade,hold_slack_ns,0.013028
+palisade,hold_slack_ns,0.013228
 palisade,max_delays_ns,10.909
 palisade,period_ns,0.909
-palisade,power_mw,16.3039
-palisade,setup_slack_ns,-0.001998
+palisade,power_mw,16.2963
+palisade,setup_slack_ns,0.029561
 palisade,synth_cells,9704
 palisade,timed_endpoints,6527
-palisade,wire_length_um,106871
+palisade,wire_length_um,107640
