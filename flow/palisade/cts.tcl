@@ -19,11 +19,108 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -
   -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# BALANCE ESTIMATE
+# The balancing below reads wires at M7's resistance and capacitance, signal nets included, since the feeds to the
+# partitions' clock pins are not clock nets to the estimator. On the routed top of R21 the default estimate read
+# the grouper's 150 um feed 41 ps slow and put its registers 31 ps early; M7's figures gave every partition's
+# offset from the top's registers within 7 ps of extraction.
+set_wire_rc -signal -layer M7
+set_wire_rc -clock -layer M7
 estimate_parasitics -placement
 
-# CLOCK ROOT
-# The clock multiplexer comes out of synthesis at the smallest drive. The net behind it is the root of both trees.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set dbu [$block getDbUnitsPerMicron]
+
+# BRANCH BUFFERS AT THEIR LOADS
+# The tree builder stands each branch buffer of the register tree at the tap of its quadrant, but the top's
+# registers lie in a band and a column. A branch whose leaves sit far from its tap ran its wire out and back, and
+# put 110 ps between the top's registers. Each branch buffer moves to the centre of its loads, lowest level first.
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+_\d+_clk_root_regs$} [$inst getName] -> depth]} {
+    lappend branches [list $depth $inst]
+  }
+}
+foreach branch [lsort -integer -decreasing -index 0 $branches] {
+  set inst [lindex $branch 1]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# REGISTER NETS
+# A register net far from the tree, such as the reset synchronizer's at the south edge, still arrives late. The
+# repeaters toward it then take the clock one tree level higher. A register net that the tree builder hung on a
+# branch arrives early, and its registers get a buffer of their own. Both bounds are 20 ps from the median.
+proc register_nets {} {
+  set nets {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend nets [[$iterm getNet] getName] $pin
+    }
+  }
+  set arrivals {}
+  dict for {name pins} $nets {
+    dict set arrivals $name [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  puts [format "CTS register nets %d, arrival %.1f to %.1f ps" [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  return [list $nets $arrivals [lindex $sorted [expr {[llength $sorted] / 2}]]]
+}
+
+lassign [register_nets] nets arrivals median
+dict for {name arrival} $arrivals {
+  if {$arrival <= $median + 20} continue
+  set head [driver_of [$block findNet $name]]
+  while {![regexp {^clkbuf_(\d+_\d+_\d+|0)_clk_root_regs$} [[driver_of [[$head findITerm A] getNet]] getName]]} {
+    set head [driver_of [[$head findITerm A] getNet]]
+  }
+  set upper [[[driver_of [[$head findITerm A] getNet]] findITerm A] getNet]
+  puts [format "CTS %s at %.1f ps: %s moves up to %s" $name $arrival [$head getName] [$upper getName]]
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $upper
+}
+estimate_parasitics -placement
+
+set index 0
+dict for {name arrival} $arrivals {
+  if {$arrival >= $median - 20} continue
+  set pins [dict get $nets $name]
+  set locations [lmap pin $pins {[[sta::sta_to_db_pin $pin] getInst] getLocation}]
+  set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / double([llength $locations]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / double([llength $locations]) / $dbu}]
+  puts [format "CTS %s at %.1f ps: %d registers get a buffer" $name $arrival [llength $pins]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_register_$index -net_name clknet_register_$index
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+register_nets
+
+# CLOCK ROOT
+# The clock multiplexer comes out of synthesis at the smallest drive and a slow threshold, which took 110 ps at SS.
+# It takes the x2 drive of the fastest flavour. The net behind it is the root of both trees.
 set root_net [[[$block findInst u_grouper] findITerm clk] getNet]
 while 1 {
   set driver [lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -32,11 +129,28 @@ while 1 {
   set root_net [[$driver_inst findITerm A] getNet]
 }
 set mux_master [[$driver_inst getMaster] getName]
-set stronger [[ord::get_db] findMaster [regsub {x1_} $mux_master {x2_}]]
+set stronger [[ord::get_db] findMaster [regsub {_75t_\w+$} [regsub {x1_} $mux_master {x2_}] _75t_SL]]
 if {$stronger ne "NULL" && $stronger ne [$driver_inst getMaster]} {
   $driver_inst swapMaster $stronger
 }
 puts "CTS root net [$root_net getName] behind [$driver_inst getName] ([[$driver_inst getMaster] getName])"
+
+# The multiplexer's scan clock input came from a gate near the south edge, about 100 um away, and reached 323 ps of
+# slew at SS in R21. An input whose driver is no buffer and stands over 50 um away gets a BUFx12 beside that driver.
+estimate_parasitics -placement
+foreach iterm [$driver_inst getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set source [driver_of [$iterm getNet]]
+  if {$source eq "NULL" || [string match BUF* [[$source getMaster] getName]]} continue
+  lassign [$source getLocation] x y
+  lassign [$driver_inst getLocation] mux_x mux_y
+  if {abs($x - $mux_x) + abs($y - $mux_y) < 50 * $dbu} continue
+  set pin [[$iterm getMTerm] getName]
+  puts "CTS [$driver_inst getName]/$pin gets a buffer beside [$source getName]"
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$driver_inst getName]/$pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_mux_$pin \
+    -net_name clknet_mux_$pin
+}
 
 # Late clock arrival of a rising edge at a pin at the slow corner, in ps
 proc rise_arrival {pin} {
@@ -136,15 +250,6 @@ foreach inst [$block getInsts] {
 
 # A partition still late after that moves the top's own tree: buffers go in front of the register tree's head, the
 # cell that the root drives toward the top's registers, and the early partitions then get buffers again.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 set latest 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -188,9 +293,11 @@ if {$steps > 0} {
 report_balance
 
 # CONSTRAINTS AFTER THE TREE
-# Port delays now count from the top registers' mean clock arrival.
+# Port delays now count from the top registers' mean clock arrival. Repair goes back to the platform's estimate.
 set ::clock_tree_built 1
 read_sdc [file join flow $level flow.sdc]
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners "before repair"
 
