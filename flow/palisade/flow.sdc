@@ -10,3 +10,8 @@ set_false_path -setup -from [get_ports scan_en]
 # top's port paths up to 15 ps worse than the partitions' views do. The flow repairs with that much more setup
 # uncertainty.
 set_clock_uncertainty -setup 42 [get_clocks clk]
+
+# The partitions' views give their pins no transition limit, although a library cell with the 320 ps limit stands
+# behind each, and the top's long wires reached 450 ps there (R20). The estimate before extraction also read the
+# top's own worst pins 15 ps low. The flow holds every pin of the top, the partitions' included, to 290 ps.
+set_max_transition 290 [current_design]
