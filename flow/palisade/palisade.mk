@@ -97,12 +97,14 @@ palisade-route: palisade-cts
 	@$(STAGE) build/palisade/5_route.odb build/palisade/4_cts.odb flow/tcl/route.tcl \
 	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,4_cts.odb,5_route.odb) flow/tcl/route.tcl
 
-# Timing repair on the routed database with extracted parasitics, as in the partitions
+# Timing repair on the routed database with extracted parasitics, as in the partitions. Flat timing of R22 read a
+# bank-to-top path 24 ps worse than the views did, since a bank's clock pin sees the slew of a long top wire that
+# its view leaves out, so threshold swaps go on until the views show 30 ps.
 palisade-eco: palisade-route
 	@$(STAGE) build/palisade/5_route.spef build/palisade/5_route.odb flow/tcl/extract.tcl -- \
 	  $(call PALISADE_BACKEND,5_route.odb,5_route.spef) flow/tcl/extract.tcl
 	@$(STAGE) build/palisade/5_eco.odb build/palisade/5_route.odb build/palisade/5_route.spef flow/tcl/eco.tcl \
-	  $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_route.spef \
+	  $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_route.spef ECO_SETUP_MARGIN=30 \
 	  $(call PALISADE_BACKEND,5_route.odb,5_eco.odb) flow/tcl/eco.tcl
 
 palisade-final: palisade-eco

@@ -78,7 +78,8 @@ foreach bterm [$block getBTerms] {
 
 # SETUP BY THRESHOLD SWAPS
 # The worst path's slowest stage that is not yet of the fastest flavour takes it, until the worst slack clears
-# the margin. Clock tree cells are left alone, since they would move the tree's balance.
+# the margin, 3 ps unless the stage gives another. Clock tree cells are left alone, since they would move the
+# tree's balance.
 proc setup_swaps {margin limit} {
   set count 0
   while {$count < $limit} {
@@ -112,7 +113,11 @@ proc setup_swaps {margin limit} {
   return $count
 }
 set hold_before [sta::worst_slack_cmd min]
-puts "ECO [setup_swaps 3 200] threshold swaps for setup"
+set setup_margin 3
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+puts "ECO [setup_swaps $setup_margin 200] threshold swaps for setup"
 report_corners "after threshold swaps"
 
 # GENERAL REPAIR
