@@ -125,6 +125,28 @@ report_corners "after threshold swaps"
 # must grow. Everything it changes is routed again below.
 set general [expr {[sta::worst_slack_cmd max] < 0 || [llength $upsize]
   || ([sta::worst_slack_cmd min] < 5 && [sta::worst_slack_cmd min] < $hold_before)}]
+
+# ROUTER MARKERS
+# A signal net in a marker that the route stage's last iteration left is routed again as well.
+set route_report [file join $logs 9_route_drc.rpt]
+if {![file exists $route_report]} {
+  error "the route stage's marker report $route_report is missing"
+}
+set file [open $route_report]
+set marked {}
+foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marked $name $net
+      }
+    }
+  }
+}
+close $file
+puts "ECO [dict size $marked] nets in the route stage's markers"
+set general [expr {$general || [dict size $marked]}]
 if {$general} {
   set before {}
   foreach inst [$block getInsts] {
@@ -172,6 +194,7 @@ if {$general} {
       dict set touched [$net getName] $net
     }
   }
+  set touched [dict merge $touched $marked]
   puts "ECO [dict size $touched] nets to route again"
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
