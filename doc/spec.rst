@@ -937,6 +937,8 @@ Each partition may drop 1.5% per rail and the top 1.5% per rail, so the two add 
      - rails and straps up to M6, macros joined from M5, supply pins on M6
 
 The top's rails and straps below M5 stop at the edge of the keep-out.
+The top's straps stand at a pitch of 5.4 um on M7 and 10.8 um on M8 and M9, since the partitions draw about 136 mW through them.
+At twice those pitches the drop into the banks was 2.7% (R21).
 
 For IR analysis each macro is taken at a fixed power.
 
@@ -957,7 +959,7 @@ For IR analysis each macro is taken at a fixed power.
      - 24 mW
 
 The cells' power comes from the activity of the bench's sustained workload.
-Power has not been run yet, because it needs the routed netlist.
+Sign-off reads each partition's power from its own run: 31.1 mW for each bank and 12.2 mW for the grouper (R19).
 
 Clock trees
 -----------
@@ -967,10 +969,16 @@ The tree builder would give the SRAMs a macro tree of their own, clocked well aw
 Each SRAM clock pin therefore leaves the clock net before the tree is built and gets its own buffer on the nearest register leaf afterwards.
 
 At the top the partitions are sinks of the top's tree.
-Each partition's Liberty view gives its own insertion delay as the clock pin's clock tree path, and the tree builder balances the partitions' registers against the top's own with it.
+The top's own registers lie in a band across the middle of the die and a column between the banks, far from the quadrant taps at which the tree builder places its branch buffers.
+Each branch buffer of the register tree is therefore moved to the centre of its loads, and a register net that still arrives more than 20 ps from the median is mended: a late one takes its clock one tree level higher, an early one gets a buffer of its own.
+Each partition's Liberty view gives its own insertion delay as the clock pin's clock tree path.
+After the tree is built, each partition gets its own feed from the root or delay buffers, so that its registers meet the mean arrival of the top's own.
+The balancing reads every wire at M7's resistance and capacitance, because the platform's estimate put the grouper's registers 31 ps early against extraction, while M7's figures came within 7 ps at every partition.
 Each view is written from the routed partition in a session for its corner only.
 
 Port budgets count from the mean clock arrival at the registers, so every level reads its SDC again between the tree and timing repair.
+A view is written with an ideal clock pin, while a bank's clock pin at the top sees the slew of a long wire, so flat timing reads bank-to-top paths about 24 ps worse than the views (R22).
+The top's ECO therefore swaps thresholds until the views show 30 ps of setup slack.
 Hold is repaired with a margin of 15 ps, because flat timing reads hold inside a partition a few ps worse than the partition alone.
 
 .. list-table:: Clock tree limits at SS

@@ -180,6 +180,60 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0 router, 20,444 V6 spacing in sign-off
      - 12,065 own cells, 41,661 um2, 53% utilization
+   * - R19
+     - ``grouper`` and ``match_bank``, ECO by threshold swaps on the database, full ``signoff run`` each
+     - GDS; bank SIGNOFF PASS, grouper open on mutants only
+     - grouper +4.28, bank +3.01 (sign-off)
+     - 0
+     - grouper +2.85, bank +8.77 (sign-off)
+     - 0
+     - 0
+     - 47,128 and 21,369 cells
+   * - R20
+     - ``palisade`` on the views of R19, full ``signoff run``
+     - GDS, SIGNOFF FAIL (three pins over the slew limit)
+     - +29.6 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0 router, 0 judged in sign-off
+     - 12,065 own cells
+   * - R21
+     - ``palisade``, register tree rework, 290 ps flow slew limit, full ``signoff run``
+     - GDS, SIGNOFF FAIL (IR drop, one slew pin, hold in shift)
+     - +42.4 (sign-off)
+     - 0
+     - -0.99 (shift FF, sign-off)
+     - 0
+     - 0 router
+     - 12,448 own cells
+   * - R22
+     - ``palisade``, balance at M7's wire figures, clock multiplexer inputs buffered, straps at half pitch
+     - GDS; flat timing -6.96 ps at func SS; sign-off stopped for R23
+     - +16.74 (flow, extracted)
+     - 0
+     - +8.43 (FF, flow)
+     - 0
+     - 1 router marker (M3 spacing)
+     - 13,068 own cells, 41,740 um2, 53% utilization
+   * - R23
+     - ``palisade``, R22 with the ECO's threshold swaps up to 30 ps in the views, full ``signoff run``
+     - GDS, SIGNOFF FAIL (routing: the M3 marker); flat timing passes
+     - +51.4 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 1 (M3 spacing, in sign-off's routing check too)
+     - 13,068 own cells
+   * - R24
+     - ``palisade``, R23 with the marker's net routed again in the ECO, full ``signoff run``
+     - GDS, SIGNOFF OPEN (constrained, levels); flat timing passes
+     - +51.7 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 router
+     - 13,068 own cells
 
 Records
 -------
@@ -189,8 +243,9 @@ Records
 * ``r08_top_floorplan.rst``: the top's die and partition placement (R08, R09).
 * ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10, R14).
 * ``r15_first_full_pass.rst``: every level to GDS and full sign-off, the ECO stage, the top's clock balance and flat timing (R15 to R18).
+* ``r19_threshold_eco.rst``: the ECO by threshold swaps, the partitions' sign-off, the top's register tree, slew limits at the partitions' pins, the top's grid and flat timing (R19 to R24).
 
-``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R15, R16 and R18.
-Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` (R16), ``match_bank_final.png`` (R15) and ``palisade_final.png`` (R18).
-Worst paths of R11, R12, R13 and R16 and the sign-off summaries of R10, R14, R15, R16 and R18 are in ``excerpts/``.
+``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
+Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R19) and ``palisade_final.png`` (R24).
+Worst paths of R11, R12, R13, R16 and R24 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19 and R24 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

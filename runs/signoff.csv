@@ -29,16 +29,16 @@ match_bank,timed_endpoints,12364
 match_bank,wire_length_um,133689
 palisade,bench_hit_to_word_cycles,7
 palisade,bench_quad_rate_pct,99.89
-palisade,cell_area_um2,1411.3
+palisade,cell_area_um2,1493.17
 palisade,core_area_um2,78545.7
 palisade,die_area_um2,79152.2
 palisade,excepted_endpoints,12
 palisade,exceptions,8
-palisade,hold_slack_ns,0.013228
+palisade,hold_slack_ns,0.006804
 palisade,max_delays_ns,10.909
 palisade,period_ns,0.909
-palisade,power_mw,16.2963
-palisade,setup_slack_ns,0.029561
+palisade,power_mw,128.519
+palisade,setup_slack_ns,0.051746
 palisade,synth_cells,9704
 palisade,timed_endpoints,6527
-palisade,wire_length_um,107640
+palisade,wire_length_um,109653

@@ -4,10 +4,10 @@ Palisade-SVM is the shadow visibility merger that sits behind the depth resolve 
 It takes one 2x2 quad a cycle, groups samples by primitive and 4x4 coarse block, sends one shadow query per group to the ray unit, scatters the returned hit masks into per-block visibility, and releases finished blocks to shading in raster order.
 It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `grouper` partition and four copies of the `match_bank` partition, with 12 SRAM macros.
 
-![Routed top level (run R18)](runs/palisade_final.png)
+![Routed top level (run R24)](runs/palisade_final.png)
 
-The design is **not signed off**. Every level has been taken to GDS in the committed flow and through a full `signoff run` in both modes at SS, TT and FF (runs R15 to R18, runs/r15_first_full_pass.rst).
-The match bank gives SIGNOFF PASS (R15). The grouper's run (R16) failed on three open nets and three output slews. The ECO stage was changed to mend both, but its incremental route on the grouper ended at 1,103 markers, so the grouper stays at R16 and a full detailed route from the guides is the next attempt. The top's run (R18) failed on V6 spacing in its grid, 2 ps of setup at a shading port, and its partitions' own results; the fixes are committed but not yet run. The RTL is frozen at commit f1f2c6f (doc/spec.rst, RTL freeze).
+The design is **not signed off**. Every level has been taken to GDS in the committed flow and through a full `signoff run` in both modes at SS, TT and FF (runs R19 to R24, runs/r19_threshold_eco.rst).
+The match bank gives SIGNOFF PASS (R19). The grouper passes 25 groups and stays open on `mutants` (25 of 30 caught, bar 26), whose survivors act in states that the grouper never reaches (R19). The top passes 27 groups and stays open on `levels`, which follows the grouper, and on 52 constant depth-split endpoints that have no clocked path until the final revision (R24). Flat timing across the hierarchy passes in both modes at SS and FF. The RTL is frozen at commit f1f2c6f (doc/spec.rst, RTL freeze).
 
 ## Targets and results
 
@@ -15,22 +15,24 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.95 ps setup (SIGNOFF PASS); grouper +8.2 ps (R16, with three open nets); top -2.0 ps | R15, R16, R18 |
-| hold | 8 ps uncertainty, all corners | bank +8.8 ps, grouper +3.3 ps, top passes | R15, R16, R18 |
-| scan shift clock | 10 ns, asynchronous | shift mode passes at every level | R15, R16, R18 |
-| I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; the top misses 2.0 ps at `shd_ready` | R18 |
-| SLVT cells | at most 35% | grouper 11.4%, bank 17.2%, top 21.9% | `make check-targets` on R16, R15, R18 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.01 ps, grouper +4.28 ps, top +51.7 ps | R19, R24 |
+| hold | 8 ps uncertainty, all corners | bank +8.77 ps, grouper +2.85 ps, top +6.8 ps | R19, R24 |
+| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.01 ps, func FF hold +7.41 ps | `make flat-timing` on R24 |
+| scan shift clock | 10 ns, asynchronous | shift mode passes at every level | R19, R24 |
+| I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC, met | R24 |
+| SLVT cells | at most 35% | grouper 11.4%, bank 17.2%, top 20.3% | `make check-targets` on R19, R24 |
 | outlines | square top, grouper 2:1 west, square banks | top 281.34 um square, grouper 77.49 x 152.82 um, bank 83.862 x 83.97 um | doc/spec.rst, RTL freeze |
-| starting utilization | grouper 47%, bank 51% | set at floorplan; 59.4% and 56.9% when finished | R16, R15 |
-| top channels | at most 12 um | 11.77 to 11.93 um | R18 |
-| routing layers | partitions M6, top M7 | signoff `routing` passes at the bank and the top | R15, R18 |
-| pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R15, R16, R18 |
-| keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | R18 |
-| static IR drop | under 3% per rail, 1.5% per level | signoff `ir` passes at every level (bank 0.76%) | R15, R16, R18 |
-| clock skew and insertion | project limits in doc/spec.rst | bank 32.7 and 207 ps pass; grouper 42.5 and 333 ps, top 105 and 557 ps miss | `make check-targets` |
+| starting utilization | grouper 47%, bank 51% | set at floorplan; 59.4% and 56.9% when finished | R19 |
+| top channels | at most 12 um | 11.77 to 11.93 um | R24 |
+| routing layers | partitions M6, top M7 | signoff `routing` passes at every level | R19, R24 |
+| pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R19, R24 |
+| keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | R24 |
+| static IR drop | 1.5% per rail and level | grouper 0.30%, bank 0.76%, top 1.14% (R24) | R19, R24 |
+| clock skew | project limits: partitions 40 ps, top 60 ps | bank 32.7 ps, top 55.4 ps pass; grouper 42.5 ps misses | `make check-targets` on R19, R24 |
+| clock insertion | project limits: partitions 300 ps, top 400 ps | bank 207 ps passes; grouper 333 ps and top 489.5 ps miss | `make check-targets` on R19, R24 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
-| size | grouper 22,000, bank 18,500, top 10,000 cells | 38,264, 20,117, 9,594 at synthesis (47,128, 21,369 and 12,065 when finished) | R16, R15, R18 |
+| size | grouper 22,000, bank 18,500, top 10,000 cells | 38,264, 20,117, 9,704 at synthesis (47,128, 21,369 and 13,068 when finished) | R19, R24 |
 
 ## Test command
 
@@ -64,14 +66,14 @@ Landed:
 
 - Specification, interface, integration notes, review table and the protocol models' record in `doc/`.
 - Full RTL of all three levels, frozen at commit f1f2c6f, the reference model and the self-checking bench with twelve runs, which pass at every level.
-- The flow to GDS for every level, with scan chains stitched by location at every level (the top's own flops on chain 7), a clock tree per level with the top balanced against its partitions' own trees, an ECO stage on each routed database, and views written from the routed partitions one corner a session.
-- Full sign-off runs of every level (R15 to R18), and the project's own checks above.
+- The flow to GDS for every level, with scan chains stitched by location at every level (the top's own flops on chain 7), a clock tree per level, an ECO stage on each routed database that swaps thresholds on the database itself and routes again only what it must, and views written from the routed partitions one corner a session.
+- The top's clock tree with branch buffers moved to their loads and each partition balanced on M7's wire figures, its grid at half pitch for the partitions' 136 mW, and a 290 ps transition limit on the partitions' pins.
+- Full sign-off runs of every level (R19 to R24), flat timing, scan shift, four-state runs and target checks.
 
 Open, each also listed in `signoff/pending`:
 
-- The grouper's rerun after its ECO fix, and the top's rerun with the grid via pitch and the larger flow uncertainty, each with its sign-off run.
-- Clock skew and insertion limits at the grouper and the top; flat timing misses 11 ps at SS in func mode on R18.
-- Grouper mutants 25 of 30 (83%, against 85%); the survivors and why a port cannot show them are in `signoff/pending`.
+- Grouper mutants 25 of 30 (83%, against 85%). Two survivors act only in table states that allocation never reaches, and three drop the reset of entries that are written before they are read. No test can reach them, so the grouper, and with it the top's `levels` check, is not signed off.
+- Clock insertion at the grouper (333 ps against 300) and the top (489.5 ps against 400), and the grouper's skew (42.5 ps against 40). The grouper's tree has three levels below each of its 52 clock gates and has not been reworked.
 - The depth-split fields are constants in the base revision, so 52 top-level endpoints have no clocked path.
 - Review finding B1 (stale bits after a saturated block), recorded in doc/design_review.rst.
 - The locked size figures (`cells` 44,000, 37,000 and 20,000) are twice the requirements' estimates of 22,000, 18,500 and 10,000.
