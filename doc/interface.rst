@@ -232,7 +232,7 @@ Registers are written only by configuration words on the link, and are not reada
      - ``SPLIT_THRESHOLD``
      - 31:0
      - ``32'hFFFFFFFF``
-     - depth-split threshold, held for the depth-split refinement; the base revision stores it and does not use it
+     - depth-split threshold (see `Depth split`_); the reset value turns splitting off, and the base revision stores the register and does not use it
    * - other
      - none
      -
@@ -328,12 +328,113 @@ Tiles
 
 A tile slot returns to the grouper after the tile's 256th retire word has been sent on ``shd_*``.
 
+Depth split
+~~~~~~~~~~~
+
+The depth split is part of the final drop only.
+In the base revision every group leaves whole, as if ``SPLIT_THRESHOLD`` were at its reset value.
+
+The depth of a sample is its ``pos_z`` field (sample bits 132:101), taken as it arrives, and only live samples count.
+Depths are compared as 32-bit depth codes, which order like the FP32 values, negative ones included:
+
+* ``code = pos_z[31] ? ~pos_z : {1'b1, pos_z[30:0]}``
+
+Infinities and NaNs take their codes like any other value, and -0 is one code below +0.
+The difference of two codes counts the FP32 values between the two depths, so within one binade a threshold of T codes stands for a depth range of about T x 2^-23 of the depth.
+
+Every group keeps its shallowest and deepest sample as an anchor.
+
+.. list-table:: Depth fields of a group
+   :header-rows: 1
+
+   * - field
+     - bits
+     - value
+   * - near depth
+     - 32
+     - lowest depth code of the group's samples
+   * - near pixel
+     - 4
+     - pixel of that sample
+   * - far depth
+     - 32
+     - highest depth code of the group's samples
+   * - far pixel
+     - 4
+     - pixel of that sample
+
+* A candidate takes the lowest and highest code among its samples. On equal codes the sample of lower rank gives the pixel.
+* A new entry takes its candidate's fields.
+* A candidate that merges into an entry replaces the entry's near fields only if its near depth is lower, and the far fields only if its far depth is higher. On equal codes the entry keeps its own pixel, as it does for its representative.
+* A group that leaves the table carries its fields with the merge of the same step applied.
+
+The depth range of a group is far depth minus near depth, an unsigned 32-bit value.
+A group is split when it leaves the table, by eviction or by a tile end's flush, if both hold:
+
+* its depth range is greater than ``SPLIT_THRESHOLD``, compared unsigned, so a range equal to the threshold does not split;
+* its near pixel and far pixel differ.
+
+The threshold is the value in force when the group leaves the table, which is the value set by the configuration writes before the quad or tile end that made it leave.
+Later writes do not change the decision.
+
+.. list-table:: Threshold values
+   :header-rows: 1
+
+   * - ``SPLIT_THRESHOLD``
+     - groups that split
+   * - ``32'hFFFFFFFF`` (reset value)
+     - none, because no range exceeds it; the queries are those of the base revision
+   * - ``32'h00000000``
+     - every group whose samples differ in depth
+   * - T
+     - every group whose depth range exceeds T
+
+The second condition fails only for a group that holds one pixel twice, at two depths, as its shallowest and deepest sample.
+Such a group leaves whole.
+
+A split group's coverage is divided between its two anchors.
+A covered pixel ``p`` lies at column ``p[1:0]`` and row ``p[3:2]``, and it goes to the anchor at the smaller squared distance.
+A tie goes to the near part.
+The near part then holds the near pixel and the far part the far pixel, so both are non-empty, and every covered pixel is in exactly one of them.
+For example, a group that covers the whole block with its near pixel at 0 and its far pixel at 15 is divided into a near part of ``16'h137F`` (pixels with column plus row at most 3) and a far part of ``16'hEC80``.
+
+A split group issues two queries, the near query first.
+
+.. list-table:: Queries of a group
+   :header-rows: 1
+
+   * - group
+     - query
+     - coverage
+     - position and normal
+     - refinement fields
+   * - not split
+     - one
+     - the group's coverage
+     - representative
+     - all 0
+   * - split
+     - near query, first
+     - near part
+     - representative
+     - split 1, part 0, anchor = near pixel
+   * - split
+     - far query, second
+     - far part
+     - representative
+     - split 1, part 1, anchor = far pixel
+
+Both queries of a split group carry the representative's position and normal, and each names its own anchor pixel and the representative's pixel, from which the ray unit places the part's rays.
+Each query is answered by its own hit mask, and the pixels of each part take the hits of their own query.
+
 Query issue
 ~~~~~~~~~~~
 
 Groups and tile-end messages leave the query queue in order.
 A group needs one ray credit and one record token of its block's bank.
 It then leaves as a query on ``ray_q_*`` and, in the same cycle, as a record write to its bank.
+A split group issues its near query and then its far query, in two cycles, each with its own credit, token and record write.
+Nothing else leaves the queue between the two.
 A tile-end message goes to all four banks and needs neither.
 The grouper starts with ``RAY_CREDITS`` = 32 credits, and each cycle with ``ray_credit`` high returns one, so consecutive cycles return one credit each.
 A pulse that arrives while the grouper already holds 32 credits is ignored, as is every pulse while the block is in reset.
@@ -368,9 +469,23 @@ Shadow query
    * - 145:130
      - ``coverage``
      - pixels of the group, bit ``p`` for pixel ``p``
-   * - 165:146
-     - refinement
-     - depth-split fields, 0 in the base revision
+   * - 146
+     - ``split``
+     - 1 for both queries of a split group (see `Depth split`_)
+   * - 147
+     - ``part``
+     - 0 for the near query, 1 for the far query
+   * - 151:148
+     - ``anchor``
+     - pixel of the part's anchor sample
+   * - 155:152
+     - ``rep_pixel``
+     - pixel of the representative sample
+   * - 165:156
+     - reserved
+     - 0
+
+Bits 165:146 are 0 in the base revision and for every query of a group that is not split.
 
 ``ray_q_data`` is undefined in cycles with ``ray_q_valid`` low.
 Bits 9:0 form the tag. Records are given out by the banks as they free up, so the tag of a query is not a function of the input words.
@@ -414,7 +529,7 @@ Retire word
      - ``tile_tag`` from the tile begin
 
 Each tile sends exactly 256 retire words, in raster order (``by`` major, then ``bx``), and tiles retire in the order they began.
-The bits of a pixel are the hit bits of the group that covers it, and 0 for a pixel that no group covers.
+The bits of a pixel are the hit bits of the group that covers it, or of the query whose part covers it in a split group, and 0 for a pixel that no group covers.
 A tile with no quads retires 256 words of zeros.
 ``shd_data`` holds steady while ``shd_valid`` is high and ``shd_ready`` low.
 
@@ -448,10 +563,16 @@ Ordering and collisions
      - accepted and dropped; a stray hit that waits in a bank while its record is given out and written again takes that record's group, so the block's retire word is undefined (the ray unit is reset with the block, so a correct ray unit sends no stray hit)
    * - one pixel sent twice in a tile
      - if both samples end in one group, coverage is ORed and the lower rank is kept; if they end in two groups of the block, the pixel takes the bits of whichever hit is written last, and the order is free
-   * - more than 31 groups of one block in flight
-     - possible only when pixels of the block are sent repeatedly; the block's count saturates, so nothing hangs, but the block's retire word is undefined
+   * - more than 31 queries of one block in flight
+     - possible only when pixels of the block are sent repeatedly, since every query covers at least one pixel that no other query of the block covers; the block's count saturates, so nothing hangs, but the block's retire word is undefined
    * - ``ray_credit`` pulse with 32 credits held
      - ignored
+   * - the two hits of a split group, in either order or in one cycle on both ports
+     - each writes its own part; the block retires after both, whichever lands first
+   * - ``SPLIT_THRESHOLD`` written while groups wait in the query queue
+     - each queued group keeps the decision made when it left the table
+   * - split group at the head of the queue with one credit or one token left
+     - the near query issues; the far query waits for the next credit and token of the bank, and nothing else issues in between
 
 Latency
 -------
@@ -556,7 +677,7 @@ Every partition port is registered inside its partition.
    * - ``cfg_split_threshold``
      - in
      - 32
-     - ``SPLIT_THRESHOLD``, not read in the base revision
+     - ``SPLIT_THRESHOLD``, read in the final drop only
 
 .. list-table:: ``match_bank``
    :header-rows: 1
@@ -619,7 +740,7 @@ Record
    * - 23:8
      - coverage
    * - 31:24
-     - refinement, 0 in the base revision
+     - refinement, 0 in both revisions
 
 Token flow
 ~~~~~~~~~~

@@ -5,14 +5,16 @@ The match and retire protocol of Palisade-SVM is checked in two Murphi models be
 The message model (``model/murphi/messages.m``) holds the grouper, two match banks, the ray unit, the retire sequencer and shading as independent agents that exchange messages in any interleaving.
 The bank pipeline model (``model/murphi/bank_pipeline.m``) holds one match bank cycle by cycle, with its tables and with only the stalls and bypasses that the specification states.
 Both are run at the smallest sizes at which requests still collide on a record, a slot, a tile slot and a retire buffer entry.
+The message model also holds the final drop's split groups, at the smallest size at which the two queries of one group collide.
 
 Running
 -------
 
 ``make model`` runs ``model/murphi/run.sh`` from the repository root.
 The script generates each verifier with rumur (Debian package ``rumur``, version 2025.02.02), compiles it with ``cc -O2 -mcx16``, runs it with 4 threads and a limit of 300 s, and writes everything under ``build/model/``.
-It then builds one broken variant of each model and requires the checker to report an error on it.
-It exits non-zero if rumur is missing, a model fails or runs past the limit, or a broken variant is not caught.
+It then builds broken variants of the models and requires the checker to report an error on each.
+It exits non-zero if rumur is missing, a model fails or runs past the limit, a cover of a model is never reached, or a broken variant is not caught.
+A cover names a collision that the model must reach, so that a model cut down too far cannot pass without it.
 Rumur's deadlock detection is set to ``stuck``, so a state with no enabled rule is an error.
 
 Idle fields are undefined in both models (empty queue entries, free records, empty buffer entries, expected data of a tile that is not in flight), so they do not multiply the state count.
@@ -20,7 +22,8 @@ Idle fields are undefined in both models (empty queue entries, free records, emp
 Results
 -------
 
-Measured with ``model/murphi/run.sh`` on the 15-core build machine, 4 verifier threads.
+Measured with ``make model`` on the 15-core build machine, 4 verifier threads, with the split groups in the message model.
+The whole run took 179 s.
 The time includes the liveness proof.
 
 .. list-table::
@@ -32,25 +35,34 @@ The time includes the liveness proof.
      - time
      - result
    * - messages
-     - 2,085,914
-     - 8,255,922
-     - 40 s
-     - no error
+     - 4,172,186
+     - 16,619,882
+     - 129 s
+     - no error, cover reached 168,144 times
    * - bank_pipeline
      - 612,778
      - 1,733,202
-     - 28 s
-     - no error
+     - 29 s
+     - no error, cover reached 3,648 times
    * - messages, tile end ahead of record writes
-     - 344
-     - 521
+     - 704
+     - 1,119
      - below 1 s
      - error ``record write after its tile end``
-   * - bank_pipeline, eligibility without the count
+   * - messages, far query of a split group not counted
+     - 311
      - 479
-     - 605
+     - below 1 s
+     - error ``query count wraps below zero``
+   * - bank_pipeline, eligibility without the count
+     - 263
+     - 333
      - below 1 s
      - error ``retire read before the last hit's write landed``
+
+The state counts of the broken variants change from run to run, because the four threads find an error trace in different orders.
+With ``SPLITS`` set to false the message model has 2,085,914 states, as before the split groups were added, and takes 15 s.
+The script then fails on the cover that is not reached, which is how we saw the cover check fail once.
 
 Message model
 -------------
@@ -60,6 +72,7 @@ Contents
 
 * The grouper opens tiles in slot order, lets groups of the open tile leave its open-group table, and queues a tile-end message behind them.
   A group is a block and a coverage mask over pixels that no earlier group of the tile covered.
+* A group that covers two pixels may leave split, with either pixel as its near anchor. It stays at the head of the query queue while its near query issues, and leaves after its far query. Each part is the pixels nearer its own anchor, ties to the near part.
 * Query issue takes a credit and a record token of the block's bank, and sends the query to the ray unit and the record write to the bank in one step.
   A tile-end message goes to every bank on the same per-bank record link, behind the record writes.
 * The ray unit answers pending queries in any order. Its hit bit is the group's first pixel, a fixed function of the query as in the testbench's ray model.
@@ -99,6 +112,9 @@ Sizes
    * - grouper query queue
      - 1
      - open-group table and query queue
+   * - queries of a split group
+     - 2, one pixel each
+     - 2, one to fifteen pixels each
    * - record messages on the way to a bank
      - 2
      - pipeline registers
@@ -107,11 +123,13 @@ Sizes
      - 8
 
 Two groups of one block, two slots of one bank and two tiles sharing the retire buffer all occur at these sizes.
+So do both queries of one split group at the ray unit together, answered in either order, with the near query's hit landing before the far query's record write, and with a split group holding the only credits and records of its bank.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 * Grouping itself. Groups leave the grouper in any order and with any coverage, and each pixel of a tile is covered at most once. The case of one pixel sent twice is left to the testbench, because its outcome order is free.
+* The split decision. Depth codes, ``SPLIT_THRESHOLD`` and the merging of the depth fields are not modelled, so any group of two pixels may split. With two pixels on a line the division by distance gives one pixel to each part, and the 16-pixel division is left to the reference model and the bench. A configuration write of the threshold is left to the bench (*Palisade-SVM design review*, R12).
 * Configuration writes, malformed input (a tile begin while a tile is open, a quad with no tile open) and reset.
 * The two return ports, the hit queue and hit room. A hit goes from the ray unit straight to its bank's lookup. Two hits a cycle and the hit queue are covered by the bank pipeline model.
 * Timing. A hit is looked up only once its record write has left the record link, which stands for the timing margin that the bank pipeline model checks.
@@ -130,13 +148,17 @@ Checks
    * - property
      - how it is checked
    * - ownership
-     - A record is in exactly one place (token at the grouper, record write on the link, or held in the table). A record write never finds its record held. A freed record never has its token out already. A query tag is never in flight twice. A tile slot is never opened while its words are outstanding. Credits plus queries in flight equal 2.
+     - A record is in exactly one place (token at the grouper, record write on the link, or held in the table). A record write never finds its record held. A freed record never has its token out already. A query tag is never in flight twice. A tile slot is never opened while its words are outstanding. Credits plus queries in flight equal 2. Every query covers at least one pixel.
    * - data
      - Every retire word equals the expected bits of its block, which are the hit bits of the group that covers each pixel and 0 for an uncovered pixel. The stale all-ones contents make any missed clear visible.
    * - order
      - Words leave in raster order and tile order. A record write never arrives after its tile's tile end. A retire read never happens while a group of its block is queued, on the link, at the ray unit or held in the table. A retire answer always finds its reserved entry.
    * - deadlock
      - no state without an enabled rule, and from every state a state with no tile open and every tile slot returned can be reached (rumur ``liveness``)
+   * - collision reached
+     - cover ``both parts of a split group in flight``
+
+The data check covers the split, because the ray unit's hit bit is the query's first pixel, so the two parts of a split group get different bits and a part written with the other's hit shows in the word.
 
 An unexpected message is an assertion failure: a record write for a closed or retired tile, a tile end for a closed tile, a hit for a record that holds no group, and a retire answer without a reserved entry.
 
@@ -206,6 +228,11 @@ Sizes
 A token limit of 1 leaves one record in the free map, so a stray hit can meet a record that is given out again.
 With two records at most two hits are in flight, so a deeper hit queue adds no state.
 
+The final drop does not change the bank, so this model is unchanged apart from a cover.
+The two queries of a split group reach the bank as two record writes of one block with disjoint coverage, issued on two edges before the tile end, and their hits can meet on both inputs in one edge.
+The model already sends every such sequence, because it chooses a record write of any block and coverage on any edge and any sendable hit on either input.
+The cover ``two hits of one block on both inputs in one cycle`` shows that the collision is reached.
+
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
@@ -237,6 +264,8 @@ Checks
      - answers leave in request order with exactly the expected bits
    * - deadlock
      - No state without an enabled rule, and from every state a retire answer can be reached. Answers leave in request order, so every block of every tile is answered.
+   * - collision reached
+     - cover ``two hits of one block on both inputs in one cycle``
 
 Broken variants
 ---------------
@@ -252,6 +281,9 @@ Broken variants
    * - messages: the tile-end message enters each record link ahead of the queued record writes
      - ``record write after its tile end``
      - the groups of blocks 0 and 1 are issued, then the tile end, which bank 0 takes ahead of block 0's record write
+   * - messages: the far query's record write does not raise the slot's count, as if the bank counted groups instead of queries
+     - ``query count wraps below zero``
+     - block 1's group leaves split with its near anchor at pixel 1, both queries issue and bank 1 takes both record writes with a count of 1; the near query's hit lowers it to 0 and the far query's hit takes it below zero. With the tile end taken between the two hits, the slot would be read before the far query's hit
    * - bank_pipeline: eligibility is the closed bit alone
      - ``retire read before the last hit's write landed``
      - a tile with one group is closed while its hit is still in flight
@@ -288,6 +320,20 @@ The specification must state that a slot becomes eligible in the cycle after its
 
 Bench test. A block whose last hit arrives while its retire request already waits at the head of the bank's queue, checking the word and the 9-cycle limit.
 
+F3. Each query of a split group must be counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The intended message model passes with split groups, and no error was found in the protocol as specified.
+The variant that counts a split group once fails within a few hundred states (311 in the run above), as in `Broken variants`_.
+The specification therefore states that every record write raises the count and every hit lowers it, whether or not the query is one of two, and that a split group issues its far query before anything behind it leaves the queue.
+
+Bench tests.
+
+* A split group whose two hits come in one cycle, the far query's on port 0 and the near query's on port 1, checking the word and the 9-cycle limit.
+* A split group whose near query's hit lands before its far query's record write, with the tile end directly behind the group, checking that the block waits for the far hit.
+* A split group at the head of the queue with one credit left, or one token of its bank left, checking that nothing issues between its two queries.
+* A block of 8 groups that all split, 16 queries in flight, checking that the count reaches 16 and the word is exact.
+
 Decisions the specification must carry
 --------------------------------------
 
@@ -297,4 +343,7 @@ Decisions the specification must carry
 * The tile-end message travels on the same per-bank record path as the record writes and is never reordered with them. The closed bit is set at the stage where record writes raise the count.
 * Every retire answer sets its slot fresh, and the answer to the last block of a tile in a bank clears that tile's closed bit before the slot can be reused.
 * The tile slot returns to the grouper only after the tile's last word has been taken by shading, not when its last answer is received.
+* A split group takes one queue entry and issues its near query, then its far query, each with its own credit, token and record write. Nothing else leaves the queue in between (F3).
+* The bank counts queries, not groups. Each query of a split group raises the slot's count with its record write and lowers it with its hit (F3).
+* The two parts of a split group are disjoint and non-empty, so every query covers at least one pixel and a block has at most 16 queries in flight while each pixel is sent once.
 * The record write reaches the record table at least one cycle before its hit could be looked up. The bank pipeline model also passes with the hit allowed one edge earlier (690,938 states), so the stated margin of two cycles has one cycle to spare.

@@ -77,6 +77,9 @@ The first synthesis (ORFS, CORNER = WC, before scan) gave these counts.
      - 130,270
 
 We set ``OPEN_GROUPS`` to 8, the value in the accepted range that comes nearest the planned sizes.
+The planned size is corrected to the measured one at that value: about 128,400 cells at synthesis and 145,700 when finished (partitions of R19, top of R24), against the 106,000 first estimated.
+Scan, the clock trees and timing repair add the difference after synthesis.
+The ``cells`` figure of each level's limits is a ceiling, set at twice the first estimate because synthesis settings alone move a count by half, and is no planned size.
 The grouper stays far above its estimate for reasons that no setting of the table removes: the 594-bit input register and skid buffer, the 16-entry query queue of 147-bit groups, and the synchronous reset on every data register.
 
 The top instantiates both partitions with no parameter override.
@@ -1046,11 +1049,151 @@ Final drop
 The final drop adds depth-split refinement.
 A group whose depth range exceeds ``SPLIT_THRESHOLD`` issues a second query with its own coverage.
 Both revisions build from one checkout and sign off with the same limits, pins and port budgets.
+The sections above describe the base revision, and they hold for the final drop except where this section says otherwise.
+The rule itself (depth codes, the depth fields of a group, the split decision, the division of the coverage and the fields of each query) is given in *Palisade-SVM interface*, section Depth split.
 
-* The fields are already reserved. The query carries them in bits 165:146, the record in bits 31:24, and ``SPLIT_THRESHOLD`` has its register. The base revision drives them to zero and stores the threshold.
-* The two queries of a split group cover two disjoint, non-empty parts of its coverage. A block then still has at most 16 queries in flight, and the 5-bit count is enough.
-* The split decision is made at match time, when the group leaves the table, and is stored with the group in the query queue. Back pressure and credit timing therefore never change how many queries a group issues.
-* A configuration write is held in decode until every older word has left the match stage, as in `Decode`_. A group already queued keeps the decision made under the old threshold.
-* A split group takes two credits and two tokens and issues on two cycles, so the sizes of `Flow control sizes`_ stay as they are.
-* The added logic is about 8%, mostly in the match loop. The grouper goes to about 53% and the bank to about 54% utilization inside the same outlines.
-* Outlines, pins, macro placement, the keep-out, the grid and the port budgets do not change. Placement and routing inside the partitions are free.
+With ``SPLIT_THRESHOLD`` at its reset value the final drop sends the same words on every port as the base revision, cycle for cycle.
+The bench therefore runs unchanged on both, and its runs with a threshold set cover the split.
+
+Revision selection
+~~~~~~~~~~~~~~~~~~
+
+A hardened partition is instantiated with no parameter override, so the revision cannot be a parameter.
+It is chosen by a revision include file, named ahead of the RTL in each revision's design file (the flow's file list, the sign-off configuration and the bench's file list).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - include file
+     - ``PALISADE_DEPTH_SPLIT``
+   * - base
+     - ``rtl/revision_base.vh``
+     - 0
+   * - final drop
+     - ``rtl/revision_split.vh``
+     - 1
+
+The RTL reads the macro into a local parameter, and each change below sits in a generate branch on it.
+A build that names neither file stops at elaboration, so no revision is built by default.
+With the macro at 0 the RTL is the frozen base, and the base's netlists and sign-off stay as they are.
+
+Only the grouper changes.
+The match bank, the top's own logic and every port are the same in both revisions, so one bank netlist serves both.
+
+Grouper changes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - base revision
+     - final drop
+   * - decode and quad merge
+     - one representative for each candidate
+     - also the depth code of each of the four samples, passed on with the candidates
+   * - match, deferred write
+     - coverage, rank and sample written one cycle late
+     - near and far depth and pixel written in the same way, each candidate's taken from the codes of its samples
+   * - match, eviction path
+     - leaving groups with the same step's merge
+     - also their depth fields, then the range, the threshold compare and the pixel compare for each of the four leaving groups
+   * - query queue
+     - 147-bit entries
+     - 160 bits, adding the split flag and the near, far and representative pixels
+   * - query issue
+     - one query for each entry
+     - a split entry issues its near query, stays at the head, then issues its far query; the coverage is divided from the two anchor pixels at issue
+   * - match loop
+     - ``queue_room`` gates the candidates before the compare
+     - the step enables the updates at the end of the loop (see `Match loop in the final drop`_)
+
+The depth fields are written with coverage, rank and sample in the deferred write, and every reader takes them with that write applied.
+No depth field feeds the compare, the hit resolution or the allocation, so the match loop carries no depth logic.
+
+The split decision is made on the eviction register's cycle, from the same merged values that go to the queue.
+The threshold comes through an input register on ``cfg_split_threshold``, like ``PRIM_MASK``.
+A configuration write is held in decode until every older word has left the match stage, as in `Decode`_.
+The write can leave on ``cfg_wr_*`` at the edge where the last older word steps. The older group is judged in the next cycle, and the new value reaches the input register only at the edge after that, so every group is judged by the threshold in force for the word that made it leave. This leaves no cycle of margin, and the bench's configuration race case covers it.
+A group already in the queue keeps its decision.
+
+The representative's pixel comes from its stored rank through the inverse of the rank table, so the table gains no field for it.
+
+Issue of a split group
+~~~~~~~~~~~~~~~~~~~~~~
+
+A split group takes one queue entry.
+At the head it issues its near query with one credit and one token of its bank, and sets a second-query bit.
+It issues its far query in a later cycle with another credit and token, and only then leaves the queue.
+Nothing else issues in between, so a tile-end message behind the group follows both record writes to the bank.
+
+A split group thus holds the query port for two cycles at least.
+The credit and token loops of `Flow control sizes`_ are unchanged, because each query still takes one credit and one token.
+The queue keeps its 16 entries and its room rule.
+
+Match bank in the final drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank does not change.
+Each query of a split group has its own record and tag, and the bank counts, writes and frees it like the query of a group of its own.
+
+* Each record write raises the slot's count, so a split group adds two, and each hit lowers it by one. The slot is eligible only after both hits have been written.
+* The first of the two hits to land on a fresh slot writes all 64 bits, with zeros on the other part's pixels. The second writes its own part under its coverage mask. Either order gives the same word.
+* The two hits can come in one cycle on both return ports. The hit queue takes them port 0 first, as for any two hits to one bank.
+* The two parts are disjoint and non-empty, so every query covers at least one pixel that no other query of the block covers. While each pixel is sent once, a block has at most 16 queries in flight, and the 5-bit count with its saturation at 31 stays as in `Counts and closed bits`_.
+* A block whose pixels are sent repeatedly can now reach the saturation with half as many groups. Its word is undefined, as before.
+
+The record's refinement byte (record bits 31:24, ``bk_data[39:32]`` at the grouper) stays zero in the final drop, because the bank needs nothing to tell a part from a whole group.
+The query's fields 155:146 are driven in the final drop and 165:156 stay zero in both revisions.
+
+Size of the final drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements put the refinement at about 8% more logic, mostly in the match loop, taking the grouper to about 53% and the bank to about 54% utilization inside the same outlines.
+Our count for the rule above, at ``OPEN_GROUPS`` = 8, is below.
+Areas are estimates at the base's synthesis mix (0.29 um2 a flip-flop before scan, about 0.3 um2 for each bit of a four-way select).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - flip-flops
+     - area (um2, estimate)
+   * - sample depth codes in the stage and late registers (2 x 128)
+     - 256
+     - 210, with the candidates' near and far selects and six code compares
+   * - depth fields of the table (8 x 72)
+     - 576
+     - 470, with their deferred-write selects and compares
+   * - eviction path, four groups (select, merge, range, threshold), and the threshold's input register
+     - 32
+     - 310
+   * - query queue (16 x 13)
+     - 208
+     - 70
+   * - query issue (division, second query, fields)
+     - about 30
+     - 40
+   * - total
+     - about 1,100
+     - about 1,100
+
+That is about 20% of the grouper's 5,333.5 um2 at freeze, which takes its starting utilization from 47% to about 57% in the frozen core of 11,349 um2, against the requirements' 53%.
+The bank takes nothing, against the requirements' 54%.
+In total this is less than the requirements foresee (about 680 um2 in the grouper and 200 um2 in each bank, 1,480 um2), but all of it lands in the grouper.
+The routed base grouper already stands at 59.4% (R16), so the final drop's placement density is the main physical risk, and the first synthesis of the final drop replaces these estimates.
+
+We give both queries of a split group the representative's position, as *Palisade-SVM interface* states under Depth split.
+A stored position for the far query (96 bits and a pixel in each table entry and each queue entry, about 2,400 flip-flops and 1,200 um2 with their selects) would take the grouper to about 68% and was left out for that reason.
+
+Match loop in the final drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The added cells sit in the match stage beside the loop, in the deferred write and the eviction path, so the loop keeps its logic but its wires grow with the stage's area.
+The base's worst routed path runs from ``u_query_queue.queue_room`` through the step logic into ``u_match.age`` (-3.8 ps routed in R16 before the threshold swaps), so the loop has no margin for longer wires.
+
+In the final drop the step moves to the end of the loop.
+The compare, hit resolution and allocation run from ``cand_valid`` alone, and the step enables the writes of the valid bits, keys, ages, deferred-write selects and eviction register.
+A stage that does not step then changes no register, as before.
+``queue_room`` then reaches the register enables through a buffer tree, instead of entering at the compare and passing through the hit resolution, miss order and target select.

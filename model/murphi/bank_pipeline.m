@@ -536,3 +536,10 @@ invariant "record in exactly one place"
 -- means every block of every tile is answered.
 liveness "retire answers keep coming"
   retire_read.valid;
+
+-- The two parts of a split group are two record writes of one block with disjoint
+-- coverage. Their hits meet on both inputs in one edge, either part on either input.
+cover "two hits of one block on both inputs in one cycle"
+  hits_in[0].valid & hits_in[1].valid
+  & !hits_in[0].stray & !hits_in[1].stray
+  & query_group[hits_in[0].record_index].slot = query_group[hits_in[1].record_index].slot;

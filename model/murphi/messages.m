@@ -7,6 +7,7 @@ const
   CREDITS: 2;
   BUFFER_ENTRIES: 2;    -- retire buffer
   PIXELS: 2;            -- pixels of a block, one light each
+  SPLITS: true;         -- groups may leave as two queries
   MASKS: 3;             -- 2^PIXELS - 1
   QUERY_DEPTH: 1;       -- grouper query queue
   LINK_DEPTH: 2;        -- record messages on the way to one bank
@@ -31,6 +32,10 @@ type
     tile: TileSlot;
     block: Block;
     coverage: Bits;
+    split: boolean;
+    near: Pixel;          -- anchor pixels of a split group
+    far: Pixel;
+    first_sent: boolean;  -- near part issued, group still at the head
   end;
 
   LinkKind: enum { RECORD_WRITE, TILE_END };
@@ -40,6 +45,7 @@ type
     tile: TileSlot;
     block: Block;
     coverage: Bits;
+    second: boolean;      -- far part of a split group, checker only
   end;
 
   GroupRecord: record
@@ -124,6 +130,15 @@ end;
 function MaskBit(mask: Mask; p: Pixel): boolean;
 begin
   return ((mask >> p) & 1) = 1;
+end;
+
+-- A covered pixel belongs to the part of the nearer anchor, and a tie goes to the near part.
+function InFarPart(p: Pixel; near: Pixel; far: Pixel): boolean;
+var to_near: 0..PIXELS; to_far: 0..PIXELS;
+begin
+  to_near := (p >= near) ? p - near : near - p;
+  to_far := (p >= far) ? p - far : far - p;
+  return to_far < to_near;
 end;
 
 function LastInBank(block: Block): boolean;
@@ -292,10 +307,14 @@ begin
 end;
 
 -- A group covers pixels of one block that no earlier group of the tile covered.
-ruleset k: Block; m: Mask do
+-- Anchors near = far leave the group whole. Otherwise the group splits at two
+-- distinct covered pixels, which stand for its shallowest and deepest samples.
+ruleset k: Block; m: Mask; near: Pixel; far: Pixel do
   rule "group leaves the open-group table"
     tile_open & query_count < QUERY_DEPTH
     & !(exists p: Pixel do MaskBit(m, p) & covered[k][p] end)
+    & (near = far | (SPLITS & MaskBit(m, near) & MaskBit(m, far)))
+    & (near != far | near = 0)
   ==>
   begin
     query_queue[query_count].kind := GROUP;
@@ -304,6 +323,15 @@ ruleset k: Block; m: Mask do
     for p: Pixel do
       query_queue[query_count].coverage[p] := MaskBit(m, p);
       if MaskBit(m, p) then covered[k][p] := true; end;
+    end;
+    query_queue[query_count].split := near != far;
+    query_queue[query_count].first_sent := false;
+    if near != far then
+      query_queue[query_count].near := near;
+      query_queue[query_count].far := far;
+    else
+      undefine query_queue[query_count].near;
+      undefine query_queue[query_count].far;
     end;
     query_count := query_count + 1;
   end;
@@ -315,6 +343,8 @@ rule "tile end"
 begin
   query_queue[query_count].kind := QUERY_TILE_END;
   query_queue[query_count].tile := open_tile;
+  query_queue[query_count].split := false;
+  query_queue[query_count].first_sent := false;
   query_count := query_count + 1;
   tile_open := false;
   undefine open_tile;
@@ -326,6 +356,7 @@ begin
 end;
 
 -- QUERY ISSUE
+-- A split group stays at the head until its far part has issued, one query a step.
 rule "query and record write"
   query_count > 0 & query_queue[0].kind = GROUP & credits > 0
   & link_count[BankOf(query_queue[0].block)] < LINK_DEPTH
@@ -336,22 +367,40 @@ var
   b: Bank;
   r: RecordIndex;
   message: LinkItem;
+  second: boolean;
 begin
   item := query_queue[0];
+  second := item.split & item.first_sent;
+  if item.split then
+    for p: Pixel do
+      if item.coverage[p] then
+        item.coverage[p] := InFarPart(p, item.near, item.far) = second;
+      end;
+    end;
+  end;
+  undefine item.near;
+  undefine item.far;
+  undefine item.first_sent;
   b := BankOf(item.block);
   r := 0;
   while !tokens[b][r] do r := r + 1; end;
   tokens[b][r] := false;
   credits := credits - 1;
   assert isundefined(ray_pending[b][r].kind) "query tag already in flight";
+  assert exists p: Pixel do item.coverage[p] end "query with no pixel";
   ray_pending[b][r] := item;
   message.kind := RECORD_WRITE;
   message.record_index := r;
   message.tile := item.tile;
   message.block := item.block;
   message.coverage := item.coverage;
+  message.second := second;
   LinkAppend(b, message);
-  QueryPop();
+  if query_queue[0].split & !query_queue[0].first_sent then
+    query_queue[0].first_sent := true;
+  else
+    QueryPop();
+  end;
 end;
 
 rule "tile-end message"
@@ -365,6 +414,7 @@ begin
   undefine finish.record_index;
   undefine finish.block;
   undefine finish.coverage;
+  undefine finish.second;
   for b: Bank do
     LinkAppend(b, finish);
   end;
@@ -556,3 +606,13 @@ invariant "credits conserved"
 
 liveness "every tile retires"
   !tile_open & free_tiles = TILE_SLOTS;
+
+-- Both parts of one split group held by the ray unit, so that either can be answered first.
+cover "both parts of a split group in flight"
+  exists b: Bank do exists r: RecordIndex do exists q: RecordIndex do
+    r != q
+    & !isundefined(ray_pending[b][r].kind) & !isundefined(ray_pending[b][q].kind)
+    & ray_pending[b][r].split & ray_pending[b][q].split
+    & ray_pending[b][r].tile = ray_pending[b][q].tile
+    & ray_pending[b][r].block = ray_pending[b][q].block
+  end end end;

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Builds and checks the Murphi models of the match and retire protocol, then
-# checks that one broken variant of each is caught. Run from the repository root.
+# Builds and checks the Murphi models of the match and retire protocol and their
+# covers, then checks that each broken variant is caught. Run from the repository root.
 set -u
 
 source_dir=$(cd "$(dirname "$0")" && pwd)
@@ -32,6 +32,12 @@ check() {
     echo "$name: ${states:-no summary}, $((SECONDS - start)) s wall"
     if [ $status -eq 124 ]; then
         echo "FAIL $name ran past $limit s"
+        return 2
+    fi
+    # Rumur counts a cover that was never reached as an error, and prints covers
+    # only when no assertion failed, so a missed cover is neither pass nor catch.
+    if grep -q 'cover .* not hit' "$work_dir/$name.log"; then
+        grep 'cover .* not hit' "$work_dir/$name.log" | sed 's/^\s*/  /'
         return 2
     fi
     if [ $status -eq 0 ] && grep -q 'No error found' "$work_dir/$name.log"; then
@@ -71,11 +77,15 @@ begin\
 end;\
 /' > "$work_dir/messages_overtake.m"
 
+# The far part of a split group is not counted, as if the bank counted groups.
+sed 's/^        slot.count := slot.count + 1;$/        if !message.second then slot.count := slot.count + 1; end;/' \
+    "$source_dir/messages.m" > "$work_dir/messages_part_uncounted.m"
+
 # Retire eligibility ignores the query count.
 sed 's/^      eligible := closed\[TileOf(head)\] & count\[head\] = 0;$/      eligible := closed[TileOf(head)];/' \
     "$source_dir/bank_pipeline.m" > "$work_dir/bank_pipeline_early_read.m"
 
-for pair in messages:messages_overtake bank_pipeline:bank_pipeline_early_read; do
+for pair in messages:messages_overtake messages:messages_part_uncounted bank_pipeline:bank_pipeline_early_read; do
     name=${pair#*:}
     if cmp -s "$work_dir/$name.m" "$source_dir/${pair%%:*}.m"; then
         echo "FAIL $name is not broken (sed matched nothing)"
