@@ -55,7 +55,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=restart",
       "+test=reset",
       "+test=backpressure",
       "+test=review",
@@ -63,7 +63,7 @@
       "+test=raster",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=table",
       "+test=crowd",
       "+test=hits"
     ],

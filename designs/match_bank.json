@@ -63,7 +63,7 @@
       "+test=raster",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=saturate_reuse",
       "+test=crowd",
       "+test=hits"
     ],

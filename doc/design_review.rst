@@ -95,20 +95,22 @@ The bench results are from the signoff bench run of every level on the committed
 
 Checked and found sound: the field widths, the partition outlines at 47% and 51%, a record write reaching its bank before any hit for it, the 5-bit query count, the port budgets, the pin count on the west edge, the split of the IR drop between levels, and shift timing at 100 MHz.
 
-Open findings
--------------
+Findings from the bench
+-----------------------
 
-B1 was found by the bench while it was being extended for the bank's saturating counts, and is not fixed in the base revision.
+B1 was found by the bench while it was being extended for the bank's saturating counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 45 8 42
+   :widths: 5 40 8 30 17
 
    * - case
      - finding
      - severity
      - status
+     - test
    * - B1
      - A block with more than 31 groups in flight saturates its query count, and its word is undefined by the interface. If its retire comes before its last hits land, those hits write its slot after the slot has been released. The next tile that uses the slot then retires the old bits instead of zeros.
      - medium
-     - Reproduced on the committed RTL with a copy of the bench. Either the interface must state that the slot's next word is also undefined, or the bank must drop hits for a released slot. ``+test=crowd`` lands every hit of its saturated block before the tile closes, so it does not cover this case.
+     - Fixed in the bank. A record raised into a full count is not counted but marked, and its hit frees the record and is otherwise dropped, so the count stays exact, the block retires only after its counted hits, and a malformed block affects only its own word.
+     - ``+test=saturate_reuse`` (two blocks of 40 groups that retire before their last 9 hits, then the next tile in their slots)

@@ -510,6 +510,8 @@ Hit mask
 They fall when some bank's hit queue is close to full and rise again as it drains, so an accepted hit is never lost.
 When both ports carry a hit in one cycle, the hit on port 0 is taken first.
 A hit whose record holds no group (a stray hit) is accepted and dropped.
+A hit of a query beyond the 31st of its block in flight is also accepted and dropped, and its record is freed (see Ordering and collisions).
+Only a block with more than 31 groups in flight can retire before its last hit (see `Ordering and collisions`_).
 
 Retire word
 -----------
@@ -548,7 +550,7 @@ Ordering and collisions
    * - hit for a record whose write has not landed
      - cannot happen; a record write reaches its bank at least two cycles before a hit for it can reach the record table
    * - retire read and hit write on one slot
-     - cannot meet; a slot is read only after its tile is closed and its last hit has been written
+     - cannot meet; a slot is read only after its tile is closed and its last hit has been written, and a hit of a query beyond the 31st of its block writes nothing
    * - configuration write behind older quads
      - takes effect after them and before every younger quad
    * - tile begin with no free tile slot
@@ -564,7 +566,7 @@ Ordering and collisions
    * - one pixel sent twice in a tile
      - if both samples end in one group, coverage is ORed and the lower rank is kept; if they end in two groups of the block, the pixel takes the bits of whichever hit is written last, and the order is free
    * - more than 31 queries of one block in flight
-     - possible only when pixels of the block are sent repeatedly, since every query covers at least one pixel that no other query of the block covers; the block's count saturates, so nothing hangs, but the block's retire word is undefined
+     - possible only when pixels of the block are sent repeatedly, since every query covers at least one pixel that no other query of the block covers; the bank counts 31 queries of a block in flight and marks the record of every further query as over the count, and the hit of a marked record frees its record and is otherwise dropped. Nothing hangs, the block retires once its counted hits have landed, and its retire word is undefined. The words of every other block, and of the next tile that uses the block's slot, are exactly as stated
    * - ``ray_credit`` pulse with 32 credits held
      - ignored
    * - the two hits of a split group, in either order or in one cycle on both ports
@@ -593,6 +595,7 @@ The minimum reset is ``rst_n`` low for 4 cycles of ``clk``, with ``clk`` running
 If ``rst_n`` falls after edge E0, the logic enters reset at edge E3: from just after E3, ``dr_ready``, ``ray_hit0_ready``, ``ray_hit1_ready``, ``shd_valid`` and ``ray_q_valid`` are low.
 Transfers on edges up to and including E3 are accepted and then lost in the reset.
 If ``rst_n`` rises after edge Ek, the logic leaves reset at edge Ek+5. ``dr_ready`` and the hit readies stay low up to and including edge Ek+6 and are high just after it, so the first transfer can be taken at edge Ek+7.
+``ray_q_data`` and ``shd_data`` clear one edge after the valids, at E4, and read zero until the first query and the first retire word after the reset.
 
 A reset empties every pipeline and queue, frees every record, opens every slot as fresh with no tile open, sets the configuration registers to their reset values and the credit count to 32.
 ``ray_credit`` pulses are ignored while in reset.
@@ -678,6 +681,12 @@ Every partition port is registered inside its partition.
      - in
      - 32
      - ``SPLIT_THRESHOLD``, read in the final drop only
+
+The grouper retimes ``rst_n`` by two stages.
+Its valids and ``dr_ready`` are low from the third edge after ``rst_n`` falls, and its data outputs are zero from the fourth.
+Each data output then reads zero until its first transfer after the reset: ``ray_q_data`` and ``bk_data`` until the first record message, ``tile_begin_data`` until the first tile begin, and ``cfg_wr_addr`` and ``cfg_wr_data`` until the first configuration write.
+``ray_q_data`` loads at every record message, so a tile-end message can change it while ``ray_q_valid`` stays low.
+``bk_kind`` and ``bk_bank`` follow the head of the query queue in every cycle and are meaningful only with ``bk_valid``.
 
 .. list-table:: ``match_bank``
    :header-rows: 1

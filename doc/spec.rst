@@ -351,6 +351,7 @@ Otherwise the lookup reads the record and clears the holding bit in the same cyc
 A second hit for the same record in the next cycle therefore counts as stray.
 
 When the record comes out of the macro, the bank lowers its slot's count and writes visibility.
+If the record is marked as over its slot's count, the hit is dropped at this point as a stray hit would be, but its record is still freed (see `Counts and closed bits`_).
 
 Counts and closed bits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +365,15 @@ Each tile slot has a closed bit.
 
 A block cannot have more than 16 queries in flight while each pixel is sent at most once, because every group covers at least one pixel of its own.
 The count holds up to 31, which also covers the final drop (see `Final drop`_).
-It saturates at 31, so a block whose pixels are sent repeatedly cannot hang the bank. Its retire word is then undefined, as *Palisade-SVM interface* states under Ordering and collisions.
+A record write that finds its slot's count at 31 does not raise it, so a block whose pixels are sent repeatedly cannot hang the bank. The record is marked as over the count instead, in a flag beside the group map. Its retire word is then undefined, as *Palisade-SVM interface* states under Ordering and collisions.
+
+A count that only saturated would reach zero after 31 hits, and the block could retire while more of its hits were in flight.
+Such a late hit would write the released slot and clear its fresh bit, and the next tile in that slot would retire the old bits instead of zeros (*Palisade-SVM design review*, B1).
+The hit of a marked record therefore frees its record, but lowers no count and writes no visibility.
+The count stays exact for the records that it holds, the block retires only after their hits have landed, and a malformed block affects only its own word.
+
+* A raise and a lower of a full count in one cycle leave it at 31, and the raised record is counted.
+* The over flag depends on the late lowering slot, so it is written one cycle after its record. A lookup of that record in the same cycle takes the flag from its holding register.
 
 Visibility
 ~~~~~~~~~~
@@ -388,7 +397,7 @@ The head is eligible once its tile's closed bit is set and its slot's count is z
 * A request flagged as the tile's last block in this bank also clears the tile's closed bit.
 
 The answer is registered on ``ret_rsp_valid`` and ``ret_rsp_data``.
-A retire read and a hit write never meet on one slot, because the slot is eligible only after its last write has landed.
+A retire read and a hit write never meet on one slot, because the slot is eligible only after its last write has landed, and a late hit of a saturated block writes nothing.
 They can meet on one macro at different addresses, which the 1R1W macro allows.
 
 Top
@@ -789,10 +798,12 @@ RTL freeze
 ^^^^^^^^^^
 
 The RTL is frozen at commit f1f2c6f, the tree on which every level was taken to GDS (runs R15 to R19).
-After freeze an RTL change needs a reason from a report, a review finding or a failing test, and is made as an ECO.
-Review finding B1 (*Palisade-SVM design review*, Open findings) is such a reason and is not applied yet.
+After freeze an RTL change needs a reason from a report, a review finding or a failing test.
+Before the release such a change is made in the RTL itself, and every level is rebuilt from it.
+Review finding B1 (*Palisade-SVM design review*, Findings from the bench) is such a change, made in the match bank.
+The patch form in ``eco/`` is only for a change asked for as an ECO on a signed-off database, where the frozen RTL and scripts stay as they are and ``make`` applies the patch to a copy.
 
-The outlines are fixed with it.
+The outlines are fixed at freeze.
 Each partition's core is its measured cell and macro area after synthesis, over its starting utilization, at the aspect of the rules above and rounded up to the site and row grid.
 The die adds 1.08 um on every side.
 The top's die holds the grouper and two bank columns with channels of at most 12 um, and its core stands two rows in from the die edge.
@@ -1036,6 +1047,8 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
      - ``FIGURE quad_rate_pct``, at least 99, and the activity for power
    * - ``+test=crowd``
      - record exhaustion and return at each bank (more than 256 groups with hits held), more than 31 groups in flight for one block, and 17 groups in flight in every tile slot of every bank
+   * - ``+test=saturate_reuse``
+     - two blocks of 40 groups that retire before their last 9 hits land, the next tile in their slots (no group and one group), and every record of their banks given out again
    * - ``+test=hits``
      - full hit queues at one and two hits a cycle, twin hits in one cycle, a stray hit to every record, and a record write and hit lookup in the same cycle
 

@@ -228,6 +228,9 @@ package palisade_model_pkg;
           end
 
           words.push_back(word);
+
+          // A malformed block's late hits are dropped in the bank, so its groups go
+          // with its own word and the slot's next tile starts from zeros.
           block_coverage[block].delete();
           block_hits[block].delete();
         end

@@ -76,15 +76,19 @@ module match_bank (
 
   // RECORD MAPS AND TOKENS
   wire lookup_holds;
+  wire lookup_over;
+  wire record_over;
 
   match_bank_records u_records (
     .clk          (clk),
     .rst_n        (reset_n),
     .write_valid  (record_write),
     .write_record (write_record),
+    .write_over   (record_over),
     .lookup_valid (lookup_valid),
     .lookup_record(lookup_record),
     .lookup_holds (lookup_holds),
+    .lookup_over  (lookup_over),
     .tok_valid    (tok_valid),
     .tok_index    (tok_index)
   );
@@ -102,7 +106,7 @@ module match_bank (
   );
 
   // LOOKUP STAGE
-  // A stray hit reads the table too, but goes no further.
+  // A stray hit, or the hit of a record over its slot's full count, reads the table too, but goes no further.
   reg       hit_live;
   reg [3:0] hit_bits;
 
@@ -111,7 +115,7 @@ module match_bank (
       hit_live <= 1'b0;
       hit_bits <= 4'd0;
     end else begin
-      hit_live <= lookup_valid & lookup_holds;
+      hit_live <= lookup_valid & lookup_holds & ~lookup_over;
       hit_bits <= lookup_bits;
     end
   end
@@ -147,6 +151,7 @@ module match_bank (
     .rst_n       (reset_n),
     .raise_valid (record_write),
     .raise_slot  (write_slot),
+    .raise_over  (record_over),
     .lower_valid (hit_live),
     .lower_slot  (hit_slot),
     .lower_fresh (hit_fresh),

@@ -4,9 +4,11 @@ module match_bank_records (
   input  wire       rst_n,
   input  wire       write_valid,      // record write, uses a token
   input  wire [7:0] write_record,
+  input  wire       write_over,       // record beyond its slot's full count
   input  wire       lookup_valid,     // hit lookup
   input  wire [7:0] lookup_record,
   output wire       lookup_holds,
+  output wire       lookup_over,
   output reg        tok_valid,
   output reg  [7:0] tok_index
 );
@@ -28,6 +30,29 @@ module match_bank_records (
   // RECORD MAPS
   reg  [255:0] free_map;             // record can be sent as a token
   reg  [255:0] group_map;            // record holds a group
+  reg  [255:0] over_map;             // record's hit is dropped
+
+  // The over bit comes late from the slot counts, so it is written one cycle after its record. A lookup of that
+  // record in the same cycle takes it from the holding register.
+  reg       over_valid;
+  reg [7:0] over_record;
+  reg       over_bit;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      over_valid <= 1'b0;
+      over_record <= 8'd0;
+      over_bit <= 1'b0;
+    end else begin
+      over_valid <= write_valid;
+      over_record <= write_record;
+      over_bit <= write_over;
+    end
+  end
+
+  wire over_pending = over_valid & (over_record == lookup_record);
+
+  assign lookup_over = over_pending ? over_bit : over_map[lookup_record];
 
   // RELEASE STAGE
   // The maps change one cycle after the lookup, so a second hit to the same record
@@ -123,6 +148,7 @@ module match_bank_records (
     if (!rst_n) begin
       free_map <= {256{1'b1}};
       group_map <= 256'd0;
+      over_map <= 256'd0;
     end else begin
       for (r = 0; r < 256; r = r + 1) begin
         if (tok_valid && tok_index == r[7:0]) begin
@@ -134,6 +160,9 @@ module match_bank_records (
         end
         if (write_valid && write_record == r[7:0]) begin
           group_map[r] <= 1'b1;
+        end
+        if (over_valid && over_record == r[7:0]) begin
+          over_map[r] <= over_bit;
         end
       end
     end

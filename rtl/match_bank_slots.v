@@ -4,6 +4,7 @@ module match_bank_slots (
   input  wire       rst_n,
   input  wire       raise_valid,      // record write
   input  wire [7:0] raise_slot,
+  output wire       raise_over,       // record beyond a full count
   input  wire       lower_valid,      // hit written to visibility
   input  wire [7:0] lower_slot,
   output wire       lower_fresh,
@@ -48,7 +49,10 @@ module match_bank_slots (
   assign head_idle = closed[head_slot[7:6]] & idle[head_slot];
 
   // COUNTS
-  // Both directions saturate, so a block sent over and over cannot wrap its count.
+  // A record raised into a full count is not counted. It is marked as over the count instead, and its hit is
+  // dropped, so the count stays exact and the slot retires only after every counted hit has landed.
+  wire [255:0] over;
+
   genvar s;
   generate
     for (s = 0; s < 256; s = s + 1) begin : g_slot
@@ -58,6 +62,8 @@ module match_bank_slots (
       wire at_top = &count;
       wire at_bottom = ~(|count);
       wire at_one = (count == 5'd1);
+
+      assign over[s] = raise & at_top & ~lower;
 
       wire [4:0] raised = at_top ? count : count + 5'd1;
       wire [4:0] lowered = at_bottom ? count : count - 5'd1;
@@ -96,6 +102,8 @@ module match_bank_slots (
       end
     end
   endgenerate
+
+  assign raise_over = |over;
 
   // CLOSED BITS
   integer t;

@@ -22,6 +22,13 @@ name = "fakeram7_256x32"
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.v"]
 
+# The top's bench cannot see the grouper's own ports, so this bench judges them around resets.
+[[extra_bench]]
+top = "grouper_tb"
+files = ["tb/grouper_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -594,6 +594,13 @@ module palisade_tb;
   bit reset_cleared;
   bit armed;                                 // first reset has acted
 
+  // Data outputs from a reset to their first transfer
+  bit outputs_from_reset;                    // a reset has acted since time zero
+  bit query_since_reset;
+  bit word_since_reset;
+  int quiet_query_cycles;                    // cycles judged with no query yet
+  int quiet_word_cycles;
+
   // Totals kept across resets
   int total_queries;
   int total_words;
@@ -833,6 +840,29 @@ module palisade_tb;
       end
       if (shd_valid !== 1'b0 || ray_q_valid !== 1'b0) begin
         fail("a valid is high inside the reset");
+      end
+    end
+
+    // Data outputs before their first transfer after a reset. They clear one edge after the valids.
+    if (reset_phase == 1 && cycle == reset_assert_edge + 5) begin
+      outputs_from_reset = 1;
+      query_since_reset = 0;
+      word_since_reset = 0;
+    end
+    if (outputs_from_reset) begin
+      query_since_reset |= ray_q_valid === 1'b1;
+      word_since_reset |= shd_valid === 1'b1;
+      if (!query_since_reset) begin
+        quiet_query_cycles++;
+        if (ray_q_data !== 166'd0) begin
+          fail($sformatf("ray_q_data %h is not zero between the reset and the first query", ray_q_data));
+        end
+      end
+      if (!word_since_reset) begin
+        quiet_word_cycles++;
+        if (shd_data !== 80'd0) begin
+          fail($sformatf("shd_data %h is not zero between the reset and the first retire word", shd_data));
+        end
       end
     end
     if (reset_phase == 2 && cycle == reset_release_edge + 7) begin
@@ -1527,6 +1557,327 @@ module palisade_tb;
     drain();
   endtask
 
+  // RESTART
+  // Resets where the block holds the most state, each with a word offered in the first
+  // cycle after the reset ends. The cycle process judges the outputs up to their first transfer.
+  task automatic test_restart();
+    int resets;
+    default_timing();
+    resets = 0;
+
+    // Word held on the retire port and queries held back by credits
+    for (int round = 0; round < 3; round++) begin
+      int start;
+      void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      start = words_taken;
+      while (words_taken < start + 20 + round * 60) begin
+        @(negedge clk);
+      end
+      shd_stall = 1;
+      credit_hold = 1;
+      void'(push_tile(STYLE_NOISE, ORDER_MORTON, 1, 0, 0));
+      wait_cycles(scene.stimulus_range(100, 300));
+      if (!shd_valid || ray_q_data === 166'd0) begin
+        fail("restart scene left no word held or no query before the reset");
+      end
+      reset_block(round == 0 ? 4 : scene.stimulus_range(5, 12));
+      resets++;
+      shd_stall = 0;
+      credit_hold = 0;
+      void'(push_tile(STYLE_SPARSE, ORDER_MORTON, 1, 0, 0));
+      wait_reset_done();
+    end
+    drain();
+
+    // Reset right behind the first query, then behind the first retire word
+    for (int round = 0; round < 2; round++) begin
+      void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      if (round == 0) begin
+        while (queries_seen == 0) begin
+          @(negedge clk);
+        end
+      end else begin
+        while (words_taken == 0) begin
+          @(negedge clk);
+        end
+      end
+      reset_block(4);
+      resets++;
+      void'(push_tile(STYLE_BLOCKS, ORDER_MORTON, 1, 0, 0));
+      wait_reset_done();
+    end
+    drain();
+
+    // Random traffic, reset on a random cycle
+    for (int round = 0; round < 4; round++) begin
+      random_timing();
+      scene.config_pct = scene.stimulus_range(0, 8);
+      for (int tile = 0; tile < 2; tile++) begin
+        void'(push_tile(scene.stimulus_range(0, 5), ORDER_MORTON, scene.stimulus_chance(80), 10, 0));
+      end
+      wait_cycles(scene.stimulus_range(20, 900));
+      reset_block(scene.stimulus_range(4, 9));
+      resets++;
+      void'(push_tile(STYLE_FULL, ORDER_MORTON, 1, 0, 0));
+      wait_reset_done();
+    end
+    scene.config_pct = 0;
+    default_timing();
+    drain();
+    $display("restart: %0d resets, ray_q_data judged in %0d cycles before a query, shd_data in %0d cycles before a word",
+             resets, quiet_query_cycles, quiet_word_cycles);
+  endtask
+
+  // TABLE TRAFFIC
+  // A second model follows the words as they are queued, so that each quad can be chosen from
+  // the table as it will then stand. Each tile fills the table to a chosen count of valid
+  // entries, evicts from a full table, and ends by a tile end or a tile begin. Some tile ends
+  // and evictions are followed by a reset a chosen number of cycles after the link takes them.
+  palisade_model table_plan;
+  int table_shape [int];                     // primitive ID to scene index
+  int table_ends [OPEN_GROUPS + 1];          // tile ends by valid entries
+  int table_evictions [5];                   // quads on a full table by misses
+  int table_resets [16];                     // resets by cycles after their word
+  int table_flush_steps;
+  int table_gap_steps;                       // flush steps with free entries below valid ones
+  int table_odd_steps;                       // entry 2 valid, entry 3 free, a higher entry valid
+  int table_younger_free;                    // quad steps with a free entry younger than a valid one
+
+  function automatic int table_fresh();
+    int index;
+    index = scene.new_primitive(0);
+    while (table_shape.exists(int'(scene.primitives[index].id))) begin
+      index = scene.new_primitive(0);
+    end
+    table_shape[int'(scene.primitives[index].id)] = index;
+    return index;
+  endfunction
+
+  function automatic int table_valid();
+    int count;
+    count = 0;
+    foreach (table_plan.table_entries[index]) begin
+      count += table_plan.table_entries[index].valid;
+    end
+    return count;
+  endfunction
+
+  // Flush steps of a tile end as the grouper takes them, four lowest valid entries a step
+  function automatic void table_note_end();
+    bit valid [OPEN_GROUPS];
+    int count;
+    count = 0;
+    foreach (valid[index]) begin
+      valid[index] = table_plan.table_entries[index].valid;
+      count += valid[index];
+    end
+    table_ends[count]++;
+    forever begin
+      int left;
+      bit seen_free;
+      bit gap;
+      table_flush_steps++;
+      gap = 0;
+      seen_free = 0;
+      foreach (valid[index]) begin
+        gap |= seen_free && valid[index];
+        seen_free |= !valid[index];
+      end
+      table_gap_steps += gap;
+      if (OPEN_GROUPS > 4 && valid[2] && !valid[3]) begin
+        for (int index = 4; index < OPEN_GROUPS; index++) begin
+          if (valid[index]) begin
+            table_odd_steps++;
+            break;
+          end
+        end
+      end
+      if (count < 4) begin
+        break;
+      end
+      left = 4;
+      foreach (valid[index]) begin
+        if (valid[index] && left > 0) begin
+          valid[index] = 0;
+          left--;
+          count--;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void table_note_quad();
+    foreach (table_plan.table_entries[free]) begin
+      if (!table_plan.table_entries[free].valid) begin
+        foreach (table_plan.table_entries[entry]) begin
+          if (table_plan.table_entries[entry].valid
+              && table_plan.table_entries[free].age > table_plan.table_entries[entry].age) begin
+            table_younger_free++;
+            return;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void table_push(logic [639:0] word);
+    link_queue.push_back(word);
+    table_plan.step(word);
+  endfunction
+
+  // Quad of one block with the given number of new groups; other samples hit open entries or stay empty
+  function automatic void table_quad(int block, int misses);
+    int shapes [4];
+    int hits [$];
+    int place;
+    int order [4];
+    foreach (table_plan.table_entries[index]) begin
+      if (table_plan.table_entries[index].valid
+          && table_plan.table_entries[index].by * 16 + table_plan.table_entries[index].bx == block) begin
+        hits.push_back(table_shape[int'(table_plan.table_entries[index].prim)]);
+      end
+    end
+    order = '{0, 1, 2, 3};
+    for (int index = 3; index > 0; index--) begin
+      int other;
+      int swap;
+      other = scene.stimulus_range(0, index);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[index]) begin
+      if (index < misses) begin
+        shapes[order[index]] = table_fresh();
+      end else if (hits.size() > 0 && scene.stimulus_chance(60)) begin
+        shapes[order[index]] = hits[scene.stimulus_range(0, hits.size() - 1)];
+      end else begin
+        shapes[order[index]] = -1;
+      end
+    end
+    place = scene.stimulus_range(0, 3);
+    table_note_quad();
+    table_push(scene.directed_quad((block % 16) * 4 + (place % 2) * 2, (block / 16) * 4 + (place / 2) * 2,
+                                   shapes[0], shapes[1], shapes[2], shapes[3]));
+  endfunction
+
+  // Reset a chosen number of cycles after the link has taken the word of the given count
+  task automatic table_reset(longint anchor, int offset);
+    while (link_words < anchor) begin
+      @(negedge clk);
+    end
+    wait_cycles(offset);
+    reset_block(scene.stimulus_chance(70) ? 4 : scene.stimulus_range(5, 10));
+    table_resets[offset]++;
+    table_plan = new();
+  endtask
+
+  task automatic test_table();
+    int reset_offset;
+    default_timing();
+    hit_latency_min = 2;
+    hit_latency_max = 30;
+    table_plan = new();
+    table_shape.delete();
+    reset_offset = 0;
+    scene.clear_scene();
+
+    for (int tile = 0; tile < 80; tile++) begin
+      int blocks [3];
+      int goal;
+      int evicting;
+      bit reset_now;
+      random_timing();
+      link_gap_pct = scene.stimulus_chance(70) ? 0 : link_gap_pct;
+      foreach (blocks[index]) begin
+        blocks[index] = scene.stimulus_range(0, 255);
+      end
+      if (!table_plan.tile_open) begin
+        table_push(scene.begin_word(8'(scene.stimulus_bits())));
+        tiles_pushed++;
+      end
+
+      // Fill to the chosen count, then evict from the full table
+      goal = scene.stimulus_chance(60) ? OPEN_GROUPS : scene.stimulus_range(0, OPEN_GROUPS - 1);
+      while (table_valid() < goal) begin
+        int misses;
+        misses = scene.stimulus_range(1, 4);
+        if (misses > goal - table_valid()) begin
+          misses = goal - table_valid();
+        end
+        table_quad(blocks[scene.stimulus_range(0, 2)], misses);
+      end
+      evicting = goal == OPEN_GROUPS ? scene.stimulus_range(0, 12) : 0;
+      reset_now = 0;
+      for (int step = 0; step < evicting && !reset_now; step++) begin
+        int misses;
+        misses = scene.stimulus_range(0, 4);
+        table_evictions[misses]++;
+        table_quad(blocks[scene.stimulus_range(0, 2)], misses);
+        if (misses > 0 && scene.stimulus_chance(4)) begin
+          table_reset(link_words + link_queue.size(), reset_offset);
+          reset_offset = (reset_offset + 1) % 16;
+          reset_now = 1;
+        end
+      end
+      if (reset_now) begin
+        continue;
+      end
+
+      // Tile end, or a tile begin that ends the open tile
+      table_note_end();
+      if (scene.stimulus_chance(25)) begin
+        table_push(scene.begin_word(8'(scene.stimulus_bits())));
+        tiles_pushed++;
+      end else begin
+        table_push(scene.end_word());
+      end
+      if (scene.stimulus_chance(35)) begin
+        longint anchor;
+
+        // Quads of a new tile stream in behind the tile end until the reset
+        anchor = link_words + link_queue.size();
+        if (!table_plan.tile_open) begin
+          table_push(scene.begin_word(8'(scene.stimulus_bits())));
+        end
+        for (int index = 0; index < 6; index++) begin
+          table_quad(blocks[0], scene.stimulus_range(1, 4));
+        end
+        table_reset(anchor, reset_offset);
+        reset_offset = (reset_offset + 1) % 16;
+      end
+      while (link_queue.size() > 200) begin
+        @(negedge clk);
+      end
+    end
+    if (table_plan.tile_open) begin
+      table_push(scene.end_word());
+    end
+    default_timing();
+    drain();
+    begin
+      string ends;
+      string evictions;
+      string resets;
+      ends = "";
+      evictions = "";
+      resets = "";
+      foreach (table_ends[index]) begin
+        ends = {ends, $sformatf(" %0d", table_ends[index])};
+      end
+      foreach (table_evictions[index]) begin
+        evictions = {evictions, $sformatf(" %0d", table_evictions[index])};
+      end
+      foreach (table_resets[index]) begin
+        resets = {resets, $sformatf(" %0d", table_resets[index])};
+      end
+      $display("table: tile ends by valid entries 0 to %0d:%s; full-table quads by misses 0 to 4:%s; resets by cycles after their word 0 to 15:%s",
+               OPEN_GROUPS, ends, evictions, resets);
+    end
+    $display("table: %0d flush steps, %0d with free entries below valid ones, %0d with entry 2 valid below a free entry 3, %0d quads with a free entry younger than a valid one",
+             table_flush_steps, table_gap_steps, table_odd_steps, table_younger_free);
+  endtask
+
   task automatic test_backpressure();
     default_timing();
 
@@ -2032,6 +2383,23 @@ module palisade_tb;
     end
   endtask
 
+  // No query for 300 cycles
+  task automatic wait_queries_quiet();
+    int seen;
+    int quiet;
+    seen = -1;
+    quiet = 0;
+    while (quiet < 300) begin
+      @(negedge clk);
+      if (queries_seen != seen) begin
+        seen = queries_seen;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
   function automatic bit block_outstanding(int key);
     foreach (outstanding[tag]) begin
       if (outstanding[tag].block_key == key) begin
@@ -2041,12 +2409,12 @@ module palisade_tb;
     return 0;
   endfunction
 
-  // Held hits of one block, one a cycle on alternating ports
-  function automatic int release_block(int key);
+  // Held hits of one block, up to a limit, one a cycle on alternating ports
+  function automatic int release_block(int key, int limit = 1024);
     int order;
     order = 0;
     foreach (hit_pending[index]) begin
-      if (hit_pending[index].block_key == key) begin
+      if (hit_pending[index].block_key == key && order < limit) begin
         hit_pending[index].held = 0;
         hit_pending[index].due = cycle + order;
         hit_pending[index].port = order % 2;
@@ -2098,8 +2466,6 @@ module palisade_tb;
         int tile;
         int start;
         int saturated;
-        int seen;
-        int quiet;
         hold_all_hits = 1;
         crowd_clear();
 
@@ -2118,17 +2484,7 @@ module palisade_tb;
         start = bank_queries[bank];
         tile = crowd_tile();
 
-        seen = -1;
-        quiet = 0;
-        while (quiet < 300) begin
-          @(negedge clk);
-          if (queries_seen != seen) begin
-            seen = queries_seen;
-            quiet = 0;
-          end else begin
-            quiet++;
-          end
-        end
+        wait_queries_quiet();
         if (model.queries.size() == 0) begin
           fail("record probe scene has too few groups");
         end
@@ -2177,6 +2533,86 @@ module palisade_tb;
     release_at_retire(previous);
     drain();
     $display("crowd: %0d blocks retired while their hits were let out", crowd_blocks_held);
+  endtask
+
+  // SATURATED BLOCK, SLOT REUSED
+  // Two blocks of 40 groups saturate their counts at 31, so each retires after 31 of its
+  // hits and the other 9 land on a released slot. Four tiles later the same slots hold
+  // no group and one group, and must show zeros and that group's bits alone.
+  task automatic test_saturate_reuse();
+    int tile;
+    int blocks [2];
+    default_timing();
+    max_cycles = 40000;
+    hold_all_hits = 1;
+    crowd_clear();
+    blocks[0] = bank_block(0, scene.stimulus_range(0, 31));
+    blocks[1] = bank_block(1, scene.stimulus_range(32, 63));
+    foreach (blocks[index]) begin
+      crowd_groups[blocks[index]] = 40;
+      crowd_order.push_back(blocks[index]);
+    end
+    tile = crowd_tile();
+    wait_tile_issued(tile);
+    hold_all_hits = 0;
+
+    // Early hits, then each block's retire
+    foreach (blocks[index]) begin
+      void'(release_block(tile * 256 + blocks[index], 31));
+    end
+    foreach (blocks[index]) begin
+      while (words_taken <= tile * 256 + blocks[index]) begin
+        @(negedge clk);
+      end
+      if (!block_outstanding(tile * 256 + blocks[index])) begin
+        fail($sformatf("block %0d,%0d retired with no hit left out", blocks[index] % 16, blocks[index] / 16));
+      end
+    end
+
+    // Late hits
+    foreach (blocks[index]) begin
+      void'(release_block(tile * 256 + blocks[index]));
+    end
+    foreach (blocks[index]) begin
+      while (block_outstanding(tile * 256 + blocks[index])) begin
+        @(negedge clk);
+      end
+    end
+
+    // Three empty tiles, then the same tile slot again
+    crowd_clear();
+    for (int round = 0; round < 3; round++) begin
+      void'(crowd_tile());
+    end
+    crowd_groups[blocks[1]] = 1;
+    crowd_order.push_back(blocks[1]);
+    void'(crowd_tile());
+    drain();
+
+    // A late hit still frees its record, so each bank gives out all 256 again
+    for (int bank = 0; bank < 2; bank++) begin
+      int start;
+      hold_all_hits = 1;
+      crowd_clear();
+      while (crowd_order.size() < 17) begin
+        int block;
+        block = bank_block(bank, scene.stimulus_range(0, 63));
+        if (crowd_groups[block] == 0) begin
+          crowd_groups[block] = 16;
+          crowd_order.push_back(block);
+        end
+      end
+      start = bank_queries[bank];
+      void'(crowd_tile());
+      wait_queries_quiet();
+      if (bank_queries[bank] - start != 256) begin
+        fail($sformatf("%0d queries to bank %0d left with its hits held, expected its 256 records",
+                       bank_queries[bank] - start, bank));
+      end
+      drain();
+    end
+    $display("saturate_reuse: blocks %0d,%0d and %0d,%0d took 9 hits each after their retire",
+             blocks[0] % 16, blocks[0] / 16, blocks[1] % 16, blocks[1] / 16);
   endtask
 
   // HIT PORT CASES
@@ -2384,6 +2820,11 @@ module palisade_tb;
     reset_phase = 0;
     in_reset_window = 0;
     reset_cleared = 0;
+    outputs_from_reset = 0;
+    query_since_reset = 0;
+    word_since_reset = 0;
+    quiet_query_cycles = 0;
+    quiet_word_cycles = 0;
     extra_credit_pulses = 0;
     latency_check = 0;
     latency_worst = 0;
@@ -2434,7 +2875,10 @@ module palisade_tb;
       "raster": test_raster();
       "random": test_random();
       "crowd": test_crowd();
+      "saturate_reuse": test_saturate_reuse();
       "hits": test_hits();
+      "restart": test_restart();
+      "table": test_table();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
