@@ -84,12 +84,24 @@ bench:
 	$(foreach level,palisade $(LEVELS),signoff run signoff/$(level).toml --only design,bench &&) true
 
 # SIGN-OFF
-# Every level from the sources to GDS, the command at every level, then the project's own checks. A failing step
-# stops none of the others, and the target fails if any did.
-signoff: palisade-gds
+# Every level from the sources to GDS, the command at every level, then the project's own checks. The top's run
+# reads the partitions' reports for their levels and power, so it starts only once both have been written. A failing
+# step stops none of the others, and the target fails if any did.
+SIGNOFF_LEVELS := match_bank grouper palisade
+VERDICTS := build/verdicts
+
+.PHONY: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
+signoff-match_bank signoff-grouper: palisade-gds
+signoff-palisade: signoff-match_bank signoff-grouper
+
+$(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)):
+	@mkdir -p $(VERDICTS)
+	@signoff run signoff/$(@:signoff-%=%).toml -j 8 --record; echo $$? > $(VERDICTS)/$(@:signoff-%=%)
+
+signoff: signoff-palisade
 	@status=0; \
-	for level in match_bank grouper palisade; do \
-	  signoff run signoff/$$level.toml -j 8 --record || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  test "$$(cat $(VERDICTS)/$$level)" = 0 || status=1; \
 	done; \
 	$(MAKE) -k scan-shift four-state check-targets flat-timing || status=1; \
 	exit $$status

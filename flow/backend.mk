@@ -10,11 +10,13 @@ BACKEND_SETTINGS_$(1) := flow/tcl/corners.tcl flow/$(1)/settings.tcl flow/$(1)/f
 BACKEND_RUN_$(1) = env LEVEL=$(1) STAGE_IN=build/$(1)/$$(1) STAGE_OUT=build/$(1)/$$(2) $(BACKEND_OPENROAD)
 
 cts-$(1): place-$(1)
-	@$(STAGE) build/$(1)/8_cts.odb build/$(1)/7_place.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/cts.tcl -- \
+	@$(STAGE) build/$(1)/8_cts.odb build/$(1)/7_place.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/cts.tcl \
+	  flow/tcl/post_tree.tcl -- \
 	  $$(call BACKEND_RUN_$(1),7_place.odb,8_cts.odb) flow/tcl/cts.tcl
 
 route-$(1): cts-$(1)
-	@$(STAGE) build/$(1)/9_route.odb build/$(1)/8_cts.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/route.tcl -- \
+	@$(STAGE) build/$(1)/9_route.odb build/$(1)/8_cts.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/route.tcl \
+	  flow/tcl/markers.tcl -- \
 	  $$(call BACKEND_RUN_$(1),8_cts.odb,9_route.odb) flow/tcl/route.tcl
 
 # Timing repair on the routed database with extracted parasitics
@@ -22,7 +24,8 @@ eco-$(1): route-$(1)
 	@$(STAGE) build/$(1)/9_route.spef build/$(1)/9_route.odb flow/tcl/extract.tcl -- \
 	  $$(call BACKEND_RUN_$(1),9_route.odb,9_route.spef) flow/tcl/extract.tcl
 	@$(STAGE) build/$(1)/9_eco.odb build/$(1)/9_route.odb build/$(1)/9_route.spef $$(BACKEND_SETTINGS_$(1)) \
-	  flow/tcl/eco.tcl -- env STAGE_SPEF=build/$(1)/9_route.spef $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) flow/tcl/eco.tcl
+	  flow/tcl/eco.tcl flow/tcl/markers.tcl -- env STAGE_SPEF=build/$(1)/9_route.spef \
+	  $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) flow/tcl/eco.tcl
 
 final-$(1): eco-$(1)
 	@$(STAGE) build/$(1)/10_final.odb build/$(1)/9_eco.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \

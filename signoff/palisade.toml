@@ -2,6 +2,10 @@ include = "signoff/palisade.limits.toml"
 design = "designs/palisade.json"
 patience = 4
 
+# The base revision holds its constant depth-split fields by case analysis; the final revision drives them.
+[vars]
+revision = "base"
+
 [files]
 synth = "build/palisade/1_synth.v"
 odb = "build/palisade/6_final.odb"
@@ -9,11 +13,11 @@ gds = "build/palisade/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/palisade_func.sdc"]
+sdc = ["flow/sdc/palisade_func.sdc", "flow/sdc/palisade_$revision.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/palisade_shift.sdc"]
+sdc = ["flow/sdc/palisade_shift.sdc", "flow/sdc/palisade_$revision.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -2353,6 +2353,18 @@ module palisade_tb;
     crowd_order.delete();
   endfunction
 
+  // Blocks of one bank with 16 groups each, added until the tile lists this many
+  function automatic void crowd_fill(int bank, int blocks);
+    while (crowd_order.size() < blocks) begin
+      int block;
+      block = bank_block(bank, scene.stimulus_range(0, 63));
+      if (crowd_groups[block] == 0) begin
+        crowd_groups[block] = 16;
+        crowd_order.push_back(block);
+      end
+    end
+  endfunction
+
   function automatic void crowd_morton();
     crowd_order.delete();
     for (int step = 0; step < 256; step++) begin
@@ -2473,14 +2485,7 @@ module palisade_tb;
         saturated = bank_block(bank, scene.stimulus_range(0, 63));
         crowd_groups[saturated] = 40;
         crowd_order.push_back(saturated);
-        while (crowd_order.size() < 20) begin
-          int block;
-          block = bank_block(bank, scene.stimulus_range(0, 63));
-          if (crowd_groups[block] == 0) begin
-            crowd_groups[block] = 16;
-            crowd_order.push_back(block);
-          end
-        end
+        crowd_fill(bank, 20);
         start = bank_queries[bank];
         tile = crowd_tile();
 
@@ -2594,14 +2599,7 @@ module palisade_tb;
       int start;
       hold_all_hits = 1;
       crowd_clear();
-      while (crowd_order.size() < 17) begin
-        int block;
-        block = bank_block(bank, scene.stimulus_range(0, 63));
-        if (crowd_groups[block] == 0) begin
-          crowd_groups[block] = 16;
-          crowd_order.push_back(block);
-        end
-      end
+      crowd_fill(bank, 17);
       start = bank_queries[bank];
       void'(crowd_tile());
       wait_queries_quiet();
@@ -2711,14 +2709,7 @@ module palisade_tb;
       bank = round % 4;
       hold_banks = 4'b0001 << bank;
       crowd_clear();
-      while (crowd_order.size() < 10) begin
-        int block;
-        block = bank_block(bank, scene.stimulus_range(0, 63));
-        if (crowd_groups[block] == 0) begin
-          crowd_groups[block] = 16;
-          crowd_order.push_back(block);
-        end
-      end
+      crowd_fill(bank, 10);
       start = bank_queries[bank];
       low = hit_ready_low_cycles;
       void'(crowd_tile());

@@ -11,24 +11,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# CLOCK TREE
-# The partitions are sinks of the tree with the insertion delay that their views give as the clock pin's clock tree
-# path. The tree builder puts them all on one macro tree, so each is balanced on its own afterwards.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-detailed_placement
-
-# BALANCE ESTIMATE
-# The balancing below reads wires at M7's resistance and capacitance, signal nets included, since the feeds to the
-# partitions' clock pins are not clock nets to the estimator. On the routed top of R21 the default estimate read
-# the grouper's 150 um feed 41 ps slow and put its registers 31 ps early; M7's figures gave every partition's
-# offset from the top's registers within 7 ps of extraction.
-set_wire_rc -signal -layer M7
-set_wire_rc -clock -layer M7
-estimate_parasitics -placement
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -39,6 +21,53 @@ proc driver_of {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK MULTIPLEXER
+# The multiplexer stands where the channel east of the grouper meets the channel between the bank rows. The feeds to
+# the five partitions divide there, and the grouper, whose own tree is deepest, is nearest. In R24 the placer had
+# put it in the middle of the bank channel, and the grouper's feed ran 145 um back west, 226 ps from the port. The
+# tree builder moves its root's driver to the centre of the sinks, so the multiplexer stays FIRM until the tree is
+# built.
+set mux [driver_of [[[$block findInst u_grouper] findITerm clk] getNet]]
+while {[string match BUF* [[$mux getMaster] getName]]} {
+  set mux [driver_of [[$mux findITerm A] getNet]]
+}
+set grouper_box [[$block findInst u_grouper] getBBox]
+set bank_west {}
+set bank_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "match_bank"} continue
+  lappend bank_west [[$inst getBBox] xMin]
+  lappend bank_rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+}
+set bank_rows [lsort -integer -index 0 $bank_rows]
+set south_top [tcl::mathfunc::max {*}[lmap row [lrange $bank_rows 0 1] {lindex $row 1}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap row [lrange $bank_rows 2 3] {lindex $row 0}]]
+set mux_x [expr {([$grouper_box xMax] + [tcl::mathfunc::min {*}$bank_west]) / 2}]
+set mux_y [expr {($south_top + $north_bottom) / 2}]
+$mux setLocation $mux_x $mux_y
+$mux setPlacementStatus FIRM
+detailed_placement
+puts "CTS clock multiplexer [$mux getName] at [format {%.1f %.1f} [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] um"
+
+# CLOCK TREE
+# The partitions are sinks of the tree with the insertion delay that their views give as the clock pin's clock tree
+# path. The tree builder puts them all on one macro tree, so each is balanced on its own afterwards.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL -sink_clustering_enable \
+  -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+$mux setPlacementStatus PLACED
+detailed_placement
+
+# BALANCE ESTIMATE
+# The balancing below reads wires at M7's resistance and capacitance, signal nets included, since the feeds to the
+# partitions' clock pins are not clock nets to the estimator. On the routed top of R21 the default estimate read
+# the grouper's 150 um feed 41 ps slow and put its registers 31 ps early; M7's figures gave every partition's
+# offset from the top's registers within 7 ps of extraction.
+set_wire_rc -signal -layer M7
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
 
 # BRANCH BUFFERS AT THEIR LOADS
 # The tree builder stands each branch buffer of the register tree at the tap of its quadrant, but the top's
@@ -110,7 +139,7 @@ dict for {name arrival} $arrivals {
   set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / double([llength $locations]) / $dbu}]
   set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / double([llength $locations]) / $dbu}]
   puts [format "CTS %s at %.1f ps: %d registers get a buffer" $name $arrival [llength $pins]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
     -buffer_name clkbuf_register_$index -net_name clknet_register_$index
   incr index
 }
@@ -136,18 +165,31 @@ if {$stronger ne "NULL" && $stronger ne [$driver_inst getMaster]} {
 puts "CTS root net [$root_net getName] behind [$driver_inst getName] ([[$driver_inst getMaster] getName])"
 
 # The multiplexer's scan clock input came from a gate near the south edge, about 100 um away, and reached 323 ps of
-# slew at SS in R21. An input whose driver is no buffer and stands over 50 um away gets a BUFx12 beside that driver.
+# slew at SS in R21. The clock port stands 100 um south of the multiplexer, and its wire took 50 ps with 92 ps of
+# slew behind the port's driver. An input whose driver is a port, or a cell other than a buffer, and stands over
+# 50 um away gets a BUFx12 beside that driver.
 estimate_parasitics -placement
+lassign [$driver_inst getLocation] mux_x mux_y
 foreach iterm [$driver_inst getITerms] {
   if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
   set source [driver_of [$iterm getNet]]
-  if {$source eq "NULL" || [string match BUF* [[$source getMaster] getName]]} continue
-  lassign [$source getLocation] x y
-  lassign [$driver_inst getLocation] mux_x mux_y
+  if {$source ne "NULL"} {
+    if {[string match BUF* [[$source getMaster] getName]]} continue
+    lassign [$source getLocation] x y
+    set source_name [$source getName]
+  } elseif {[llength [[$iterm getNet] getBTerms]]} {
+    set port [lindex [[$iterm getNet] getBTerms] 0]
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set source_name "port [$port getName]"
+  } else {
+    continue
+  }
   if {abs($x - $mux_x) + abs($y - $mux_y) < 50 * $dbu} continue
   set pin [[$iterm getMTerm] getName]
-  puts "CTS [$driver_inst getName]/$pin gets a buffer beside [$source getName]"
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$driver_inst getName]/$pin] \
+  puts "CTS [$driver_inst getName]/$pin gets a buffer beside $source_name"
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins [$driver_inst getName]/$pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_mux_$pin \
     -net_name clknet_mux_$pin
 }
@@ -211,18 +253,31 @@ proc report_balance {} {
 }
 
 # PARTITIONS ON THE TREE
+# Each partition's clock pin is driven by a buffer beside it, so that the pin sees the sharp edge that its view
+# assumes. In R22 the long wire behind the last buffer gave the banks' pins up to 140 ps of slew, and flat timing
+# read 24 ps less slack there than the views did.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_pin_$name \
+    -net_name clknet_pin_$name
+}
+detailed_placement
+
 # Each partition's registers should see the top registers' mean arrival. A partition that arrives late, since its
 # own tree is deep, takes its clock from the root through a buffer of its own. One that arrives early gets buffers
-# in front of its clock pin, each about 25 ps at SS.
+# in front of its clock pin, each about 20 ps at SS.
 estimate_parasitics -placement
 set mean [top_mean]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set target [expr {$mean - [view_insertion [[$inst getMaster] getName]]}]
   if {[rise_arrival $name/clk] > $target + 12} {
-    set clock_pin [$inst findITerm clk]
+    set clock_pin [[driver_of [[$inst findITerm clk] getNet]] findITerm A]
     $clock_pin disconnect
     set net [odb::dbNet_create $block clknet_partition_$name]
     $net setSigType CLOCK
@@ -240,7 +295,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm clk] getNet]
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set location [lmap value [[$driver getInst] getLocation] {expr {double($value) / $dbu}}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] -location $location \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \
       -buffer_name clkbuf_delay_${name}_$count -net_name clknet_delay_${name}_$count
     detailed_placement
     estimate_parasitics -placement
@@ -268,7 +323,7 @@ if {$steps > 0} {
   }
   set location [lmap value [$head getLocation] {expr {double($value) / $dbu}}]
   for {set count 0} {$count < $steps} {incr count} {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$head getName]/A] -location $location \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins [$head getName]/A] -location $location \
       -buffer_name clkbuf_top_delay_$count -net_name clknet_top_delay_$count
   }
   detailed_placement
@@ -282,7 +337,7 @@ if {$steps > 0} {
     for {set count 8} {$count < 16 && [rise_arrival $name/clk] < $target - 12} {incr count} {
       set net [[$inst findITerm clk] getNet]
       set location [lmap value [[driver_of $net] getLocation] {expr {double($value) / $dbu}}]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] -location $location \
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \
         -buffer_name clkbuf_delay_${name}_$count -net_name clknet_delay_${name}_$count
       detailed_placement
       estimate_parasitics -placement
@@ -292,30 +347,11 @@ if {$steps > 0} {
 }
 report_balance
 
-# CONSTRAINTS AFTER THE TREE
-# Port delays now count from the top registers' mean clock arrival. Repair goes back to the platform's estimate.
-set ::clock_tree_built 1
-read_sdc [file join flow $level flow.sdc]
+# REPAIR
+# Repair goes back to the platform's estimate.
 source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_corners "before repair"
-
-# REPAIR
-# Hold keeps the partitions' margin for flat timing.
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_clock_skew
+source flow/tcl/post_tree.tcl
 report_balance
-report_corners final
 
 write_db $::env(STAGE_OUT)

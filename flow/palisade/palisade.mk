@@ -46,10 +46,10 @@ PALISADE_RTL := $(addprefix rtl/,palisade.v scan_clock_mux.v reset_sync.v reset_
                   retire_seq.v palisade_defs.vh)
 PALISADE_STAGE = env VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_PINNED)
 PALISADE_COMMON := flow/palisade/libraries.tcl flow/palisade/partitions.tcl flow/palisade/settings.tcl \
-                   flow/palisade/flow.sdc flow/sdc/palisade_func.sdc $(VIEW_FILES)
+                   flow/palisade/flow.sdc flow/sdc/palisade_func.sdc flow/sdc/palisade_base.sdc $(VIEW_FILES)
 PALISADE_BACKEND = env LEVEL=palisade STAGE_IN=build/palisade/$(1) STAGE_OUT=build/palisade/$(2) $(BACKEND_OPENROAD)
 PALISADE_BACKEND_SETTINGS := flow/tcl/corners.tcl flow/palisade/settings.tcl flow/palisade/flow.sdc \
-                             flow/sdc/palisade_func.sdc $(VIEW_FILES)
+                             flow/sdc/palisade_func.sdc flow/sdc/palisade_base.sdc $(VIEW_FILES)
 
 .PHONY: palisade palisade-synth palisade-floorplan palisade-pdn palisade-scan palisade-place palisade-report \
         palisade-cts palisade-route palisade-eco palisade-final palisade-gds
@@ -90,11 +90,11 @@ palisade-report: palisade-place
 
 # BACK END OF THE TOP
 palisade-cts: palisade-place
-	@$(STAGE) build/palisade/4_cts.odb build/palisade/3_2_place.odb flow/palisade/cts.tcl \
+	@$(STAGE) build/palisade/4_cts.odb build/palisade/3_2_place.odb flow/palisade/cts.tcl flow/tcl/post_tree.tcl \
 	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,3_2_place.odb,4_cts.odb) flow/palisade/cts.tcl
 
 palisade-route: palisade-cts
-	@$(STAGE) build/palisade/5_route.odb build/palisade/4_cts.odb flow/tcl/route.tcl \
+	@$(STAGE) build/palisade/5_route.odb build/palisade/4_cts.odb flow/tcl/route.tcl flow/tcl/markers.tcl \
 	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,4_cts.odb,5_route.odb) flow/tcl/route.tcl
 
 # Timing repair on the routed database with extracted parasitics, as in the partitions. Flat timing of R22 read a
@@ -104,6 +104,7 @@ palisade-eco: palisade-route
 	@$(STAGE) build/palisade/5_route.spef build/palisade/5_route.odb flow/tcl/extract.tcl -- \
 	  $(call PALISADE_BACKEND,5_route.odb,5_route.spef) flow/tcl/extract.tcl
 	@$(STAGE) build/palisade/5_eco.odb build/palisade/5_route.odb build/palisade/5_route.spef flow/tcl/eco.tcl \
+	  flow/tcl/markers.tcl
 	  $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_route.spef ECO_SETUP_MARGIN=30 \
 	  $(call PALISADE_BACKEND,5_route.odb,5_eco.odb) flow/tcl/eco.tcl
 

@@ -15,10 +15,21 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "CTS [dict size $macro_clocks] macros set aside"
 
+# CLOCK GATES
+# Every clock gate and clock buffer takes the fastest flavour. With the tree in LVT the grouper's registers saw
+# 332.6 ps of insertion at SS in R19, over the specification's 300 ps, and SLVT took its estimate after the tree
+# from 340 to 282 ps and its skew from 34 to 25 ps.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_75t_\w+$} $master _75t_SL]]
+  }
+}
+
 # CLOCK TREE
 # The platform's clock wire (51 ohm/um) is far above M5's, where the trunk runs.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
@@ -53,7 +64,7 @@ dict for {macro iterms} $macro_clocks {
     }
     $iterm connect $best
     set pin "[$macro getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $pin] \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
     puts "CTS $pin on a leaf buffer below [$best getName]"
     incr index
@@ -64,27 +75,6 @@ estimate_parasitics -placement
 report_clock_latency -clock clk
 report_clock_skew
 
-# CONSTRAINTS AFTER THE TREE
-# Port delays now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc [file join flow $level flow.sdc]
-estimate_parasitics -placement
-report_corners "before repair"
-
-# REPAIR
-# Hold keeps a margin for extraction and for flat timing at the top.
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_clock_skew
-report_corners final
+source flow/tcl/post_tree.tcl
 
 write_db $::env(STAGE_OUT)

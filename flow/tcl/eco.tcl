@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/tcl/corners.tcl
+source flow/tcl/markers.tcl
 set block [ord::get_db_block]
 set logs [file join build $level logs]
 set_propagated_clock [all_clocks]
@@ -128,23 +129,13 @@ set general [expr {[sta::worst_slack_cmd max] < 0 || [llength $upsize]
 
 # ROUTER MARKERS
 # A signal net in a marker that the route stage's last iteration left is routed again as well.
-set route_report [file join $logs 9_route_drc.rpt]
-if {![file exists $route_report]} {
-  error "the route stage's marker report $route_report is missing"
-}
-set file [open $route_report]
 set marked {}
-foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
-  foreach source $sources {
-    if {[regexp {^net:(.+)$} $source -> name]} {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set marked $name $net
-      }
-    }
+foreach name [lindex [router_markers [file join $logs 9_route_drc.rpt]] 1] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set marked $name $net
   }
 }
-close $file
 puts "ECO [dict size $marked] nets in the route stage's markers"
 set general [expr {$general || [dict size $marked]}]
 if {$general} {
@@ -228,14 +219,7 @@ if {$general} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set markers 0
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-      }
-    }
-    close $file
+    lassign [router_markers $drc_report] markers
     puts "DRC $markers markers after the ECO's detailed route"
     if {$markers > 0} {
       error "the ECO's detailed route left $markers markers"

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/tcl/corners.tcl
+source flow/tcl/markers.tcl
 set logs [file join build $level logs]
 
 # LAYERS
@@ -79,16 +80,7 @@ set drc_report [file join $logs 9_route_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 check_antennas
 
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $file
-}
+lassign [router_markers $drc_report] markers
 puts "DRC $markers markers after detailed route"
 
 write_db $::env(STAGE_OUT)
