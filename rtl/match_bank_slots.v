@@ -51,7 +51,7 @@ module match_bank_slots (
   // COUNTS
   // A record raised into a full count is not counted. It is marked as over the count instead, and its hit is
   // dropped, so the count stays exact and the slot retires only after every counted hit has landed.
-  wire [255:0] over;
+  wire [255:0] full;
 
   genvar s;
   generate
@@ -63,7 +63,7 @@ module match_bank_slots (
       wire at_bottom = ~(|count);
       wire at_one = (count == 5'd1);
 
-      assign over[s] = raise & at_top & ~lower;
+      assign full[s] = at_top;
 
       wire [4:0] raised = at_top ? count : count + 5'd1;
       wire [4:0] lowered = at_bottom ? count : count - 5'd1;
@@ -103,7 +103,8 @@ module match_bank_slots (
     end
   endgenerate
 
-  assign raise_over = |over;
+  // The lowering slot comes late from the record table, so it meets the full count only in one compare.
+  assign raise_over = raise_valid & full[raise_slot] & ~(lower_valid & (lower_slot == raise_slot));
 
   // CLOSED BITS
   integer t;
