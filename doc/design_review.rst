@@ -114,3 +114,42 @@ B1 was found by the bench while it was being extended for the bank's saturating 
      - medium
      - Fixed in the bank. A record raised into a full count is not counted but marked, and its hit frees the record and is otherwise dropped, so the count stays exact, the block retires only after its counted hits, and a malformed block affects only its own word.
      - ``+test=saturate_reuse`` (two blocks of 40 groups that retire before their last 9 hits, then the next tile in their slots)
+
+Final drop
+----------
+
+The final drop's changed plan, with the depth split and its new match loop, was reviewed in the same way before its RTL was written.
+D1 to D4 are the cases that failed, and their fixes are in *Palisade-SVM design specification*, section Final drop, and in *Palisade-SVM interface*, section Depth split.
+The final drop's RTL is not written yet, so none of these tests has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test
+   * - D1
+     - The plan made the step the load enable of the eviction register and the deferred-write selects. At the reset threshold, with the table full, 8 groups queued and no ray credits coming back, quads Q1 and Q2 each evict a group (A, then B), and the queue room falls in the cycle after Q2's step. Q3 stalls, but the eviction register still holds B, so B enters the queue again in every stalled cycle and the ray port no longer matches the base. The held deferred write repeats its write in the same way.
+     - high
+     - Only state registers take the step as their enable (valid bits, keys, ages, the stage and the late sample registers). The deferred-write valid bit and the eviction register's valid bits load the step ANDed with their value in every cycle, so they clear in a cycle without a step. A stage that does not step makes no table write and evicts nothing.
+     - the final drop at the reset threshold in lockstep with the base, with ray credits withheld so that ``queue_room`` falls in the cycle after an evicting step, with an assertion that each group enters the queue exactly once, and ``+test=review`` (configuration race case with credits exhausted and with credits plentiful)
+   * - D2
+     - The only enable that the plan named was ``quad_step``, which is 0 while a tile end is in the stage. A tile end behind a split group could then neither clear the table's valid bits nor load the eviction register, so no group was flushed. With no stall at the head of the compare, a tile end's stale candidate fields also reached the compare, miss order and victim pick.
+     - medium
+     - The enable is ``quad_step`` or ``end_step``, the flush's own step for each batch of four entries, and both are gated by ``queue_room``. ``cand_valid`` is 0 for every word that is not a quad.
+     - the base bench's tile-end cases on the final drop at the reset threshold, in lockstep with the base, and ``+test=review`` (tile end directly behind a quad that merges into a group that then leaves split, with both records and then the tile end at the bank)
+   * - D3
+     - Every quad is a new primitive in a block of its own, every group's range exceeds the threshold, and credits and tokens are plentiful. Each group needs two cycles of the one query port, the queue fills to its room limit, and the link takes half a quad a cycle. The plan gave no throughput for the final drop and no sustained run with splitting.
+     - medium
+     - None in the block, because the frozen ports carry one query a cycle. The specification states one quad a cycle while the queries, with a split group counted twice, average at most one a cycle, and the integration notes give the rate loss.
+     - ``+test=workload`` on the final drop at ``SPLIT_THRESHOLD`` 0 and ``32'h00010000``, giving quads a cycle, queries a cycle and the share of groups split
+   * - D4
+     - The depth is world ``pos_z``, so the rule splits on world z, not on view depth. A floor at world z = 0 seen at a grazing angle spans view depths of 10 to 100 in one block, but every code is ``32'h80000000`` and it never splits. A wall facing the camera at a view depth of 10 that spans world z from 0 to 2 has a range of 2^30 and splits at any lower threshold. When the view looks down -z, the near anchor is the farthest sample.
+     - medium
+     - The rule is kept, because no pin can be added to the frozen ports. An axis select would serve only axis-aligned views, and a true view depth needs a dot product for each sample. The definition is stated as an interface condition, and it is part of the image quality that the engine partner must approve before the final drop is released.
+     - reference-model cases A (grazing floor) and B (facing wall)
+
+Checked and found sound: a threshold write around queued groups apart from D1, a split group evicted by a miss or flushed by a tile end apart from D2, the two hits of a split group in either order or in one cycle, a block of 16 split queries, a reset between the near and far queries, the query, record and queue field layouts, the pins and port budgets, and the queue bound of 16 entries.

@@ -45,6 +45,12 @@ Throughput
 The link takes one word a cycle while the ray unit returns credits and shading keeps up.
 A tile end costs one more cycle for every four open groups that it flushes.
 
+In the final drop a split group sends two queries on the one query port.
+The link then keeps one word a cycle only while the queries, with a split group counted twice, average at most one a cycle.
+Above that it takes 1/q quads a cycle, where q is the average number of queries for each quad, so a workload in which every quad makes one group of its own and every group splits runs at half a quad a cycle.
+The loss depends on the scene and on ``SPLIT_THRESHOLD``, and at the reset value there is none.
+The final drop's sustained run at thresholds 0 and ``32'h00010000`` will give the measured rate with the share of groups split, and has not been made yet because its RTL is not written.
+
 Ray unit
 --------
 

@@ -427,6 +427,30 @@ A split group issues two queries, the near query first.
 Both queries of a split group carry the representative's position and normal, and each names its own anchor pixel and the representative's pixel, from which the ray unit places the part's rays.
 Each query is answered by its own hit mask, and the pixels of each part take the hits of their own query.
 
+The rule splits on world z, not on view depth, and this is a condition of the interface.
+The depth figure is ``pos_z`` of the sample as the depth resolve sends it, and the block has no port for a view direction.
+A scene whose view depth does not follow world z therefore gets splits that follow world z.
+The reference model has these two cases, each of one primitive over one block:
+
+.. list-table:: World z against view depth
+   :header-rows: 1
+
+   * - case
+     - block
+     - depth codes
+     - outcome
+   * - A
+     - floor at world z = 0, seen at a grazing angle, view depths 10 to 100
+     - all ``32'h80000000``, range 0
+     - never splits
+   * - B
+     - wall facing the camera at view depth 10, world z 0 to 2
+     - ``32'h80000000`` to ``32'hC0000000``, range 2^30
+     - splits at every threshold below ``32'h40000000``
+
+When the view looks down -z, the near anchor is the sample farthest from the camera, and a tie in the division goes to that part.
+The final drop is held back until the engine partner approves its image quality, and this definition of depth is part of what is approved.
+
 Query issue
 ~~~~~~~~~~~
 
@@ -584,6 +608,7 @@ This holds without contention: the block's tile has been closed, its retire requ
 The cycle count runs from the edge that accepts the hit to the first edge that samples ``shd_valid`` high with the word.
 
 Throughput: the link accepts one word a cycle when credits, tokens and shading keep up.
+In the final drop it also needs the queries, with a split group counted twice, to average at most one a cycle, because ``ray_q_*`` carries one query a cycle.
 A tile end that flushes V open groups takes floor(V/4) + 1 cycles at the match stage, and a configuration write costs 3 cycles.
 
 Reset

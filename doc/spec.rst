@@ -1068,6 +1068,9 @@ The rule itself (depth codes, the depth fields of a group, the split decision, t
 With ``SPLIT_THRESHOLD`` at its reset value the final drop sends the same words on every port as the base revision, cycle for cycle.
 The bench therefore runs unchanged on both, and its runs with a threshold set cover the split.
 
+The final drop is held back until the engine partner approves its image quality, so both revisions ship.
+The depth that the rule splits on is world ``pos_z``, as *Palisade-SVM interface* states under Depth split, and that definition is part of what the partner approves.
+
 Revision selection
 ~~~~~~~~~~~~~~~~~~
 
@@ -1120,7 +1123,7 @@ Grouper changes
      - a split entry issues its near query, stays at the head, then issues its far query; the coverage is divided from the two anchor pixels at issue
    * - match loop
      - ``queue_room`` gates the candidates before the compare
-     - the step enables the updates at the end of the loop (see `Match loop in the final drop`_)
+     - the step enables the state registers at the end of the loop (see `Match loop in the final drop`_)
 
 The depth fields are written with coverage, rank and sample in the deferred write, and every reader takes them with that write applied.
 No depth field feeds the compare, the hit resolution or the allocation, so the match loop carries no depth logic.
@@ -1144,6 +1147,11 @@ Nothing else issues in between, so a tile-end message behind the group follows b
 A split group thus holds the query port for two cycles at least.
 The credit and token loops of `Flow control sizes`_ are unchanged, because each query still takes one credit and one token.
 The queue keeps its 16 entries and its room rule.
+
+The query port carries one query a cycle and the ports are frozen, so the final drop takes one quad a cycle only while the queries, with a split group counted twice, average at most one a cycle.
+Beyond that the queue fills to its room limit and the stage steps at the query rate.
+When every quad makes one group of its own and every group splits, the link takes half a quad a cycle.
+The rate loss for the neighbouring blocks is in *Palisade-SVM integration notes*, section Throughput, and the sustained run that measures it is in `Verification of the final drop`_.
 
 Match bank in the final drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1207,6 +1215,33 @@ The added cells sit in the match stage beside the loop, in the deferred write an
 The base's worst routed path runs from ``u_query_queue.queue_room`` through the step logic into ``u_match.age`` (-3.8 ps routed in R16 before the threshold swaps), so the loop has no margin for longer wires.
 
 In the final drop the step moves to the end of the loop.
-The compare, hit resolution and allocation run from ``cand_valid`` alone, and the step enables the writes of the valid bits, keys, ages, deferred-write selects and eviction register.
-A stage that does not step then changes no register, as before.
+The compare, hit resolution and allocation run from ``cand_valid`` alone, and ``cand_valid`` is 0 for every word that is not a quad, so a tile end in the stage drives no compare, miss order or victim pick.
+The step is ``quad_step`` or ``end_step``, the flush's own step for each batch of four entries, and both are gated by ``queue_room``.
+
+Only the state registers take the step as their enable: the valid bits, keys and ages of the table, the stage register and the late sample registers.
+The deferred-write valid bit and the valid bits of the eviction register load the step ANDed with their new value in every cycle, as in the base, so they clear in a cycle without a step.
+Held with the step instead, the eviction register would queue its group again in every stalled cycle, and the deferred write would repeat with the next word's samples.
+A stage that does not step therefore makes no table write and evicts nothing.
+
 ``queue_room`` then reaches the register enables through a buffer tree, instead of entering at the compare and passing through the hit resolution, miss order and target select.
+
+Verification of the final drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final drop runs every run of `Verification`_, and these in addition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - every run at the reset threshold, in lockstep with the base revision
+     - the same words on every port in every cycle, the base's tile-end cases included, with ray credits withheld so that ``queue_room`` falls in the cycle after an evicting step, and an assertion that each group enters the query queue exactly once
+   * - ``+test=review``
+     - a tile end directly behind a quad that merges into a group that then leaves split, with both record writes and then the tile end at the bank, in that order, and the configuration race case with ray credits exhausted and with credits plentiful
+   * - ``+test=workload`` at ``SPLIT_THRESHOLD`` 0 and ``32'h00010000``
+     - quads a cycle, queries a cycle and the share of groups that split, at each threshold
+   * - reference model
+     - cases A and B of *Palisade-SVM interface*, section Depth split
+
+A threshold of ``32'h00010000`` is a depth range of about 1/128 of the depth within one binade.

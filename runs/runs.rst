@@ -234,6 +234,24 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0 router
      - 13,068 own cells
+   * - R25
+     - ``grouper``, clock gates and tree in SLVT, from the tree on
+     - GDS; ``make check-targets`` skew 36.3 ps and insertion 276.5 ps pass
+     - +16.67 (flow, extracted)
+     - 0
+     - +11.03 (FF, flow)
+     - 0
+     - 0 router
+     - 45,981 cells, 58.6% utilization
+   * - R25
+     - ``match_bank``, first form of the B1 fix (over-count flag through a 256-input OR), SLVT tree
+     - GDS; flow misses by 3.1 ps at SS, rebuilt as R26
+     - -3.11 (flow, extracted)
+     - -3.1
+     - +12.02 (FF, flow)
+     - 0
+     - 0 router
+     - 22,179 cells placed
 
 Records
 -------
@@ -244,6 +262,9 @@ Records
 * ``r10_bank_backend.rst``: the bank's first clock tree, routing and GDS, and its sign-off (R10, R14).
 * ``r15_first_full_pass.rst``: every level to GDS and full sign-off, the ECO stage, the top's clock balance and flat timing (R15 to R18).
 * ``r19_threshold_eco.rst``: the ECO by threshold swaps, the partitions' sign-off, the top's register tree, slew limits at the partitions' pins, the top's grid and flat timing (R19 to R24).
+* ``r25_grouper_mutants.rst``: three further attempts on the grouper's surviving mutants, and the grouper's own bench.
+* ``r25_b1_late_hits.rst``: finding B1, its failing run and the bank's fix.
+* ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25, R26).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R19) and ``palisade_final.png`` (R24).
