@@ -21,11 +21,18 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK"
 
-view = lay.LayoutView()
+view = lay.LayoutView(True)
 view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.add_missing_layers()
 view.max_hier()
+
+# Filler, decap and tap cells would cover the core, so only logic cells are drawn
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+for instance in list(top.each_inst()):
+    if instance.cell.name.startswith(("FILLER", "DECAP", "TAPCELL")):
+        instance.delete()
 
 # LAYERS
 # Cells, partitions, the keep-out and the pins, without the supply straps that would hide them
@@ -37,4 +44,4 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
 view.zoom_fit()
-view.save_image(image_file, 1200, 1200)
+view.save_image(image_file, 640, 640)
