@@ -1,4 +1,6 @@
 # FLOORPLAN
+# Core fixed at RTL freeze, derived from the first synthesis at the starting utilization
+set core_size {81.702 81.810}
 set utilization 0.51
 set aspect 1.0
 set macros {fakeram7_256x32 fakeregfile_128x64}

@@ -3,21 +3,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# Cell and macro area over the starting utilization gives the core.
+# The core is the one fixed at RTL freeze, so an RTL change after freeze moves the utilization, never the outline.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$area / $utilization}]
-
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set margin 1.080
 
-puts "OUTLINE cell_area [format %.1f $area] core [format %.3f $core_width] x [format %.3f $core_height]"
+puts "OUTLINE cell_area [format %.1f $area] core [format %.3f $core_width] x [format %.3f $core_height],\
+  utilization [format %.1f [expr {100 * $area / ($core_width * $core_height)}]]%"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
