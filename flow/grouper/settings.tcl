@@ -1,6 +1,4 @@
 # FLOORPLAN
-# Core fixed at RTL freeze, derived from the first synthesis at the starting utilization
-set core_size {75.330 150.660}
 set utilization 0.47
 set aspect 2.0
 set macros {}

@@ -1,5 +1,5 @@
 # FLOORPLAN
-# Core fixed at RTL freeze, derived from the first synthesis at the starting utilization
+# Core fixed at RTL freeze, since finding B1 added cells after it
 set core_size {81.702 81.810}
 set utilization 0.51
 set aspect 1.0
