@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 11841.5
+max = 11842.5

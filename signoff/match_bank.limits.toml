@@ -35,3 +35,8 @@ load_ff = 10.0
 [power]
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 7041.5
+max = 7042.5

@@ -77,3 +77,8 @@ min = 99.0
 [[goal]]
 figure = "bench_hit_to_word_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+min = 79151.5
+max = 79152.5
