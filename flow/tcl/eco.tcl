@@ -77,6 +77,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# DRIVER SLEW
+# The extracted wires can also put a load pin inside the block over the limit where the placement estimate kept it
+# under. In R26 a scan flop of the bank drove nine loads at up to 326 ps at SS. The driver of every load pin over
+# the limit takes its fastest threshold flavour, and what that leaves goes to the general repair.
+set slow_drivers {}
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= $port_limit} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    dict set slow_drivers [get_full_name $driver] $driver
+  }
+}
+dict for {name driver} $slow_drivers {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set twin [fastest_twin [[$inst getMaster] getName]]
+  if {$twin ne ""} {
+    swap_to $inst $twin "load slew over [format %.0f $port_limit] ps"
+  }
+}
+set slew_left 0
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  if {[get_property $pin slew_max] > $port_limit} {
+    incr slew_left
+  }
+}
+puts "ECO [dict size $slow_drivers] drivers of slow load pins, $slew_left pins still over"
+
 # SETUP BY THRESHOLD SWAPS
 # The worst path's slowest stage that is not yet of the fastest flavour takes it, until the worst slack clears
 # the margin, 3 ps unless the stage gives another. Clock tree cells are left alone, since they would move the
@@ -124,7 +150,7 @@ report_corners "after threshold swaps"
 # GENERAL REPAIR
 # Needed when setup still misses, when the swaps broke a hold path that held before, or for port buffers that
 # must grow. Everything it changes is routed again below.
-set general [expr {[sta::worst_slack_cmd max] < 0 || [llength $upsize]
+set general [expr {[sta::worst_slack_cmd max] < 0 || [llength $upsize] || $slew_left
   || ([sta::worst_slack_cmd min] < 5 && [sta::worst_slack_cmd min] < $hold_before)}]
 
 # ROUTER MARKERS
@@ -152,6 +178,9 @@ if {$general} {
       set stronger [[ord::get_db] findMaster [regsub {^[^_]+} $master [dict get $steps $size]]]
       swap_to $inst $stronger "[$bterm getName] still near the limit"
     }
+  }
+  if {$slew_left} {
+    repair_design
   }
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 3 -skip_last_gasp
