@@ -252,6 +252,33 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0 router
      - 22,179 cells placed
+   * - R26
+     - every level, ``make -j2 signoff`` from a clean checkout of 4da2300
+     - partitions to GDS; the top stopped in detailed placement (DPL-0036, the bank's outline had grown)
+     -
+     -
+     -
+     -
+     -
+     - bank 86.832 x 86.940 um, not the frozen outline
+   * - R27
+     - ``grouper`` (R26's, unchanged), full ``signoff run``
+     - GDS, every check passes but ``lock`` (locked copy renewed during the run)
+     - +16.67 (sign-off)
+     - 0
+     - +0.86 (sign-off)
+     - 0
+     - 0
+     - 45,981 cells, 58.6% utilization
+   * - R27
+     - ``match_bank``, frozen core, B1 fix in its second form, full ``signoff run``
+     - GDS, SIGNOFF FAIL (``lock`` as above, ``electrical``: six pins up to 325.9 ps)
+     - +3.07 (sign-off)
+     - 0
+     - +9.19 (sign-off)
+     - 0
+     - 0
+     - 23,365 cells, 61.0% utilization
 
 Records
 -------
@@ -264,7 +291,7 @@ Records
 * ``r19_threshold_eco.rst``: the ECO by threshold swaps, the partitions' sign-off, the top's register tree, slew limits at the partitions' pins, the top's grid and flat timing (R19 to R24).
 * ``r25_grouper_mutants.rst``: three further attempts on the grouper's surviving mutants, and the grouper's own bench.
 * ``r25_b1_late_hits.rst``: finding B1, its failing run and the bank's fix.
-* ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25, R26).
+* ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R27).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R19) and ``palisade_final.png`` (R24).

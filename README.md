@@ -6,8 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level (run R24)](runs/palisade_final.png)
 
-The design is **not signed off**. Every level has been taken to GDS in the committed flow and through a full `signoff run` in both modes at SS, TT and FF (runs R19 to R24, runs/r19_threshold_eco.rst).
-The match bank gives SIGNOFF PASS (R19). The grouper passes 25 groups and stays open on `mutants` (25 of 30 caught, bar 26), whose survivors act in states that the grouper never reaches (R19). The top passes 27 groups and stays open on `levels`, which follows the grouper, and on 52 constant depth-split endpoints that have no clocked path until the final revision (R24). Flat timing across the hierarchy passes in both modes at SS and FF. The RTL is frozen at commit f1f2c6f (doc/spec.rst, RTL freeze).
+The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). The grouper of R27 passes every check of `signoff run` but `lock`, whose locked copy was renewed after the run began, and is being run again. The bank's R27 sign-off failed only on six slew pins, which the ECO now mends. The top has not been rebuilt on these partitions yet, so its last sign-off is R24's. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
 
 ## Targets and results
 
@@ -15,24 +14,24 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.01 ps, grouper +4.28 ps, top +51.7 ps | R19, R24 |
-| hold | 8 ps uncertainty, all corners | bank +8.77 ps, grouper +2.85 ps, top +6.8 ps | R19, R24 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +51.7 ps | R27, R24 |
+| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +6.8 ps | R27, R24 |
 | flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.01 ps, func FF hold +7.41 ps | `make flat-timing` on R24 |
 | scan shift clock | 10 ns, asynchronous | shift mode passes at every level | R19, R24 |
 | I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC, met | R24 |
-| SLVT cells | at most 35% | grouper 11.4%, bank 17.2%, top 20.3% | `make check-targets` on R19, R24 |
+| SLVT cells | at most 35% | grouper 13.7%, bank 20.4%, top 20.3% | `make check-targets` on R27, R24 |
 | outlines | square top, grouper 2:1 west, square banks | top 281.34 um square, grouper 77.49 x 152.82 um, bank 83.862 x 83.97 um | doc/spec.rst, RTL freeze |
-| starting utilization | grouper 47%, bank 51% | set at floorplan; 59.4% and 56.9% when finished | R19 |
+| starting utilization | grouper 47%, bank 51% | 47.0% and 51% at freeze; the bank starts at 54.6% in its frozen core after the B1 fix; 58.6% and 61.0% when finished | R27 |
 | top channels | at most 12 um | 11.77 to 11.93 um | R24 |
 | routing layers | partitions M6, top M7 | signoff `routing` passes at every level | R19, R24 |
 | pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R19, R24 |
 | keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | R24 |
 | static IR drop | 1.5% per rail and level | grouper 0.30%, bank 0.76%, top 1.14% (R24) | R19, R24 |
-| clock skew | project limits: partitions 40 ps, top 60 ps | bank 32.7 ps, top 55.4 ps pass; grouper 42.5 ps misses | `make check-targets` on R19, R24 |
-| clock insertion | project limits: partitions 300 ps, top 400 ps | bank 207 ps passes; grouper 333 ps and top 489.5 ps miss | `make check-targets` on R19, R24 |
+| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps, bank 28.1 ps, top 55.4 ps pass | `make check-targets` on R27, R24 |
+| clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps and bank 180.5 ps pass; top 489.5 ps misses (R24, before the new feed) | `make check-targets` on R27, R24 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
-| size | grouper 22,000, bank 18,500, top 10,000 cells | 38,264, 20,117, 9,704 at synthesis (47,128, 21,369 and 13,068 when finished) | R19, R24 |
+| size | grouper 22,000, bank 18,500, top 10,000 cells (first estimate; planned size now about 128,400 at synthesis, doc/spec.rst) | 38,264, 22,097, 9,704 at synthesis (45,981, 23,365 and 13,068 when finished) | R27, R24 |
 
 ## Test command
 
@@ -70,10 +69,16 @@ Landed:
 - The top's clock tree with branch buffers moved to their loads and each partition balanced on M7's wire figures, its grid at half pitch for the partitions' 136 mW, and a 290 ps transition limit on the partitions' pins.
 - Full sign-off runs of every level (R19 to R24), flat timing, scan shift, four-state runs and target checks.
 
-Open, each also listed in `signoff/pending`:
+Landed in R25 to R27:
 
-- Grouper mutants 25 of 30 (83%, against 85%). Two survivors act only in table states that allocation never reaches, and three drop the reset of entries that are written before they are read. No test can reach them, so the grouper, and with it the top's `levels` check, is not signed off.
-- Clock insertion at the grouper (333 ps against 300) and the top (489.5 ps against 400), and the grouper's skew (42.5 ps against 40). The grouper's tree has three levels below each of its 52 clock gates and has not been reworked.
-- The depth-split fields are constants in the base revision, so 52 top-level endpoints have no clocked path.
-- Review finding B1 (stale bits after a saturated block), recorded in doc/design_review.rst.
-- The locked size figures (`cells` 44,000, 37,000 and 20,000) are twice the requirements' estimates of 22,000, 18,500 and 10,000.
+- Clock gates and tree buffers of the partitions in SLVT; the top's clock multiplexer at the channel crossing, with buffers beside the clock port and each partition's clock pin (flow/palisade/cts.tcl).
+- Case analysis on the base revision's 28 constant depth-split pins (flow/sdc/palisade_base.sdc), chosen by the sign-off configuration's `revision` variable.
+- Finding B1 fixed in the bank (exact query counts, records beyond 31 in flight marked and their hits dropped), with `+test=saturate_reuse`.
+- The grouper's mutants at 26 of 30 with its own port-level bench (tb/grouper_tb.sv). The command does not count that bench at a release, where the top-level bench alone gives 25 of 30.
+- The final drop's rule in doc/spec.rst and doc/interface.rst, its Murphi model and its design review (D1 to D4). Its RTL and bench exist as work in progress outside the repository and are not landed, because the base netlist did not yet come out byte-identical with the revision-aware RTL.
+
+Open:
+
+- The top, rebuilt on the R27 partitions, with its sign-off and the project's checks; its clock insertion was 489.5 ps in R24 (`clock_tree_palisade` in `signoff/pending`).
+- One `make signoff` from a clean checkout in one go.
+- At a release the grouper's mutants stand at 25 of 30 on the top-level bench (runs/r25_grouper_mutants.rst).
