@@ -43,6 +43,29 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 report_worst_slack -max
 
+# CELLS OVER PARTITIONS
+# The resizer stands repair buffers along a net's straight path, which can lie over a partition. In R27 one stood
+# 9 um inside the bank's north edge, where the nearest rows outside the band's region were 41 um away, out of the
+# detailed placer's reach (DPL-0036). Such a cell moves just outside the partition's nearest edge.
+set partition_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set step [ord::microns_to_dbu 1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  foreach box $partition_boxes {
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+    set moves [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    puts "PLACE [$inst getName] moves off a partition by [format %.1f [expr {double($distance) / $step}]] um"
+    break
+  }
+}
+
 # DETAILED PLACEMENT
 # The detailed placer keeps other cells out of a region, so the port and repair buffers that the resizer put in the
 # band join its group.
