@@ -146,3 +146,27 @@ Sign-off of the bank failed on ``electrical`` only:
 All six pins are loads of one scan flop, ``u_retire.queue[2]``, with nine loads.
 The ECO now gives the driver of every load pin over the limit its fastest flavour, and leaves the rest to ``repair_design``.
 On the bank that was one swap and no pin over, and the grouper's ECO database came out byte-identical.
+With the lock copied again and that swap, both partitions gave SIGNOFF PASS (``excerpts/grouper_signoff_r27.txt`` and ``excerpts/match_bank_signoff_r27.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - R19 setup / hold (ps)
+     - R27 setup / hold (ps)
+     - R19 verdict
+     - R27 verdict
+   * - ``grouper``
+     - +4.28 / +2.85
+     - +16.67 / +0.86
+     - OPEN (mutants)
+     - PASS
+   * - ``match_bank``
+     - +3.01 / +8.77
+     - +3.07 / +9.19
+     - PASS
+     - PASS
+
+The grouper's hold of 0.86 ps, at FF in both modes, is the least margin of any level, against 2.85 ps in R19. The paths were not read.
+The top's first placement on these partitions then also stopped on DPL-0036, with a buffer 9 um inside the bank's north edge, and the placement now moves such cells just outside the partition before legalizing.
+The top was being rebuilt on the R27 partitions when these records were written, so it has no R27 figures here.

@@ -262,8 +262,8 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      - bank 86.832 x 86.940 um, not the frozen outline
    * - R27
-     - ``grouper`` (R26's, unchanged), full ``signoff run``
-     - GDS, every check passes but ``lock`` (locked copy renewed during the run)
+     - ``grouper`` (R26's, unchanged), full ``signoff run``, twice
+     - GDS; the first run failed only ``lock`` (locked copy renewed during the run), the second gave SIGNOFF PASS
      - +16.67 (sign-off)
      - 0
      - +0.86 (sign-off)
@@ -271,8 +271,8 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 45,981 cells, 58.6% utilization
    * - R27
-     - ``match_bank``, frozen core, B1 fix in its second form, full ``signoff run``
-     - GDS, SIGNOFF FAIL (``lock`` as above, ``electrical``: six pins up to 325.9 ps)
+     - ``match_bank``, frozen core, B1 fix in its second form, full ``signoff run``, twice
+     - GDS; the first run failed ``lock`` as above and ``electrical`` (six pins up to 325.9 ps); with the ECO's driver swap the second gave SIGNOFF PASS
      - +3.07 (sign-off)
      - 0
      - +9.19 (sign-off)
@@ -294,6 +294,6 @@ Records
 * ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R27).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
-Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R19) and ``palisade_final.png`` (R24).
-Worst paths of R11, R12, R13, R16 and R24 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19 and R24 are in ``excerpts/``.
+Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R24).
+Worst paths of R11, R12, R13, R16 and R24 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

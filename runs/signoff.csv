@@ -1,32 +1,31 @@
 name,figure,value
-grouper,bench_hit_to_word_cycles,7
 grouper,bench_quad_rate_pct,99.89
-grouper,cell_area_um2,6682.12
+grouper,cell_area_um2,6596.72
 grouper,core_area_um2,11349.2
 grouper,die_area_um2,11842
 grouper,excepted_endpoints,0
 grouper,exceptions,2
-grouper,hold_slack_ns,0.002849
+grouper,hold_slack_ns,0.000863
 grouper,period_ns,0.909
-grouper,power_mw,12.2106
-grouper,setup_slack_ns,0.004279
+grouper,power_mw,13.0666
+grouper,setup_slack_ns,0.016673
 grouper,synth_cells,38264
 grouper,timed_endpoints,28994
-grouper,wire_length_um,354787
+grouper,wire_length_um,354107
 match_bank,bench_hit_to_word_cycles,7
 match_bank,bench_quad_rate_pct,99.89
-match_bank,cell_area_um2,2863.76
+match_bank,cell_area_um2,3136.32
 match_bank,core_area_um2,6684.04
 match_bank,die_area_um2,7041.89
 match_bank,excepted_endpoints,0
 match_bank,exceptions,2
-match_bank,hold_slack_ns,0.008767
+match_bank,hold_slack_ns,0.009191
 match_bank,period_ns,0.909
-match_bank,power_mw,31.0647
-match_bank,setup_slack_ns,0.003007
-match_bank,synth_cells,20117
-match_bank,timed_endpoints,12364
-match_bank,wire_length_um,133689
+match_bank,power_mw,32.5877
+match_bank,setup_slack_ns,0.003067
+match_bank,synth_cells,22097
+match_bank,timed_endpoints,13432
+match_bank,wire_length_um,146456
 palisade,bench_hit_to_word_cycles,7
 palisade,bench_quad_rate_pct,99.89
 palisade,cell_area_um2,1493.17

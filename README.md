@@ -6,7 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level (run R24)](runs/palisade_final.png)
 
-The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). The grouper of R27 passes every check of `signoff run` but `lock`, whose locked copy was renewed after the run began, and is being run again. The bank's R27 sign-off failed only on six slew pins, which the ECO now mends. The top has not been rebuilt on these partitions yet, so its last sign-off is R24's. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
+The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). Both partitions give SIGNOFF PASS (R27). The top has not been rebuilt on these partitions yet, so its last sign-off is R24's. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
 
 ## Targets and results
 
