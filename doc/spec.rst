@@ -806,6 +806,7 @@ The patch form in ``eco/`` is only for a change asked for as an ECO on a signed-
 The outlines are fixed at freeze.
 Each partition's core is its measured cell and macro area after synthesis, over its starting utilization, at the aspect of the rules above and rounded up to the site and row grid.
 The die adds 1.08 um on every side.
+A partition whose RTL changes after freeze names its frozen core in its flow settings, so that the change moves its utilization and not its outline. The bank does so since the fix of finding B1, and starts at 54.6% (R27).
 The top's die holds the grouper and two bank columns with channels of at most 12 um, and its core stands two rows in from the die edge.
 
 .. list-table:: Outlines at RTL freeze
