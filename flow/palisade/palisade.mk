@@ -104,8 +104,7 @@ palisade-eco: palisade-route
 	@$(STAGE) build/palisade/5_route.spef build/palisade/5_route.odb flow/tcl/extract.tcl -- \
 	  $(call PALISADE_BACKEND,5_route.odb,5_route.spef) flow/tcl/extract.tcl
 	@$(STAGE) build/palisade/5_eco.odb build/palisade/5_route.odb build/palisade/5_route.spef flow/tcl/eco.tcl \
-	  flow/tcl/markers.tcl
-	  $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_route.spef ECO_SETUP_MARGIN=30 \
+	  flow/tcl/markers.tcl $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_route.spef ECO_SETUP_MARGIN=30 \
 	  $(call PALISADE_BACKEND,5_route.odb,5_eco.odb) flow/tcl/eco.tcl
 
 palisade-final: palisade-eco
