@@ -82,8 +82,12 @@ foreach bterm [$block getBTerms] {
 # under. In R26 a scan flop of the bank drove nine loads at up to 326 ps at SS. The driver of every load pin over
 # the limit takes its fastest threshold flavour, and what that leaves goes to the general repair.
 set slow_drivers {}
+# A partition's pins at the top have no limit of their own, so they are left to the top's SDC.
+proc cell_pin {pin} {
+  return [expr {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]}]
+}
 foreach pin [get_pins -hierarchical -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= $port_limit} continue
+  if {[get_property $pin slew_max] <= $port_limit || ![cell_pin $pin]} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
     dict set slow_drivers [get_full_name $driver] $driver
   }
@@ -97,7 +101,7 @@ dict for {name driver} $slow_drivers {
 }
 set slew_left 0
 foreach pin [get_pins -hierarchical -filter "direction == input"] {
-  if {[get_property $pin slew_max] > $port_limit} {
+  if {[get_property $pin slew_max] > $port_limit && [cell_pin $pin]} {
     incr slew_left
   }
 }
@@ -122,7 +126,8 @@ proc setup_swaps {margin limit} {
       set arrival [get_property $point arrival]
       if {$previous ne "" && [get_property $pin direction] eq "output"} {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
         set twin [fastest_twin [[$inst getMaster] getName]]
         if {$twin ne "" && $net ne "NULL" && [$net getSigType] ne "CLOCK" && $arrival - $previous > $slowest_delay} {
           set slowest [list $inst $twin]
