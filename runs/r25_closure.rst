@@ -169,4 +169,42 @@ With the lock copied again and that swap, both partitions gave SIGNOFF PASS (``e
 
 The grouper's hold of 0.86 ps, at FF in both modes, is the least margin of any level, against 2.85 ps in R19. The paths were not read.
 The top's first placement on these partitions then also stopped on DPL-0036, with a buffer 9 um inside the bank's north edge, and the placement now moves such cells just outside the partition before legalizing.
-The top was being rebuilt on the R27 partitions when these records were written, so it has no R27 figures here.
+
+The top on the R27 partitions (R28)
+-----------------------------------
+
+R28 continued the same checkout after the placement fix.
+Its ECO stage first ran without arguments, since a line of ``flow/palisade/palisade.mk`` had lost its continuation, and then stopped in the setup swaps on a partition's output pin, which has no cell pin in the database.
+It had also counted 32 partition input pins as slow loads, although they carry no limit of their own.
+The slow-load rule now leaves partition pins to the top's SDC, and the swaps skip a pin without a cell pin.
+The partitions' ECO databases came out byte-identical with the changed script.
+
+The top's ECO swapped one driver and needed no setup swap.
+After the tree, the feed reached the grouper's pin at 209.8 ps (platform estimate), against 306.7 ps in R24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R24
+     - R28
+   * - clock insertion, ``make check-targets`` (ps)
+     - 489.5
+     - 386.1
+   * - clock skew, ``make check-targets`` (ps)
+     - 55.4
+     - 129.1
+   * - flat timing, func SS setup (ps)
+     - +3.01
+     - +3.12
+   * - flat timing, func FF hold (ps)
+     - +7.41
+     - +9.19
+   * - the top's own cells
+     - 13,068
+     - 10,791
+
+Insertion now passes, but the skew misses, from ``u_retire_seq.labels[90]`` at 257.1 ps to ``u_retire_seq.words[255]`` at 386.1 ps.
+The tree stage's estimate already put the top's registers between 306 and 432 ps, so register nets that stay early after the median mending are the likely cause; their paths were not read.
+``make four-state`` passed at every level on this checkout.
+The top's scan shift simulation (about an hour) was not run on R28.

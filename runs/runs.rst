@@ -279,6 +279,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 23,365 cells, 61.0% utilization
+   * - R28
+     - ``palisade`` on the R27 partitions: multiplexer at the channel crossing, buffers at the clock port and the partitions' pins, SLVT tree
+     - GDS; flat timing passes in both modes at SS and FF; ``make check-targets`` insertion 386.1 ps passes, skew 129.1 ps misses
+     - +6.40 (flow, extracted); flat func SS +3.12
+     - 0
+     - +0.92 (FF, flow); flat func FF +9.19
+     - 0
+     - 0 router
+     - 10,791 own cells
 
 Records
 -------
@@ -291,9 +300,9 @@ Records
 * ``r19_threshold_eco.rst``: the ECO by threshold swaps, the partitions' sign-off, the top's register tree, slew limits at the partitions' pins, the top's grid and flat timing (R19 to R24).
 * ``r25_grouper_mutants.rst``: three further attempts on the grouper's surviving mutants, and the grouper's own bench.
 * ``r25_b1_late_hits.rst``: finding B1, its failing run and the bank's fix.
-* ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R27).
+* ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R28).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R24).
-Worst paths of R11, R12, R13, R16 and R24 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
+Worst paths of R11, R12, R13, R16, R24 and R28 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

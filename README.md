@@ -6,7 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level (run R24)](runs/palisade_final.png)
 
-The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). Both partitions give SIGNOFF PASS (R27). The top has not been rebuilt on these partitions yet, so its last sign-off is R24's. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
+The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). Both partitions give SIGNOFF PASS (R27). The top was rebuilt on them (R28): flat timing passes in both modes at SS and FF, and clock insertion passes at 386.1 ps, but its skew misses at 129.1 ps against 60 ps, and its last full sign-off is R24's. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 |---|---|---|---|
 | main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +51.7 ps | R27, R24 |
 | hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +6.8 ps | R27, R24 |
-| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.01 ps, func FF hold +7.41 ps | `make flat-timing` on R24 |
+| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R28 |
 | scan shift clock | 10 ns, asynchronous | shift mode passes at every level | R19, R24 |
 | I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC, met | R24 |
 | SLVT cells | at most 35% | grouper 13.7%, bank 20.4%, top 20.3% | `make check-targets` on R27, R24 |
@@ -27,8 +27,8 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 | pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R19, R24 |
 | keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | R24 |
 | static IR drop | 1.5% per rail and level | grouper 0.30%, bank 0.76%, top 1.14% (R24) | R19, R24 |
-| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps, bank 28.1 ps, top 55.4 ps pass | `make check-targets` on R27, R24 |
-| clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps and bank 180.5 ps pass; top 489.5 ps misses (R24, before the new feed) | `make check-targets` on R27, R24 |
+| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps and bank 28.1 ps pass; top 129.1 ps misses (55.4 ps in R24) | `make check-targets` on R27, R28 |
+| clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps, bank 180.5 ps and top 386.1 ps pass (top 489.5 ps in R24) | `make check-targets` on R27, R28 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
 | size | grouper 22,000, bank 18,500, top 10,000 cells (first estimate; planned size now about 128,400 at synthesis, doc/spec.rst) | 38,264, 22,097, 9,704 at synthesis (45,981, 23,365 and 13,068 when finished) | R27, R24 |
@@ -79,6 +79,6 @@ Landed in R25 to R27:
 
 Open:
 
-- The top, rebuilt on the R27 partitions, with its sign-off and the project's checks; its clock insertion was 489.5 ps in R24 (`clock_tree_palisade` in `signoff/pending`).
+- The top's sign-off on R28 and its scan shift simulation; the top's clock skew of 129.1 ps (`clock_tree_palisade` in `signoff/pending`).
 - One `make signoff` from a clean checkout in one go.
 - At a release the grouper's mutants stand at 25 of 30 on the top-level bench (runs/r25_grouper_mutants.rst).
