@@ -303,6 +303,6 @@ Records
 * ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R28).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
-Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R24).
+Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).
 Worst paths of R11, R12, R13, R16, R24 and R28 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

@@ -4,7 +4,7 @@ Palisade-SVM is the shadow visibility merger that sits behind the depth resolve 
 It takes one 2x2 quad a cycle, groups samples by primitive and 4x4 coarse block, sends one shadow query per group to the ray unit, scatters the returned hit masks into per-block visibility, and releases finished blocks to shading in raster order.
 It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `grouper` partition and four copies of the `match_bank` partition, with 12 SRAM macros.
 
-![Routed top level (run R24)](runs/palisade_final.png)
+![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R28)](runs/palisade_final.png)
 
 The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). Both partitions give SIGNOFF PASS (R27). The top was rebuilt on them (R28): flat timing passes in both modes at SS and FF, and clock insertion passes at 386.1 ps, but its skew misses at 129.1 ps against 60 ps, and its last full sign-off is R24's. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
 
