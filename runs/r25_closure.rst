@@ -208,3 +208,14 @@ Insertion now passes, but the skew misses, from ``u_retire_seq.labels[90]`` at 2
 The tree stage's estimate already put the top's registers between 306 and 432 ps, so register nets that stay early after the median mending are the likely cause; their paths were not read.
 ``make four-state`` passed at every level on this checkout.
 The top's scan shift simulation (about an hour) was not run on R28.
+
+A full ``signoff run`` of the R28 top was started at the end of the session.
+Every group that had finished passed but ``clocks``, whose two failing items are one register's clock pin:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 701 s
+           fail slew/func/TT: 119.89 ps (at most 60), u_config.cfg_split_threshold[10]$_SDFFE_PN1P_/CLK; 1 of 1039 pins over
+
+That pin goes with the skew miss above, and it stands in ``signoff/pending``.
+The lines that the run printed are in ``excerpts/palisade_signoff_r28.txt``; where ``drc`` and the level checks are missing there, the run had not finished them.
