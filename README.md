@@ -6,7 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R28)](runs/palisade_final.png)
 
-The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). Both partitions give SIGNOFF PASS (R27). The top was rebuilt on them (R28): flat timing passes in both modes at SS and FF, and clock insertion passes at 386.1 ps, but its skew misses at 129.1 ps against 60 ps, and its R28 sign-off fails `clocks` on one register's clock slew (119.9 ps at TT against 60), listed in `signoff/pending`. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
+The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). Both partitions give SIGNOFF PASS (R27). The top was rebuilt on them (R28): flat timing passes in both modes at SS and FF, and clock insertion passes at 386.1 ps, but its skew misses at 129.1 ps against 60 ps, and its R28 sign-off passes every group but `clocks`, on one register's clock slew (119.9 ps at TT against 60), listed in `signoff/pending`. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
 
 ## Targets and results
 
