@@ -1,6 +1,7 @@
 {
   "top": "grouper",
   "files": [
+    "rtl/revision_base.vh",
     "rtl/grouper.v",
     "rtl/grouper_decode.v",
     "rtl/grouper_issue.v",

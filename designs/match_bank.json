@@ -29,6 +29,7 @@
   "bench": {
     "top": "palisade_tb",
     "files": [
+      "rtl/revision_base.vh",
       "rtl/config_regs.v",
       "rtl/grouper.v",
       "rtl/grouper_decode.v",

@@ -1,6 +1,7 @@
 {
   "top": "palisade",
   "files": [
+    "rtl/revision_base.vh",
     "rtl/*.v"
   ],
   "inc": [

@@ -1086,14 +1086,15 @@ It is chosen by a revision include file, named ahead of the RTL in each revision
      - ``PALISADE_DEPTH_SPLIT``
    * - base
      - ``rtl/revision_base.vh``
-     - 0
+     - not defined
    * - final drop
      - ``rtl/revision_split.vh``
-     - 1
+     - defined
 
-The RTL reads the macro into a local parameter, and each change below sits in a generate branch on it.
-A build that names neither file stops at elaboration, so no revision is built by default.
-With the macro at 0 the RTL is the frozen base, and the base's netlists and sign-off stay as they are.
+Each change below sits in an ```ifdef PALISADE_DEPTH_SPLIT`` branch, and its ```else`` branch, where there is one, holds the frozen text.
+The base include defines nothing, so the preprocessed base RTL is the frozen RTL, and the base's netlists and sign-off stay as they are.
+A build that names neither file therefore builds the base.
+Synthesis reads its files as one unit (``--single-unit``), so that the macro reaches the files after the include.
 
 Only the grouper changes.
 The match bank, the top's own logic and every port are the same in both revisions, so one bank netlist serves both.

@@ -7,6 +7,13 @@ package palisade_model_pkg;
   localparam int OPEN_GROUPS = `PALISADE_OPEN_GROUPS;
   localparam int RAY_CREDITS = `PALISADE_RAY_CREDITS;
 
+  // Revision from the include named ahead of the RTL
+`ifdef PALISADE_DEPTH_SPLIT
+  localparam bit DEPTH_SPLIT = 1;
+`else
+  localparam bit DEPTH_SPLIT = 0;
+`endif
+
   // Pixel rank by distance from the block center
   localparam int RANK [16] = '{12, 4, 5, 13, 6, 0, 1, 7, 8, 2, 3, 9, 14, 10, 11, 15};
 
@@ -22,7 +29,16 @@ package palisade_model_pkg;
     logic [31:0] pos_z;
     logic [23:0] normal;
     int rank;
+    int pixel;
   } sample_rep_t;
+
+  // Depth anchors of a candidate or a group
+  typedef struct {
+    logic [31:0] near_code;
+    int near_pixel;
+    logic [31:0] far_code;
+    int far_pixel;
+  } depth_t;
 
   typedef struct {
     bit valid;
@@ -31,6 +47,7 @@ package palisade_model_pkg;
     logic [23:0] prim;
     logic [15:0] coverage;
     sample_rep_t rep;
+    depth_t depth;
     longint age;
   } entry_t;
 
@@ -41,6 +58,9 @@ package palisade_model_pkg;
     int bx;
     int by;
     logic [3:0] hits;
+    int group;                               // group number since reset
+    bit split;
+    bit part;                                // 0 near, 1 far
   } query_t;
 
   // Expected retire word, compared where care is set
@@ -65,10 +85,30 @@ package palisade_model_pkg;
     return z ^ (z >> 31);
   endfunction
 
+  // DEPTH CODES
+  function automatic logic [31:0] depth_code(logic [31:0] pos_z);
+    return pos_z[31] ? ~pos_z : {1'b1, pos_z[30:0]};
+  endfunction
+
+  // Covered pixels go to the nearer anchor by squared distance, a tie to the near part
+  function automatic logic [15:0] near_part(logic [15:0] coverage, int near_pixel, int far_pixel);
+    logic [15:0] part;
+    part = '0;
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      int near_distance;
+      int far_distance;
+      near_distance = (pixel % 4 - near_pixel % 4) ** 2 + (pixel / 4 - near_pixel / 4) ** 2;
+      far_distance = (pixel % 4 - far_pixel % 4) ** 2 + (pixel / 4 - far_pixel / 4) ** 2;
+      part[pixel] = coverage[pixel] && near_distance <= far_distance;
+    end
+    return part;
+  endfunction
+
   // RAY UNIT ANSWER
-  // A fixed function of the query's position, normal and coverage. With
-  // normal_only set it reads the normal alone, so that a scene with flat
-  // primitives gives the same bits however its groups are split.
+  // A fixed function of the query's position, normal and coverage, and of its
+  // refinement fields when it is one part of a split group. With normal_only set
+  // it reads the normal alone, so that a scene with flat primitives gives the
+  // same bits however its groups are split.
   function automatic logic [3:0] ray_hits(logic [165:0] query, bit normal_only);
     logic [63:0] hash;
     if (normal_only) begin
@@ -77,6 +117,9 @@ package palisade_model_pkg;
       hash = mix64({query[41:10], query[73:42]});
       hash = mix64(hash ^ {query[105:74], 8'd0, query[129:106]});
       hash = mix64(hash ^ {48'd0, query[145:130]});
+      if (query[146]) begin
+        hash = mix64(hash ^ {54'd0, query[155:146]});
+      end
     end
     return hash[43:40];
   endfunction
@@ -115,6 +158,9 @@ package palisade_model_pkg;
     int merges;
     int evictions;
     int tiles_closed;
+    int groups_left;
+    int groups_split;
+    int splits_flushed;
 
     function new();
       normal_only = 0;
@@ -149,29 +195,56 @@ package palisade_model_pkg;
       merges = 0;
       evictions = 0;
       tiles_closed = 0;
+      groups_left = 0;
+      groups_split = 0;
+      splits_flushed = 0;
     endfunction
 
-    // QUERY OF A GROUP
-    function void issue(entry_t group);
+    // QUERIES OF A GROUP
+    // The split decision takes the threshold in force as the group leaves the table.
+    function void issue(entry_t group, bit flush);
       query_t query;
-      int block;
-      query.data = '0;
-      query.data[9:8] = bank_of(group.bx, group.by);
-      query.data[41:10] = group.rep.pos_x;
-      query.data[73:42] = group.rep.pos_y;
-      query.data[105:74] = group.rep.pos_z;
-      query.data[129:106] = group.rep.normal;
-      query.data[145:130] = group.coverage;
-      query.tile = tile_count - 1;
-      query.bx = group.bx;
-      query.by = group.by;
-      query.hits = ray_hits(query.data, normal_only);
-      queries.push_back(query);
-      query_count++;
-
-      block = group.by * 16 + group.bx;
-      block_coverage[block].push_back(group.coverage);
-      block_hits[block].push_back(query.hits);
+      logic [31:0] range;
+      logic [15:0] parts [2];
+      int anchors [2];
+      bit split;
+      range = group.depth.far_code - group.depth.near_code;
+      split = DEPTH_SPLIT && range > split_threshold && group.depth.near_pixel != group.depth.far_pixel;
+      parts[0] = split ? near_part(group.coverage, group.depth.near_pixel, group.depth.far_pixel) : group.coverage;
+      parts[1] = group.coverage & ~parts[0];
+      anchors[0] = group.depth.near_pixel;
+      anchors[1] = group.depth.far_pixel;
+      for (int part = 0; part < (split ? 2 : 1); part++) begin
+        query.data = '0;
+        query.data[9:8] = bank_of(group.bx, group.by);
+        query.data[41:10] = group.rep.pos_x;
+        query.data[73:42] = group.rep.pos_y;
+        query.data[105:74] = group.rep.pos_z;
+        query.data[129:106] = group.rep.normal;
+        query.data[145:130] = parts[part];
+        if (split) begin
+          query.data[146] = 1'b1;
+          query.data[147] = part[0];
+          query.data[151:148] = 4'(anchors[part]);
+          query.data[155:152] = 4'(group.rep.pixel);
+        end
+        query.tile = tile_count - 1;
+        query.bx = group.bx;
+        query.by = group.by;
+        query.hits = ray_hits(query.data, normal_only);
+        query.group = groups_left;
+        query.split = split;
+        query.part = part[0];
+        queries.push_back(query);
+        query_count++;
+        block_coverage[group.by * 16 + group.bx].push_back(parts[part]);
+        block_hits[group.by * 16 + group.bx].push_back(query.hits);
+      end
+      groups_left++;
+      if (split) begin
+        groups_split++;
+        splits_flushed += flush;
+      end
     endfunction
 
     // TILE CLOSE
@@ -183,7 +256,7 @@ package palisade_model_pkg;
       bit pixel_free;
       for (int index = 0; index < OPEN_GROUPS; index++) begin
         if (table_entries[index].valid) begin
-          issue(table_entries[index]);
+          issue(table_entries[index], 1);
           table_entries[index].valid = 0;
         end
       end
@@ -250,6 +323,7 @@ package palisade_model_pkg;
       logic [23:0] candidate_prim [4];
       logic [15:0] candidate_coverage [4];
       sample_rep_t candidate_rep [4];
+      depth_t candidate_depth [4];
       int matched [4];
       int targets [4];
       int target_count;
@@ -276,6 +350,7 @@ package palisade_model_pkg;
         int pixel;
         int found;
         logic [23:0] masked;
+        logic [31:0] code;
         sample_rep_t rep;
         sample = link[160*index +: 160];
         if (!sample[0]) begin
@@ -288,6 +363,8 @@ package palisade_model_pkg;
         rep.pos_z = sample[132:101];
         rep.normal = sample[156:133];
         rep.rank = RANK[pixel];
+        rep.pixel = pixel;
+        code = depth_code(sample[132:101]);
         found = -1;
         for (int candidate = 0; candidate < candidates; candidate++) begin
           if (candidate_prim[candidate] == masked) begin
@@ -298,11 +375,27 @@ package palisade_model_pkg;
           candidate_prim[candidates] = masked;
           candidate_coverage[candidates] = 16'd1 << pixel;
           candidate_rep[candidates] = rep;
+          candidate_depth[candidates].near_code = code;
+          candidate_depth[candidates].near_pixel = pixel;
+          candidate_depth[candidates].far_code = code;
+          candidate_depth[candidates].far_pixel = pixel;
           candidates++;
         end else begin
           candidate_coverage[found] |= 16'd1 << pixel;
           if (rep.rank < candidate_rep[found].rank) begin
             candidate_rep[found] = rep;
+          end
+
+          // Equal codes go to the sample of lower rank
+          if (code < candidate_depth[found].near_code
+              || (code == candidate_depth[found].near_code && rep.rank < RANK[candidate_depth[found].near_pixel])) begin
+            candidate_depth[found].near_code = code;
+            candidate_depth[found].near_pixel = pixel;
+          end
+          if (code > candidate_depth[found].far_code
+              || (code == candidate_depth[found].far_code && rep.rank < RANK[candidate_depth[found].far_pixel])) begin
+            candidate_depth[found].far_code = code;
+            candidate_depth[found].far_pixel = pixel;
           end
         end
       end
@@ -357,6 +450,16 @@ package palisade_model_pkg;
           if (candidate_rep[candidate].rank < table_entries[index].rep.rank) begin
             table_entries[index].rep = candidate_rep[candidate];
           end
+
+          // On equal codes the entry keeps its own anchors
+          if (candidate_depth[candidate].near_code < table_entries[index].depth.near_code) begin
+            table_entries[index].depth.near_code = candidate_depth[candidate].near_code;
+            table_entries[index].depth.near_pixel = candidate_depth[candidate].near_pixel;
+          end
+          if (candidate_depth[candidate].far_code > table_entries[index].depth.far_code) begin
+            table_entries[index].depth.far_code = candidate_depth[candidate].far_code;
+            table_entries[index].depth.far_pixel = candidate_depth[candidate].far_pixel;
+          end
           merges++;
         end
       end
@@ -369,7 +472,7 @@ package palisade_model_pkg;
           index = targets[next_target];
           next_target++;
           if (previous[index].valid) begin
-            issue(table_entries[index]);
+            issue(table_entries[index], 0);
             evictions++;
           end
           table_entries[index].valid = 1;
@@ -378,6 +481,7 @@ package palisade_model_pkg;
           table_entries[index].prim = candidate_prim[candidate];
           table_entries[index].coverage = candidate_coverage[candidate];
           table_entries[index].rep = candidate_rep[candidate];
+          table_entries[index].depth = candidate_depth[candidate];
           table_entries[index].age = age_counter;
           age_counter++;
         end

@@ -58,6 +58,20 @@ module grouper #(
     end
   end
 
+`ifdef PALISADE_DEPTH_SPLIT
+  // SPLIT THRESHOLD
+  // The final drop takes the threshold through an input register, like PRIM_MASK.
+  reg [31:0] split_threshold;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
+      split_threshold <= 32'hFFFFFFFF;
+    end else begin
+      split_threshold <= cfg_split_threshold;
+    end
+  end
+`endif
+
   // LINK INPUT
   wire         link_valid;
   wire [593:0] link_word;
@@ -85,6 +99,9 @@ module grouper #(
   wire [63:0]  cand_cover;
   wire [15:0]  cand_rank;
   wire [479:0] cand_payload;
+`ifdef PALISADE_DEPTH_SPLIT
+  wire [127:0] cand_depth;
+`endif
   wire         stage_done;
 
   grouper_decode u_decode (
@@ -109,6 +126,9 @@ module grouper #(
     .cand_cover      (cand_cover),
     .cand_rank       (cand_rank),
     .cand_payload    (cand_payload),
+`ifdef PALISADE_DEPTH_SPLIT
+    .cand_depth      (cand_depth),
+`endif
     .stage_done      (stage_done)
   );
 
@@ -116,6 +136,9 @@ module grouper #(
   wire         queue_room;
   wire [3:0]   evict_valid;
   wire [587:0] evict_group;
+`ifdef PALISADE_DEPTH_SPLIT
+  wire [51:0]  evict_refine;
+`endif
 
   grouper_match #(
     .OPEN_GROUPS(OPEN_GROUPS)
@@ -131,8 +154,15 @@ module grouper #(
     .cand_cover  (cand_cover),
     .cand_rank   (cand_rank),
     .cand_payload(cand_payload),
+`ifdef PALISADE_DEPTH_SPLIT
+    .cand_depth  (cand_depth),
+    .split_threshold(split_threshold),
+`endif
     .queue_room  (queue_room),
     .stage_done  (stage_done),
+`ifdef PALISADE_DEPTH_SPLIT
+    .evict_refine(evict_refine),
+`endif
     .evict_valid (evict_valid),
     .evict_group (evict_group)
   );
@@ -141,6 +171,9 @@ module grouper #(
   wire         queue_nonempty;
   wire [146:0] queue_head;
   wire         queue_pop;
+`ifdef PALISADE_DEPTH_SPLIT
+  wire [12:0]  queue_refine;
+`endif
 
   grouper_query_queue u_query_queue (
     .clk           (clk),
@@ -148,6 +181,10 @@ module grouper #(
     .scan_en       (scan_en),
     .evict_valid   (evict_valid),
     .evict_group   (evict_group),
+`ifdef PALISADE_DEPTH_SPLIT
+    .evict_refine  (evict_refine),
+    .queue_refine  (queue_refine),
+`endif
     .queue_room    (queue_room),
     .queue_nonempty(queue_nonempty),
     .queue_head    (queue_head),
@@ -163,6 +200,9 @@ module grouper #(
     .scan_en       (scan_en),
     .queue_nonempty(queue_nonempty),
     .queue_head    (queue_head),
+`ifdef PALISADE_DEPTH_SPLIT
+    .queue_refine  (queue_refine),
+`endif
     .queue_pop     (queue_pop),
     .ray_credit    (ray_credit),
     .tok_valid     (tok_valid),

@@ -21,6 +21,9 @@ module grouper_decode (
   output reg  [63:0]  cand_cover,
   output reg  [15:0]  cand_rank,
   output reg  [479:0] cand_payload,
+`ifdef PALISADE_DEPTH_SPLIT
+  output reg  [127:0] cand_depth,      // depth codes of samples 0 to 3
+`endif
   input  wire         stage_done
 );
 
@@ -161,5 +164,28 @@ module grouper_decode (
       cand_payload <= merge_payload;
     end
   end
+
+`ifdef PALISADE_DEPTH_SPLIT
+  // DEPTH CODES
+  // The code orders like the FP32 depth, negative depths included. It loads with the
+  // candidate register and goes to the match stage beside the candidates.
+  wire [127:0] sample_code;
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_code
+      wire [31:0] depth = sample_payload[120*i + 64 +: 32];
+
+      assign sample_code[32*i +: 32] = depth[31] ? ~depth : {1'b1, depth[30:0]};
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cand_depth <= 128'd0;
+    end else if (stage_ready) begin
+      cand_depth <= sample_code;
+    end
+  end
+`endif
 
 endmodule

@@ -7,6 +7,9 @@ module grouper_issue #(
   input  wire         scan_en,
   input  wire         queue_nonempty,
   input  wire [146:0] queue_head,
+`ifdef PALISADE_DEPTH_SPLIT
+  input  wire [12:0]  queue_refine,
+`endif
   output wire         queue_pop,
   input  wire         ray_credit,
   input  wire [3:0]   tok_valid,
@@ -61,7 +64,12 @@ module grouper_issue #(
   // A group needs a credit and a token of its bank. A tile-end message needs neither.
   wire issue = head_valid & (head_end | (credit_held & token_held[head_bank]));
   wire query = issue & ~head_end;
+`ifdef PALISADE_DEPTH_SPLIT
+  wire head_done;                      // the group's last query issues
+  wire head_load = ~head_valid | head_done;
+`else
   wire head_load = ~head_valid | issue;
+`endif
 
   assign queue_pop = head_load & queue_nonempty;
 
@@ -119,8 +127,60 @@ module grouper_issue #(
 
   wire [7:0] record = token_head[8*head_bank +: 8];
 
+`ifdef PALISADE_DEPTH_SPLIT
+  // SPLIT GROUP
+  // A split group issues its near query, stays at the head, then issues its far query. Each
+  // query takes its own credit and token, and the coverage is divided between the anchors here.
+  reg  [12:0] head_refine;
+  wire        head_split = head_refine[12];
+  wire [3:0]  near_pixel = head_refine[11:8];
+  wire [3:0]  far_pixel = head_refine[7:4];
+  wire [3:0]  rep_pixel = head_refine[3:0];
+  reg         far_query;               // the near query has issued
+  reg  [15:0] near_side;
+  wire [15:0] query_cover;             // the group's coverage, or the part's in a split group
+
+  always @(posedge head_clk) begin
+    head_refine <= queue_refine & {13{rst_n}};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      far_query <= 1'b0;
+    end else if (query) begin
+      far_query <= head_split & ~far_query;
+    end
+  end
+
+  // A covered pixel goes to the anchor at the smaller squared distance, a tie to the near one.
+  always @(*) begin : b_divide
+    integer p;
+
+    for (p = 0; p < 16; p = p + 1) begin
+      near_side[p] = distance(p[3:0], near_pixel) <= distance(p[3:0], far_pixel);
+    end
+  end
+
+  assign head_done = issue & (~head_split | far_query);
+  assign query_cover = ~head_split ? head_cover : far_query ? head_cover & ~near_side : head_cover & near_side;
+
+  // SQUARED DISTANCE
+  // Between two pixels of a block, by column p[1:0] and row p[3:2].
+  function [4:0] distance;
+    input [3:0] first;
+    input [3:0] second;
+    reg   [1:0] column;
+    reg   [1:0] row;
+    begin
+      column = first[1:0] > second[1:0] ? first[1:0] - second[1:0] : second[1:0] - first[1:0];
+      row = first[3:2] > second[3:2] ? first[3:2] - second[3:2] : second[3:2] - first[3:2];
+      distance = column * column + row * row;
+    end
+  endfunction
+`endif
+
   // OUTPUT REGISTERS
-  // Query and record write leave together. The refinement fields stay zero in this revision.
+  // Query and record write leave together. The refinement fields stay zero in the base revision.
   reg          query_valid;
   reg  [145:0] query_data;
   reg  [31:0]  message_data;
@@ -147,16 +207,35 @@ module grouper_issue #(
     .gated_clk  (output_clk)
   );
 
+`ifdef PALISADE_DEPTH_SPLIT
+  wire [145:0] query_next = {query_cover, head_sample, head_bank, record} & {146{rst_n}};
+  wire [31:0]  message_next = (head_end ? {30'd0, head_slot[1:0]} : {query_cover, head_slot, record}) & {32{rst_n}};
+`else
   wire [145:0] query_next = {head_cover, head_sample, head_bank, record} & {146{rst_n}};
   wire [31:0]  message_next = (head_end ? {30'd0, head_slot[1:0]} : {head_cover, head_slot, record}) & {32{rst_n}};
+`endif
 
   always @(posedge output_clk) begin
     query_data <= query_next;
     message_data <= message_next;
   end
 
+`ifdef PALISADE_DEPTH_SPLIT
+  // The query's refinement fields load with it, and the record's refinement byte stays zero.
+  reg  [9:0] query_refine;
+  wire [9:0] refine_next = (head_split ? {rep_pixel, far_query ? far_pixel : near_pixel, far_query, 1'b1} : 10'd0) & {10{rst_n}};
+
+  always @(posedge output_clk) begin
+    query_refine <= refine_next;
+  end
+`endif
+
   assign ray_q_valid = query_valid & rst_n;
+`ifdef PALISADE_DEPTH_SPLIT
+  assign ray_q_data = {10'd0, query_refine, query_data};
+`else
   assign ray_q_data = {20'd0, query_data};
+`endif
   assign bk_data = {8'd0, message_data};
 
 endmodule

@@ -13,8 +13,15 @@ module grouper_match #(
   input  wire [63:0]  cand_cover,
   input  wire [15:0]  cand_rank,
   input  wire [479:0] cand_payload,
+`ifdef PALISADE_DEPTH_SPLIT
+  input  wire [127:0] cand_depth,      // depth codes of samples 0 to 3
+  input  wire [31:0]  split_threshold,
+`endif
   input  wire         queue_room,
   output wire         stage_done,
+`ifdef PALISADE_DEPTH_SPLIT
+  output reg  [51:0]  evict_refine,    // {split, near pixel, far pixel, representative pixel} of each group
+`endif
   output reg  [3:0]   evict_valid,
   output reg  [587:0] evict_group     // groups of the previous step, from registers
 );
@@ -73,7 +80,12 @@ module grouper_match #(
 
   assign stage_done = quad_step | (end_step & valid_below[3]);
 
+`ifdef PALISADE_DEPTH_SPLIT
+  wire       step = quad_step | end_step;
+  wire [3:0] cand_live = cand_valid;
+`else
   wire [3:0] cand_live = cand_valid & {4{quad_step}};
+`endif
 
   // COMPARE
   reg [4*N-1:0] hit;                   // candidate c, entry e at c*N+e
@@ -154,6 +166,17 @@ module grouper_match #(
     end
   end
 
+`ifdef PALISADE_DEPTH_SPLIT
+  // STEP ENABLES
+  // The final drop compares in every cycle and gates only what the registers take, so that
+  // queue_room stays out of the loop. The valid bits of the deferred write and of the
+  // eviction register still load in every cycle, so a cycle without a step writes and
+  // evicts nothing.
+  wire [N-1:0]   alloc_write = alloc_any & {N{step}};
+  wire [4*N-1:0] pick_write = pick & {4*N{step}};
+  wire [4*N-1:0] cover_pick_write = cover_pick & {4*N{step}};
+`endif
+
   // KEY WRITE
   reg [24*N-1:0] next_prim;
   reg [23:0]     alloc_prim;
@@ -167,7 +190,11 @@ module grouper_match #(
       for (c = 0; c < 4; c = c + 1) begin
         alloc_prim = alloc_prim | ({24{alloc[4*e + c]}} & cand_prim[24*c +: 24]);
       end
+`ifdef PALISADE_DEPTH_SPLIT
+      next_prim[24*e +: 24] = alloc_write[e] ? alloc_prim : entry_prim[24*e +: 24];
+`else
       next_prim[24*e +: 24] = alloc_any[e] ? alloc_prim : entry_prim[24*e +: 24];
+`endif
     end
   end
 
@@ -191,9 +218,15 @@ module grouper_match #(
       late_rank <= 16'd0;
       late_payload <= 480'd0;
     end else begin
+`ifdef PALISADE_DEPTH_SPLIT
+      late_pick <= pick_write;
+      late_cover_pick <= cover_pick_write;
+      late_replace <= alloc_write;
+`else
       late_pick <= pick;
       late_cover_pick <= cover_pick;
       late_replace <= alloc_any;
+`endif
       late_cover <= cand_cover;
       late_rank <= cand_rank;
       late_payload <= cand_payload;
@@ -246,12 +279,21 @@ module grouper_match #(
       entry_rank <= {4*N{1'b0}};
       entry_payload <= {120*N{1'b0}};
     end else begin
+`ifdef PALISADE_DEPTH_SPLIT
+      entry_valid <= (entry_valid | alloc_write) & ~flushed;
+      for (e = 0; e < N; e = e + 1) begin
+        if (alloc_write[e]) begin
+          entry_block[8*e +: 8] <= stage_block;
+        end
+      end
+`else
       entry_valid <= (entry_valid | alloc_any) & ~flushed;
       for (e = 0; e < N; e = e + 1) begin
         if (alloc_any[e]) begin
           entry_block[8*e +: 8] <= stage_block;
         end
       end
+`endif
       entry_prim <= next_prim;
       entry_cover <= effective_cover;
       entry_rank <= effective_rank;
@@ -270,11 +312,19 @@ module grouper_match #(
     end else begin
       for (i = 0; i < N; i = i + 1) begin
         for (j = i + 1; j < N; j = j + 1) begin
+`ifdef PALISADE_DEPTH_SPLIT
+          if (alloc_write[i]) begin
+            age[pair(i, j)] <= alloc_write[j] & (target_place[3*i +: 3] < target_place[3*j +: 3]);
+          end else if (alloc_write[j]) begin
+            age[pair(i, j)] <= 1'b1;
+          end
+`else
           if (alloc_any[i]) begin
             age[pair(i, j)] <= alloc_any[j] & (target_place[3*i +: 3] < target_place[3*j +: 3]);
           end else if (alloc_any[j]) begin
             age[pair(i, j)] <= 1'b1;
           end
+`endif
         end
       end
     end
@@ -347,7 +397,11 @@ module grouper_match #(
       evict_message <= 4'd0;
       evict_place <= 40'd0;
     end else begin
+`ifdef PALISADE_DEPTH_SPLIT
+      evict_valid <= step_valid & {4{step}};
+`else
       evict_valid <= step_valid;
+`endif
       evict_source <= source;
       evict_hit <= step_hit;
       evict_better <= step_better;
@@ -387,5 +441,182 @@ module grouper_match #(
       evict_group[147*k +: 147] = {evict_message[k], evict_place[10*k +: 10], group_cover | hit_cover, group_payload};
     end
   end
+
+`ifdef PALISADE_DEPTH_SPLIT
+  // LATE DEPTH CODES
+  // The depth fields feed no compare, so they take the deferred write with coverage and sample.
+  reg [127:0] late_code;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      late_code <= 128'd0;
+    end else begin
+      late_code <= cand_depth;
+    end
+  end
+
+  wire [127:0] cand_near;
+  wire [15:0]  cand_near_pixel;
+  wire [127:0] cand_far;
+  wire [15:0]  cand_far_pixel;
+
+  grouper_anchors u_anchors (
+    .coverage  (late_cover),
+    .code      (late_code),
+    .near      (cand_near),
+    .near_pixel(cand_near_pixel),
+    .far       (cand_far),
+    .far_pixel (cand_far_pixel)
+  );
+
+  // DEPTH FIELDS
+  // A new entry takes its candidate's anchors. A merge replaces an anchor only on a lower
+  // near or a higher far code, so the entry keeps its own pixel on an equal code.
+  reg [32*N-1:0] entry_near;
+  reg [4*N-1:0]  entry_near_pixel;
+  reg [32*N-1:0] entry_far;
+  reg [4*N-1:0]  entry_far_pixel;
+  reg [32*N-1:0] next_near;
+  reg [4*N-1:0]  next_near_pixel;
+  reg [32*N-1:0] next_far;
+  reg [4*N-1:0]  next_far_pixel;
+  reg [31:0]     write_near;
+  reg [3:0]      write_near_pixel;
+  reg [31:0]     write_far;
+  reg [3:0]      write_far_pixel;
+  reg            written;
+
+  always @(*) begin : b_depth_write
+    integer c;
+    integer e;
+
+    for (e = 0; e < N; e = e + 1) begin
+      write_near = 32'd0;
+      write_near_pixel = 4'd0;
+      write_far = 32'd0;
+      write_far_pixel = 4'd0;
+      for (c = 0; c < 4; c = c + 1) begin
+        write_near = write_near | ({32{late_cover_pick[4*e + c]}} & cand_near[32*c +: 32]);
+        write_near_pixel = write_near_pixel | ({4{late_cover_pick[4*e + c]}} & cand_near_pixel[4*c +: 4]);
+        write_far = write_far | ({32{late_cover_pick[4*e + c]}} & cand_far[32*c +: 32]);
+        write_far_pixel = write_far_pixel | ({4{late_cover_pick[4*e + c]}} & cand_far_pixel[4*c +: 4]);
+      end
+      written = |late_cover_pick[4*e +: 4];
+      next_near[32*e +: 32] = entry_near[32*e +: 32];
+      next_near_pixel[4*e +: 4] = entry_near_pixel[4*e +: 4];
+      next_far[32*e +: 32] = entry_far[32*e +: 32];
+      next_far_pixel[4*e +: 4] = entry_far_pixel[4*e +: 4];
+      if (written && (late_replace[e] || write_near < entry_near[32*e +: 32])) begin
+        next_near[32*e +: 32] = write_near;
+        next_near_pixel[4*e +: 4] = write_near_pixel;
+      end
+      if (written && (late_replace[e] || write_far > entry_far[32*e +: 32])) begin
+        next_far[32*e +: 32] = write_far;
+        next_far_pixel[4*e +: 4] = write_far_pixel;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_near <= {32*N{1'b0}};
+      entry_near_pixel <= {4*N{1'b0}};
+      entry_far <= {32*N{1'b0}};
+      entry_far_pixel <= {4*N{1'b0}};
+    end else begin
+      entry_near <= next_near;
+      entry_near_pixel <= next_near_pixel;
+      entry_far <= next_far;
+      entry_far_pixel <= next_far_pixel;
+    end
+  end
+
+  // SPLIT DECISION
+  // A leaving group is judged in the eviction register's cycle, from the same merged fields
+  // that go to the queue.
+  reg [31:0] group_near;
+  reg [3:0]  group_near_pixel;
+  reg [31:0] group_far;
+  reg [3:0]  group_far_pixel;
+  reg [3:0]  group_rank;
+  reg [31:0] hit_near;
+  reg [3:0]  hit_near_pixel;
+  reg [31:0] hit_far;
+  reg [3:0]  hit_far_pixel;
+  reg [3:0]  better_rank;
+  reg        group_split;
+
+  always @(*) begin : b_split
+    integer c;
+    integer e;
+    integer k;
+
+    for (k = 0; k < 4; k = k + 1) begin
+      group_near = 32'd0;
+      group_near_pixel = 4'd0;
+      group_far = 32'd0;
+      group_far_pixel = 4'd0;
+      group_rank = 4'd0;
+      for (e = 0; e < N; e = e + 1) begin
+        group_near = group_near | ({32{evict_source[k*N + e]}} & entry_near[32*e +: 32]);
+        group_near_pixel = group_near_pixel | ({4{evict_source[k*N + e]}} & entry_near_pixel[4*e +: 4]);
+        group_far = group_far | ({32{evict_source[k*N + e]}} & entry_far[32*e +: 32]);
+        group_far_pixel = group_far_pixel | ({4{evict_source[k*N + e]}} & entry_far_pixel[4*e +: 4]);
+        group_rank = group_rank | ({4{evict_source[k*N + e]}} & entry_rank[4*e +: 4]);
+      end
+      hit_near = 32'd0;
+      hit_near_pixel = 4'd0;
+      hit_far = 32'd0;
+      hit_far_pixel = 4'd0;
+      better_rank = 4'd0;
+      for (c = 0; c < 4; c = c + 1) begin
+        hit_near = hit_near | ({32{evict_hit[4*k + c]}} & cand_near[32*c +: 32]);
+        hit_near_pixel = hit_near_pixel | ({4{evict_hit[4*k + c]}} & cand_near_pixel[4*c +: 4]);
+        hit_far = hit_far | ({32{evict_hit[4*k + c]}} & cand_far[32*c +: 32]);
+        hit_far_pixel = hit_far_pixel | ({4{evict_hit[4*k + c]}} & cand_far_pixel[4*c +: 4]);
+        better_rank = better_rank | ({4{evict_better[4*k + c]}} & late_rank[4*c +: 4]);
+      end
+      if (|evict_hit[4*k +: 4] && hit_near < group_near) begin
+        group_near = hit_near;
+        group_near_pixel = hit_near_pixel;
+      end
+      if (|evict_hit[4*k +: 4] && hit_far > group_far) begin
+        group_far = hit_far;
+        group_far_pixel = hit_far_pixel;
+      end
+      if (|evict_better[4*k +: 4]) begin
+        group_rank = better_rank;
+      end
+      group_split = ~evict_message[k] & (group_far - group_near > split_threshold) & (group_near_pixel != group_far_pixel);
+      evict_refine[13*k +: 13] = {group_split, group_near_pixel, group_far_pixel, rank_pixel(group_rank)};
+    end
+  end
+
+  // REPRESENTATIVE PIXEL
+  // The inverse of the rank table in quad merge.
+  function [3:0] rank_pixel;
+    input [3:0] rank;
+    begin
+      case (rank)
+        4'd0:    rank_pixel = 4'd5;
+        4'd1:    rank_pixel = 4'd6;
+        4'd2:    rank_pixel = 4'd9;
+        4'd3:    rank_pixel = 4'd10;
+        4'd4:    rank_pixel = 4'd1;
+        4'd5:    rank_pixel = 4'd2;
+        4'd6:    rank_pixel = 4'd4;
+        4'd7:    rank_pixel = 4'd7;
+        4'd8:    rank_pixel = 4'd8;
+        4'd9:    rank_pixel = 4'd11;
+        4'd10:   rank_pixel = 4'd13;
+        4'd11:   rank_pixel = 4'd14;
+        4'd12:   rank_pixel = 4'd0;
+        4'd13:   rank_pixel = 4'd3;
+        4'd14:   rank_pixel = 4'd12;
+        default: rank_pixel = 4'd15;
+      endcase
+    end
+  endfunction
+`endif
 
 endmodule

@@ -5,6 +5,10 @@ module grouper_query_queue (
   input  wire         scan_en,
   input  wire [3:0]   evict_valid,
   input  wire [587:0] evict_group,
+`ifdef PALISADE_DEPTH_SPLIT
+  input  wire [51:0]  evict_refine,
+  output wire [12:0]  queue_refine,
+`endif
   output wire         queue_room,
   output wire         queue_nonempty,
   output wire [146:0] queue_head,
@@ -109,5 +113,43 @@ module grouper_query_queue (
   endgenerate
 
   assign queue_head = entries[147*head +: 147];
+
+`ifdef PALISADE_DEPTH_SPLIT
+  // SPLIT FIELDS
+  // The final drop's 13 bits of a group take the same lane and the same entry clock as the
+  // rest of the group.
+  reg [51:0] lane_refine;
+
+  always @(*) begin : b_refine_lanes
+    integer k;
+    integer b;
+
+    lane_refine = 52'd0;
+    for (b = 0; b < 4; b = b + 1) begin
+      for (k = 0; k < 4; k = k + 1) begin
+        if (evict_valid[k] && place[4*k +: 2] == b[1:0]) begin
+          lane_refine[13*b +: 13] = lane_refine[13*b +: 13] | evict_refine[13*k +: 13];
+        end
+      end
+    end
+  end
+
+  wire [51:0]  lane_refine_next = lane_refine & {52{rst_n}};
+  wire [207:0] entries_refine;
+
+  generate
+    for (n = 0; n < 16; n = n + 1) begin : g_refine
+      reg [12:0] stored;
+
+      always @(posedge entry_clk[n]) begin
+        stored <= lane_refine_next[13*(n % 4) +: 13];
+      end
+
+      assign entries_refine[13*n +: 13] = stored;
+    end
+  endgenerate
+
+  assign queue_refine = entries_refine[13*head +: 13];
+`endif
 
 endmodule

@@ -1,5 +1,8 @@
-include = "signoff/grouper.limits.toml"
-design = "designs/grouper.json"
+include = ["signoff/grouper.limits.toml", "signoff/revision/grouper_$revision.toml"]
+
+# The revision names its design file, whose list begins with the revision include, and its constant pins.
+[vars]
+revision = "base"
 
 [files]
 synth = "build/grouper/1_synth.v"
@@ -34,10 +37,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are added after synthesis by the flow's scan stage"
 
-[[allow]]
-what = "unread_input"
-names = ["cfg_split_threshold"]
-reason = "the depth-split threshold is read only by the final revision; the pin is kept so both revisions have identical pins"
 [[timing.port]]
 name = ["dr_*"]
 modes = ["func"]
@@ -80,12 +79,3 @@ names = ["dr_data[157]", "dr_data[161]", "dr_data[162]", "dr_data[163]", "dr_dat
   "dr_data[484]", "dr_data[485]", "dr_data[486]", "dr_data[487]", "dr_data[488]", "dr_data[489]", "dr_data[490]",
   "dr_data[491]", "dr_data[492]", "dr_data[637]", "dr_data[638]", "dr_data[639]"]
 reason = "reserved sample bits and the kind and position fields of samples 1 to 3, which the interface leaves unread (Palisade-SVM interface, Quad)"
-
-[[allow]]
-what = "constant_output"
-names = ["ray_q_data[146]", "ray_q_data[147]", "ray_q_data[148]", "ray_q_data[149]", "ray_q_data[150]",
-  "ray_q_data[151]", "ray_q_data[152]", "ray_q_data[153]", "ray_q_data[154]", "ray_q_data[155]", "ray_q_data[156]",
-  "ray_q_data[157]", "ray_q_data[158]", "ray_q_data[159]", "ray_q_data[160]", "ray_q_data[161]", "ray_q_data[162]",
-  "ray_q_data[163]", "ray_q_data[164]", "ray_q_data[165]", "bk_data[32]", "bk_data[33]", "bk_data[34]",
-  "bk_data[35]", "bk_data[36]", "bk_data[37]", "bk_data[38]", "bk_data[39]"]
-reason = "the depth-split fields of the query and the record message, which the base revision drives as zero and the final revision fills"

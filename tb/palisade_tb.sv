@@ -536,6 +536,8 @@ module palisade_tb;
     bit held;
     bit stray;
     int block_key;
+    bit split;
+    bit part;
   } pending_hit_t;
 
   typedef struct {
@@ -548,6 +550,8 @@ module palisade_tb;
   outstanding_t outstanding [int];
   longint credit_due [$];
   longint last_hit_cycle [int];
+  int block_hits_taken [int];                // hits of each block key taken at the ports
+  longint hit_taken_cycle [int];             // by tag, for the split cases
 
   bit port_busy [2];
   pending_hit_t port_item [2];
@@ -583,6 +587,16 @@ module palisade_tb;
   int both_hits_cycles;
   int shd_stall_cycles;
   int resets_done;
+
+  // Port digest, folded in every cycle outside a reset
+  logic [63:0] port_digest;
+  longint digest_cycles;
+
+  // Depth split
+  logic [155:0] previous_query;
+  bit threshold_given;
+  logic [31:0] threshold_setting;
+  int split_queries_seen;
 
   // Reset sequencing
   int reset_request;
@@ -640,6 +654,8 @@ module palisade_tb;
     outstanding.delete();
     credit_due.delete();
     last_hit_cycle.delete();
+    block_hits_taken.delete();
+    hit_taken_cycle.delete();
     port_busy[0] = 0;
     port_busy[1] = 0;
     dut_credits = RAY_CREDITS;
@@ -661,6 +677,11 @@ module palisade_tb;
     pending_hit_t hit;
     outstanding_t record;
     int key;
+    // Each group enters the queue once, so no two queries in a row carry the same group
+    if (queries_seen > 0 && ray_q_data[165:10] === previous_query) begin
+      fail($sformatf("query %0d repeats the group of the query before it", queries_seen));
+    end
+    previous_query = ray_q_data[165:10];
     if (model.queries.size() == 0) begin
       fail($sformatf("query %h with none expected", ray_q_data));
     end
@@ -694,8 +715,11 @@ module palisade_tb;
                || (hold_coverage.exists(key) && hold_coverage[key] == expected.data[145:130]);
     hit.stray = 0;
     hit.block_key = key;
+    hit.split = expected.split;
+    hit.part = expected.part;
     hit_pending.push_back(hit);
     credit_due.push_back(cycle + timing_range(credit_latency_min, credit_latency_max));
+    split_queries_seen += expected.split;
   endfunction
 
   // HIT PORTS
@@ -713,6 +737,12 @@ module palisade_tb;
     end
     outstanding.delete(int'(hit.tag));
     last_hit_cycle[hit.block_key] = cycle;
+    hit_taken_cycle[int'(hit.tag)] = cycle;
+    if (block_hits_taken.exists(hit.block_key)) begin
+      block_hits_taken[hit.block_key]++;
+    end else begin
+      block_hits_taken[hit.block_key] = 1;
+    end
   endfunction
 
   function automatic void drive_hit_port(int port);
@@ -748,8 +778,16 @@ module palisade_tb;
     // First edge with the word valid
     if (!head_seen_valid) begin
       int key;
+      int landed;
       head_seen_valid = 1;
       key = expected.tile * 256 + expected.by * 16 + expected.bx;
+
+      // Every query of a counted block, both parts of a split group included, has its hit taken
+      landed = block_hits_taken.exists(key) ? block_hits_taken[key] : 0;
+      if (expected.groups <= 31 && landed != expected.groups) begin
+        fail($sformatf("retire word of tile %0d block %0d,%0d valid after %0d of its %0d hits",
+                       expected.tile, expected.bx, expected.by, landed, expected.groups));
+      end
       if (last_hit_cycle.exists(key)) begin
         int latency;
         latency = int'(cycle - last_hit_cycle[key]);
@@ -780,6 +818,9 @@ module palisade_tb;
     void'(model.words.pop_front());
     if (last_hit_cycle.exists(expected.tile * 256 + expected.by * 16 + expected.bx)) begin
       last_hit_cycle.delete(expected.tile * 256 + expected.by * 16 + expected.bx);
+    end
+    if (block_hits_taken.exists(expected.tile * 256 + expected.by * 16 + expected.bx)) begin
+      block_hits_taken.delete(expected.tile * 256 + expected.by * 16 + expected.bx);
     end
     head_seen_valid = 0;
     words_taken++;
@@ -906,6 +947,21 @@ module palisade_tb;
     end
     shd_held = shd_valid && !shd_ready;
     shd_previous = shd_data;
+    end
+
+    // Port digest
+    if (armed && !in_reset_window) begin
+      port_digest = mix64(port_digest ^ {59'd0, dr_ready, ray_hit0_ready, ray_hit1_ready, ray_q_valid, shd_valid});
+      if (ray_q_valid) begin
+        port_digest = mix64(port_digest ^ ray_q_data[63:0]);
+        port_digest = mix64(port_digest ^ ray_q_data[127:64]);
+        port_digest = mix64(port_digest ^ {26'd0, ray_q_data[165:128]});
+      end
+      if (shd_valid) begin
+        port_digest = mix64(port_digest ^ shd_data[63:0]);
+        port_digest = mix64(port_digest ^ {48'd0, shd_data[79:64]});
+      end
+      digest_cycles++;
     end
 
     // Statistics
@@ -1126,6 +1182,8 @@ module palisade_tb;
       hit.held = 0;
       hit.stray = 1;
       hit.block_key = -1;
+      hit.split = 0;
+      hit.part = 0;
       hit_pending.push_back(hit);
       strays_sent++;
     end
@@ -1451,14 +1509,34 @@ module palisade_tb;
     credit_latency_min = 1;
     credit_latency_max = 4;
     link_queue.push_back(scene.config_word(8'h00, 32'h00FFFFFF));
+    if (threshold_given) begin
+      link_queue.push_back(scene.config_word(8'h01, threshold_setting));
+    end
     for (int tile = 0; tile < 8; tile++) begin
       void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 100, 0));
     end
     drain();
     $display("FIGURE quad_rate_pct %0.2f", 100.0 * real'(link_words) / real'(link_last - link_first + 1));
+
+    // Split share and the latency of split blocks at the threshold given
+    if (threshold_given) begin
+      $display("workload: threshold %h, %0d groups, %0d split, %0d queries in %0d cycles of link traffic",
+               threshold_setting, model.groups_left, model.groups_split, queries_seen, link_last - link_first + 1);
+      $display("FIGURE query_rate_pct %0.2f", 100.0 * real'(queries_seen) / real'(link_last - link_first + 1));
+      $display("FIGURE split_share_pct %0.2f", 100.0 * real'(model.groups_split) / real'(model.groups_left));
+      latency_rounds();
+    end
   endtask
 
   task automatic test_latency();
+    default_timing();
+    if (threshold_given) begin
+      link_queue.push_back(scene.config_word(8'h01, threshold_setting));
+    end
+    latency_rounds();
+  endtask
+
+  task automatic latency_rounds();
     int tiles [2];
     default_timing();
     hold_all_hits = 1;
@@ -2087,6 +2165,9 @@ module palisade_tb;
       drain();
       scene.stimulus_state = saved;
     end
+
+    // Final drop's cases
+    review_split();
 
     // R6 and R9 reset with queries in flight
     hold_all_hits = 1;
@@ -2758,6 +2839,8 @@ module palisade_tb;
         hit.held = 0;
         hit.stray = 1;
         hit.block_key = -1;
+        hit.split = 0;
+        hit.part = 0;
         hit_pending.push_back(hit);
         strays_sent++;
       end
@@ -2784,6 +2867,654 @@ module palisade_tb;
     end
     hold_coverage.delete();
     drain();
+  endtask
+
+  // DEPTH SPLIT CASES
+  // Groups are drawn with a primitive of their own on chosen pixels and a depth for each
+  // pixel. A second model follows the words of each case, so that its groups can be held
+  // to the rule as the interface states it before the block is compared with the model.
+  palisade_model depth_plan;
+  int depth_checks;
+
+  function automatic int block_pixel(int place, int sample);
+    return ((place / 2) * 2 + sample / 2) * 4 + (place % 2) * 2 + sample % 2;
+  endfunction
+
+  function automatic logic [639:0] depth_quad(int block, int place, int shapes [4], logic [31:0] depths [4]);
+    logic [639:0] word;
+    word = scene.directed_quad((block % 16) * 4 + (place % 2) * 2, (block / 16) * 4 + (place / 2) * 2,
+                               shapes[0], shapes[1], shapes[2], shapes[3]);
+    foreach (depths[index]) begin
+      word[160 * index + 101 +: 32] = depths[index];
+    end
+    return word;
+  endfunction
+
+  function automatic void depth_push(logic [639:0] word);
+    link_queue.push_back(word);
+    depth_plan.step(word);
+  endfunction
+
+  // One primitive on the given pixels of a block, a quad for each quarter that it touches
+  function automatic void depth_group(int block, int shape, logic [15:0] pixels, logic [31:0] depths [16]);
+    for (int place = 0; place < 4; place++) begin
+      int shapes [4];
+      logic [31:0] quad_depths [4];
+      bit live;
+      live = 0;
+      for (int index = 0; index < 4; index++) begin
+        int pixel;
+        pixel = block_pixel(place, index);
+        shapes[index] = pixels[pixel] ? shape : -1;
+        quad_depths[index] = depths[pixel];
+        live |= pixels[pixel];
+      end
+      if (live) begin
+        depth_push(depth_quad(block, place, shapes, quad_depths));
+      end
+    end
+  endfunction
+
+  function automatic void depth_begin(logic [31:0] threshold);
+    depth_push(scene.config_word(8'h01, threshold));
+    depth_push(scene.begin_word(8'(scene.stimulus_bits())));
+    tiles_pushed++;
+  endfunction
+
+  // The queries of one group in the second model, from the given index on. In the base
+  // revision every group is expected whole.
+  function automatic void expect_group(string name, int first, bit split, logic [15:0] near, logic [15:0] far,
+                                       int near_pixel, int far_pixel, int rep_pixel);
+    int count;
+    logic [25:0] fields [2];
+    split = split && DEPTH_SPLIT;
+    count = split ? 2 : 1;
+    depth_checks++;
+    if (depth_plan.queries.size() < first + count
+        || depth_plan.queries[first + count - 1].group != depth_plan.queries[first].group
+        || (depth_plan.queries.size() > first + count
+            && depth_plan.queries[first + count].group == depth_plan.queries[first].group)) begin
+      fail($sformatf("depth case %s: expected %0d queries of one group", name, count));
+    end
+    fields[0] = split ? {near, 1'b1, 1'b0, 4'(near_pixel), 4'(rep_pixel)} : {near | far, 10'd0};
+    fields[1] = {far, 1'b1, 1'b1, 4'(far_pixel), 4'(rep_pixel)};
+    for (int index = 0; index < count; index++) begin
+      logic [165:0] data;
+      data = depth_plan.queries[first + index].data;
+      if ({data[145:130], data[146], data[147], data[151:148], data[155:152]} !== fields[index]
+          || data[165:156] !== 10'd0) begin
+        fail($sformatf("depth case %s: query %0d has coverage %h, split %b, part %b, anchor %0d, representative %0d",
+                       name, index, data[145:130], data[146], data[147], data[151:148], data[155:152]));
+      end
+    end
+  endfunction
+
+  // Depths by pixel from a table of four rows
+  function automatic void row_depths(output logic [31:0] depths [16], input logic [31:0] rows [4]);
+    foreach (depths[pixel]) begin
+      depths[pixel] = rows[pixel / 4];
+    end
+  endfunction
+
+  // THRESHOLD AND RULE CASES
+  task automatic test_threshold();
+    logic [31:0] depths [16];
+    logic [31:0] rows [4];
+    logic [31:0] range;
+    logic [31:0] thresholds [5];
+    bit splits [5];
+    int first;
+    int shape;
+    default_timing();
+    depth_plan = new();
+    depth_checks = 0;
+    scene.clear_scene();
+
+    // Division of a whole block between pixels 0 and 15
+    if (near_part(16'hFFFF, 0, 15) !== 16'h137F) begin
+      fail($sformatf("near part of a whole block from pixels 0 and 15 is %h, expected 137f", near_part(16'hFFFF, 0, 15)));
+    end
+
+    // Threshold below, at and above a range of 32'h2345 codes
+    foreach (depths[pixel]) begin
+      depths[pixel] = 32'h3F800000;
+    end
+    depths[1] = 32'h3F800100;
+    depths[4] = 32'h3F802345;
+    depths[5] = 32'h3F800010;
+    range = 32'h2345;
+    thresholds = '{range - 1, range, range + 1, 32'h0, 32'hFFFFFFFF};
+    splits = '{1, 0, 0, 1, 0};
+    foreach (thresholds[index]) begin
+      depth_begin(thresholds[index]);
+      first = depth_plan.queries.size();
+      depth_group(18, scene.new_primitive(0), 16'h0033, depths);
+      depth_push(scene.end_word());
+      expect_group($sformatf("threshold %h", thresholds[index]), first, splits[index], 16'h0003, 16'h0030, 0, 4, 5);
+    end
+
+    // -0 is one code below +0
+    depths[0] = 32'h80000000;
+    depths[1] = 32'h00000000;
+    for (int threshold = 0; threshold < 2; threshold++) begin
+      depth_begin(threshold);
+      first = depth_plan.queries.size();
+      depth_group(33, scene.new_primitive(0), 16'h0003, depths);
+      depth_push(scene.end_word());
+      expect_group($sformatf("signed zeros at threshold %0d", threshold), first, threshold == 0, 16'h0001, 16'h0002, 0, 1, 1);
+    end
+
+    // Negative values, infinities and NaN order by their codes
+    depths[0] = 32'hC0000000;
+    depths[1] = 32'h7F800000;
+    depths[4] = 32'hFF800000;
+    depths[5] = 32'h7FC00000;
+    depth_begin(32'hFF400000);
+    first = depth_plan.queries.size();
+    depth_group(100, scene.new_primitive(0), 16'h0033, depths);
+    depth_push(scene.end_word());
+    expect_group("infinities and NaN", first, 1, 16'h0011, 16'h0022, 4, 5, 5);
+
+    // Equal codes in a candidate go to the lower rank, and a merge keeps the entry's anchors
+    depth_begin(32'h0);
+    first = depth_plan.queries.size();
+    rows = '{32'h3F800000, 32'h40400000, 32'h3F800000, 32'h3F800000};
+    row_depths(depths, rows);
+    depth_group(200, scene.new_primitive(0), 16'h0033, depths);
+    shape = scene.new_primitive(0);
+    depths[0] = 32'h3F800000;
+    depths[4] = 32'h40400000;
+    depths[2] = 32'h3F800000;
+    depths[3] = 32'h40000000;
+    depths[7] = 32'h40400000;
+    depth_group(201, shape, 16'h0011, depths);
+    depth_group(201, shape, 16'h008C, depths);
+    depth_push(scene.end_word());
+    expect_group("ties in a candidate", first, 1, 16'h0003, 16'h0030, 1, 5, 5);
+    expect_group("ties at a merge", first + (DEPTH_SPLIT ? 2 : 1), 1, 16'h000D, 16'h0090, 0, 4, 2);
+
+    // One pixel sent twice as both anchors leaves whole
+    depth_begin(32'h0);
+    first = depth_plan.queries.size();
+    shape = scene.new_primitive(0);
+    depths[0] = 32'h3F800000;
+    depth_group(7, shape, 16'h0001, depths);
+    depths[0] = 32'h40A00000;
+    depth_group(7, shape, 16'h0001, depths);
+    depth_push(scene.end_word());
+    expect_group("one pixel twice", first, 0, 16'h0001, 16'h0000, 0, 0, 0);
+
+    // Whole block from pixel 0 to pixel 15 through the block
+    foreach (depths[pixel]) begin
+      depths[pixel] = 32'h41000000 + 32'(pixel * 16);
+    end
+    depth_begin(32'h0);
+    first = depth_plan.queries.size();
+    depth_group(255, scene.new_primitive(0), 16'hFFFF, depths);
+    depth_push(scene.end_word());
+    expect_group("whole block", first, 1, 16'h137F, 16'hEC80, 0, 15, 5);
+
+    // D4 case A, a floor at world z = 0 seen at a grazing angle
+    rows = '{32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000};
+    row_depths(depths, rows);
+    depth_begin(32'h0);
+    first = depth_plan.queries.size();
+    depth_group(120, scene.new_primitive(0), 16'hFFFF, depths);
+    depth_push(scene.end_word());
+    expect_group("grazing floor", first, 0, 16'hFFFF, 16'h0000, 0, 0, 0);
+
+    // D4 case B, a wall facing the camera from world z 0 to 2
+    rows = '{32'h00000000, 32'h3F000000, 32'h3F800000, 32'h40000000};
+    row_depths(depths, rows);
+    thresholds = '{32'h0, 32'h3FFFFFFF, 32'h40000000, 32'h40000001, 32'hFFFFFFFF};
+    splits = '{1, 1, 0, 0, 0};
+    foreach (thresholds[index]) begin
+      depth_begin(thresholds[index]);
+      first = depth_plan.queries.size();
+      depth_group(121, scene.new_primitive(0), 16'hFFFF, depths);
+      depth_push(scene.end_word());
+      expect_group($sformatf("facing wall at threshold %h", thresholds[index]), first, splits[index],
+                   16'h00FF, 16'hFF00, 1, 13, 5);
+    end
+    depth_push(scene.config_word(8'h01, 32'hFFFFFFFF));
+    drain();
+    $display("threshold: %0d groups held to the rule, %0d split, %0d queries of split groups at the port",
+             depth_checks, depth_plan.groups_split, split_queries_seen);
+  endtask
+
+  // Random groups over three blocks from a pool of five primitives, with depths on a few
+  // levels so that ties and ranges equal to a threshold are common. The 15 keys keep the
+  // table evicting while its groups still gather several pixels.
+  function automatic void depth_traffic(int quads, int blocks [3], int pool [5]);
+    for (int step = 0; step < quads; step++) begin
+      int block;
+      int place;
+      int shapes [4];
+      logic [31:0] depths [4];
+      block = blocks[scene.stimulus_range(0, 2)];
+      place = scene.stimulus_range(0, 3);
+      for (int index = 0; index < 4; index++) begin
+        shapes[index] = scene.stimulus_chance(85) ? pool[scene.stimulus_range(0, 4)] : -1;
+        depths[index] = 32'h3F800000 + 32'(scene.stimulus_range(0, 3)) * 32'h100;
+        if (scene.stimulus_chance(8)) begin
+          depths[index][31] = 1'b1;
+        end
+      end
+      depth_push(depth_quad(block, place, shapes, depths));
+    end
+  endfunction
+
+  // Split group of a 2x2 quad with depths a row apart
+  function automatic void split_quad(int block, int place);
+    int shapes [4];
+    logic [31:0] depths [4];
+    int shape;
+    shape = scene.new_primitive(0);
+    shapes = '{shape, shape, shape, shape};
+    depths = '{32'h40000000, 32'h40000010, 32'h40100000, 32'h40100400};
+    depth_push(depth_quad(block, place, shapes, depths));
+  endfunction
+
+  function automatic int pending_of(int key, bit part);
+    foreach (hit_pending[index]) begin
+      if (hit_pending[index].block_key == key && hit_pending[index].part == part) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Tile of single-pixel groups, each one query whatever the threshold
+  function automatic int single_tile(int blocks [2], int groups [2]);
+    int number;
+    number = tiles_pushed;
+    tiles_pushed++;
+    scene.clear_scene();
+    link_queue.push_back(scene.begin_word(8'(scene.stimulus_bits())));
+    foreach (blocks[index]) begin
+      crowd_block(blocks[index], groups[index]);
+    end
+    link_queue.push_back(scene.end_word());
+    return number;
+  endfunction
+
+  // SPLIT GROUPS AT THE PORTS
+  task automatic test_split();
+    logic [31:0] depths [16];
+    int tile;
+    int start;
+    int key;
+    int blocks [3];
+    int pool [5];
+    int fillers [2];
+    int counts [2];
+    default_timing();
+    max_cycles = 40000;
+    depth_plan = new();
+    scene.clear_scene();
+
+    // Splits at eviction, with merges of the same step, and at the tile end
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] thresholds [4];
+      thresholds = '{32'h0, 32'h100, 32'h200, 32'hFFFFFFFF};
+      random_timing();
+      foreach (blocks[index]) begin
+        blocks[index] = scene.stimulus_range(0, 255);
+      end
+      foreach (pool[index]) begin
+        pool[index] = scene.new_primitive(0);
+      end
+      depth_begin(thresholds[round % 4]);
+      depth_traffic(24, blocks, pool);
+      depth_push(scene.end_word());
+    end
+    default_timing();
+    drain();
+    if (DEPTH_SPLIT && (depth_plan.groups_split == depth_plan.splits_flushed || depth_plan.splits_flushed == 0)) begin
+      fail("split traffic gave no split at an eviction or none at a tile end");
+    end
+    $display("split: %0d groups, %0d split, %0d of them at a tile end", depth_plan.groups_left,
+             depth_plan.groups_split, depth_plan.splits_flushed);
+
+    // Block of eight two-pixel groups that all split, 16 queries in flight
+    hold_all_hits = 1;
+    tile = tiles_pushed;
+    depth_begin(32'h0);
+    for (int group = 0; group < 8; group++) begin
+      depths[2 * group] = 32'h3F800000 + 32'(group);
+      depths[2 * group + 1] = 32'h3F900000 + 32'(group);
+      depth_group(77, scene.new_primitive(0), 16'd3 << (2 * group), depths);
+    end
+    depth_push(scene.end_word());
+    wait_tile_issued(tile);
+    key = tile * 256 + 77;
+    start = hits_taken;
+    for (int left = DEPTH_SPLIT ? 15 : 7; left > 0; left--) begin
+      foreach (hit_pending[index]) begin
+        if (hit_pending[index].block_key == key && hit_pending[index].held) begin
+          hit_pending[index].held = 0;
+          hit_pending[index].due = 0;
+          break;
+        end
+      end
+    end
+    while (hits_taken < start + (DEPTH_SPLIT ? 15 : 7)) begin
+      @(negedge clk);
+    end
+    wait_cycles(60);
+    hold_all_hits = 0;
+    release_hits(-1);
+    drain();
+
+    // Both hits of a split group, in either order and in one cycle on both ports
+    hold_all_hits = 1;
+    latency_check = 1;
+    tile = tiles_pushed;
+    depth_begin(32'h0);
+    for (int order = 0; order < 4; order++) begin
+      split_quad(16 * order + 3, 0);
+    end
+    depth_push(scene.end_word());
+    wait_tile_issued(tile);
+    for (int order = 0; order < 4; order++) begin
+      int near;
+      int far;
+      logic [9:0] tags [2];
+      key = tile * 256 + 16 * order + 3;
+      while (words_taken < key) begin
+        @(negedge clk);
+      end
+      wait_cycles(16);
+      near = pending_of(key, 0);
+      far = pending_of(key, 1);
+      if (!DEPTH_SPLIT || far < 0) begin
+        void'(release_block(key));
+      end else begin
+        tags[0] = hit_pending[near].tag;
+        tags[1] = hit_pending[far].tag;
+
+        // Records are given out again, so a tag may still have an older hit's cycle
+        hit_taken_cycle.delete(int'(tags[0]));
+        hit_taken_cycle.delete(int'(tags[1]));
+        hit_pending[near].port = order == 3;
+        hit_pending[far].port = order != 3;
+        if (order == 0 || order == 2 || order == 3) begin
+          hit_pending[near].held = 0;
+          hit_pending[near].due = 0;
+        end
+        if (order == 1 || order == 2 || order == 3) begin
+          hit_pending[far].held = 0;
+          hit_pending[far].due = 0;
+        end
+        if (order < 2) begin
+          while (!hit_taken_cycle.exists(int'(tags[order]))) begin
+            @(negedge clk);
+          end
+          wait_cycles(12);
+          far = pending_of(key, order == 0);
+          hit_pending[far].held = 0;
+          hit_pending[far].due = 0;
+        end
+        while (!hit_taken_cycle.exists(int'(tags[0])) || !hit_taken_cycle.exists(int'(tags[1]))) begin
+          @(negedge clk);
+        end
+        if (order >= 2 && hit_taken_cycle[int'(tags[0])] != hit_taken_cycle[int'(tags[1])]) begin
+          fail("the two hits of a split group were not taken in one cycle");
+        end
+      end
+      while (words_taken <= key) begin
+        @(negedge clk);
+      end
+    end
+    latency_check = 0;
+    hold_all_hits = 0;
+    drain();
+    $display("split: both hits in order, in reverse and in one cycle, worst hit to word %0d", latency_worst);
+
+    // One credit left for a split group with its tile end directly behind. The near
+    // query's hit lands while the far query waits, and the block waits for the far hit.
+    if (dut_credits != RAY_CREDITS) begin
+      fail("credits not all back before the one-credit case");
+    end
+    credit_hold = 1;
+    start = queries_seen;
+    fillers = '{bank_block(0, 5), bank_block(2, 9)};
+    counts = '{16, 15};
+    void'(single_tile(fillers, counts));
+    tile = tiles_pushed;
+    depth_begin(32'h0);
+    split_quad(130, 1);
+    depth_push(scene.end_word());
+    wait_cycles(500);
+    if (queries_seen - start != RAY_CREDITS) begin
+      fail($sformatf("%0d queries with credits held, expected %0d", queries_seen - start, RAY_CREDITS));
+    end
+    if (DEPTH_SPLIT && (hit_pending.size() > 0 || outstanding.num() > 0 || model.queries.size() != 1
+                        || words_taken > tile * 256)) begin
+      fail("far query not waiting on its credit with the near query's hit landed, or its tile retired a word");
+    end
+    credit_hold = 0;
+    drain();
+
+    // One record token left in the split group's bank, other banks' groups behind it
+    hold_banks = 4'b0010;
+    tile = tiles_pushed;
+    depth_begin(32'h0);
+    for (int index = 0; index < 16; index++) begin
+      crowd_block(bank_block(1, index), index == 15 ? 15 : 16);
+    end
+    split_quad(bank_block(1, 40), 2);
+    for (int index = 0; index < 8; index++) begin
+      bit chosen [16];
+      foreach (chosen[pixel]) begin
+        chosen[pixel] = pixel == index;
+      end
+      pixel_quad(bank_block(index % 2 ? 0 : 3, 20 + index), (index % 4) / 2, chosen);
+    end
+    depth_push(scene.end_word());
+    wait_queries_quiet();
+    if (DEPTH_SPLIT && model.queries.size() != 9) begin
+      fail($sformatf("%0d queries left behind a split group on its bank's last token, expected 9",
+                     model.queries.size()));
+    end
+    foreach (hit_pending[index]) begin
+      if (int'(hit_pending[index].tag[9:8]) == 1) begin
+        hit_pending[index].held = 0;
+        hit_pending[index].due = 0;
+        break;
+      end
+    end
+    wait_cycles(60);
+    drain();
+
+    // Reset between the two queries of a split group
+    for (int round = 0; round < 2; round++) begin
+      credit_hold = 1;
+      start = queries_seen;
+      fillers = '{bank_block(1, 33), bank_block(3, 2)};
+      counts = '{16, 15};
+      void'(single_tile(fillers, counts));
+      depth_begin(32'h0);
+      split_quad(200, 3);
+      split_quad(201, 0);
+      depth_push(scene.end_word());
+      while (queries_seen - start < RAY_CREDITS) begin
+        @(negedge clk);
+      end
+      wait_cycles(round * 7);
+      reset_block(round == 0 ? 4 : 6);
+      credit_hold = 0;
+      depth_plan = new();
+      depth_begin(32'h0);
+      split_quad(45, 0);
+      split_quad(45, 3);
+      depth_push(scene.end_word());
+      wait_reset_done();
+      drain();
+    end
+
+    // Resets at random cycles of split traffic
+    for (int round = 0; round < 3; round++) begin
+      random_timing();
+      link_queue.push_back(scene.config_word(8'h01, 32'h0));
+      void'(push_tile(STYLE_MIX, ORDER_MORTON, 1, 0, 0));
+      wait_cycles(scene.stimulus_range(100, 700));
+      reset_block(scene.stimulus_range(4, 8));
+      link_queue.push_back(scene.config_word(8'h01, 32'h0));
+      void'(push_tile(STYLE_BLOCKS, ORDER_MORTON, 1, 0, 0));
+      wait_reset_done();
+    end
+    default_timing();
+    drain();
+  endtask
+
+  // Review cases of the final drop, run in both revisions
+  task automatic review_split();
+    int fillers [2];
+    int counts [2];
+    int shape;
+    int shapes [4];
+    logic [31:0] depths [4];
+    logic [31:0] thresholds [4];
+    depth_plan = new();
+
+    // R12 threshold writes between queued groups, with credits exhausted and then plentiful
+    thresholds = '{32'h0, 32'h00010000, 32'hFFFFFFFF, 32'h00002000};
+    for (int pass = 0; pass < 2; pass++) begin
+      int writes;
+      credit_hold = pass == 0;
+      writes = 0;
+      scene.build_scene(STYLE_NOISE, 0);
+      link_queue.push_back(scene.begin_word(8'hD0));
+      tiles_pushed++;
+      for (int qy = 0; qy < 64; qy += 2) begin
+        for (int qx = 0; qx < 64; qx += 2) begin
+          if (scene.quad_live(qx, qy)) begin
+            link_queue.push_back(scene.quad_word(qx, qy));
+            if (qx % 6 == 0) begin
+              link_queue.push_back(scene.config_word(8'h01, thresholds[writes % 4]));
+              writes++;
+            end
+          end
+        end
+      end
+      link_queue.push_back(scene.end_word());
+      link_queue.push_back(scene.config_word(8'h01, 32'hFFFFFFFF));
+      if (pass == 0) begin
+        wait_cycles(150);
+        credit_hold = 0;
+        wait_cycles(5);
+        credit_hold = 1;
+        wait_cycles(60);
+        credit_hold = 0;
+      end
+      drain();
+    end
+
+    // D2 tile end directly behind a quad that merges into a group that then leaves split,
+    // first with the pipeline moving, then with one credit left for the near query
+    for (int pass = 0; pass < 2; pass++) begin
+      int tile;
+      if (pass == 1) begin
+        credit_hold = 1;
+        fillers = '{bank_block(3, 17), bank_block(1, 50)};
+        counts = '{15, 16};
+        void'(single_tile(fillers, counts));
+      end
+      tile = tiles_pushed;
+      depth_begin(32'h0);
+      shape = scene.new_primitive(0);
+      shapes = '{shape, -1, shape, -1};
+      depths = '{32'h41000000, 32'h41000000, 32'h41000000, 32'h41000000};
+      depth_push(depth_quad(86, 0, shapes, depths));
+      shapes = '{-1, shape, -1, shape};
+      depths = '{32'h41000000, 32'h41000000, 32'h41000000, 32'h41200000};
+      depth_push(depth_quad(86, 1, shapes, depths));
+      depth_push(scene.end_word());
+      if (pass == 1) begin
+        wait_cycles(500);
+        if (DEPTH_SPLIT && (model.queries.size() != 1 || words_taken > tile * 256)) begin
+          fail("far query of the merged group not waiting, or its tile retired a word");
+        end
+        credit_hold = 0;
+      end
+      drain();
+    end
+    link_queue.push_back(scene.config_word(8'h01, 32'hFFFFFFFF));
+    drain();
+  endtask
+
+  // LOCKSTEP AT THE RESET THRESHOLD
+  // Digest of every port in every cycle of this run on the base revision. The final drop
+  // at the reset threshold must give the same.
+  localparam logic [63:0] LOCKSTEP_DIGEST = 64'h351dfd66b712a1d1;
+
+  // Credits come back in short bursts, so that the queue room falls in the cycle after an
+  // evicting step again and again, and tile ends meet a full queue.
+  task automatic lockstep_credits();
+    while (link_queue.size() > 0 || model.queries.size() > 0) begin
+      credit_hold = 1;
+      wait_cycles(scene.stimulus_range(20, 150));
+      credit_hold = 0;
+      wait_cycles(scene.stimulus_range(1, 6));
+    end
+  endtask
+
+  task automatic test_lockstep();
+    int p [4];
+    default_timing();
+    max_cycles = 60000;
+
+    // Crowded blocks, four new groups a quad
+    for (int round = 0; round < 3; round++) begin
+      crowd_clear();
+      for (int index = 0; index < 6; index++) begin
+        crowd_groups[scene.stimulus_range(0, 255)] = scene.stimulus_range(4, 16);
+      end
+      crowd_morton();
+      void'(crowd_tile());
+    end
+    lockstep_credits();
+    drain();
+
+    // Noise strips and full-table evictions
+    for (int tile = 0; tile < 2; tile++) begin
+      void'(push_tile(STYLE_NOISE, ORDER_MORTON, 1, 0, 0));
+    end
+    void'(push_tile(STYLE_MIX, ORDER_RASTER, 1, 0, 0));
+    lockstep_credits();
+    drain();
+
+    // Tile end and tile begin right behind a quad of a new shape, on a full queue
+    scene.clear_scene();
+    foreach (p[index]) begin
+      p[index] = scene.new_primitive(0);
+    end
+    credit_hold = 1;
+    link_queue.push_back(scene.begin_word(8'hE0));
+    tiles_pushed++;
+    for (int index = 0; index < 12; index++) begin
+      link_queue.push_back(scene.directed_quad(index * 4, 8, p[index % 4], p[(index + 1) % 4],
+                                               p[(index + 2) % 4], p[(index + 3) % 4]));
+    end
+    link_queue.push_back(scene.directed_quad(8, 8, p[1], p[1], p[1], p[1]));
+    link_queue.push_back(scene.directed_quad(10, 8, p[2], -1, p[1], -1));
+    link_queue.push_back(scene.end_word());
+    link_queue.push_back(scene.begin_word(8'hE1));
+    tiles_pushed++;
+    link_queue.push_back(scene.directed_quad(60, 60, p[0], p[0], p[0], p[0]));
+    link_queue.push_back(scene.directed_quad(62, 62, p[1], -1, -1, p[1]));
+    link_queue.push_back(scene.begin_word(8'hE2));
+    tiles_pushed++;
+    link_queue.push_back(scene.directed_quad(0, 0, p[0], p[1], p[2], p[3]));
+    link_queue.push_back(scene.end_word());
+    lockstep_credits();
+    drain();
+
+    if (port_digest != LOCKSTEP_DIGEST) begin
+      fail($sformatf("port digest %h differs from the base revision's %h", port_digest, LOCKSTEP_DIGEST));
+    end
+    $display("lockstep: %0d groups, %0d queries, ports alike in %0d cycles", model.groups_left, queries_seen, digest_cycles);
   endtask
 
   // MAIN
@@ -2826,6 +3557,10 @@ module palisade_tb;
     both_hits_cycles = 0;
     shd_stall_cycles = 0;
     resets_done = 0;
+    port_digest = '0;
+    digest_cycles = 0;
+    previous_query = '0;
+    split_queries_seen = 0;
     strays_taken = 0;
     strays_sent = 0;
     foreach (bank_queries[bank]) begin
@@ -2847,6 +3582,7 @@ module palisade_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    threshold_given = $value$plusargs("threshold=%h", threshold_setting);
     scene = new(seed);
     timing_state = mix64(64'(seed) ^ 64'hC10C);
     max_cycles = 60000;
@@ -2870,6 +3606,9 @@ module palisade_tb;
       "hits": test_hits();
       "restart": test_restart();
       "table": test_table();
+      "threshold": test_threshold();
+      "split": test_split();
+      "lockstep": test_lockstep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2878,7 +3617,11 @@ module palisade_tb;
              strays_taken, total_words, resets_done - 1);
     $display("summary stalls: link %0d, hit ready %0d, two hits to one bank %0d, retire %0d; worst hit to word %0d",
              ready_low_cycles, hit_ready_low_cycles, both_hits_cycles, shd_stall_cycles, latency_worst_any);
-    $display("BENCH PASS");
+    $display("summary ports: digest %h over %0d cycles, %0d queries of split groups, revision %0d",
+             port_digest, digest_cycles, split_queries_seen, DEPTH_SPLIT);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

@@ -4,7 +4,9 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export DESIGN_NAME = grouper
 export DESIGN_NICKNAME = grouper
 export PLATFORM = asap7
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/grouper*.v)) \
+REVISION ?= base
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/revision_$(REVISION).vh \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/grouper*.v)) \
                        $(PROJECT_DIR)/rtl/reset_retime.v \
                        $(PROJECT_DIR)/rtl/clock_gate.v
 export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
@@ -13,6 +15,8 @@ export NUM_CORES = 4
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
+# A revision include defines its macro for the files after it, which slang sees only when they form one unit.
+export SYNTH_SLANG_ARGS = --single-unit
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =

@@ -1,7 +1,7 @@
 # DEPTH-SPLIT FIELDS
 # The base revision ties the query's and the record's depth-split fields to zero inside the grouper. The grouper's
 # timing view cannot carry the tie, so the top would see these pins as switching outputs with no arrival. They are
-# held at their constant value here, and the final revision, which drives them, leaves this file out.
+# held at their constant value here. The final drop drives bits 155:146 and holds the rest in its own file.
 for {set bit 146} {$bit <= 165} {incr bit} {
   set_case_analysis 0 [get_pins "u_grouper/ray_q_data\[$bit\]"]
 }

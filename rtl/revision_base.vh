@@ -1,0 +1,1 @@
+// Base revision, which leaves PALISADE_DEPTH_SPLIT undefined.

@@ -1,0 +1,2 @@
+// Final drop, with the depth split.
+`define PALISADE_DEPTH_SPLIT
