@@ -3,6 +3,11 @@ THREADS := 4
 export PROJECT_DIR := $(CURDIR)
 
 LEVELS := grouper match_bank
+
+# REVISION
+# The base revision builds in this tree, and the final drop (REVISION=split) in a tree of its own, see FINAL DROP.
+REVISION ?= base
+export REVISION
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGE := flow/stage.sh
@@ -21,7 +26,7 @@ define partition
 ORFS_$(1) := make -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   DONT_USE_CELLS="$(DONT_USE)"
-RTL_$(1) := $$(sort $$(wildcard rtl/$(1)*.v)) $$(RTL_WRAPPERS_$(1)) rtl/palisade_defs.vh
+RTL_$(1) := $$(sort $$(wildcard rtl/$(1)*.v rtl/revision_$(REVISION).vh)) $$(RTL_WRAPPERS_$(1)) rtl/palisade_defs.vh
 SETTINGS_$(1) := $(COMMON) flow/$(1)/settings.tcl flow/$(1)/flow.sdc flow/sdc/$(1)_func.sdc
 RUN_$(1) = env LEVEL=$(1) MODE=flow STAGE_IN=build/$(1)/$$(1) STAGE_OUT=build/$(1)/$$(2) $(OPENROAD)
 
@@ -87,16 +92,21 @@ bench:
 # Every level from the sources to GDS, the command at every level, then the project's own checks. The top's run
 # reads the partitions' reports for their levels and power, so it starts only once both have been written. A failing
 # step stops none of the others, and the target fails if any did.
-SIGNOFF_LEVELS := match_bank grouper palisade
+SIGNOFF_LEVELS_base := match_bank grouper palisade
+SIGNOFF_LEVELS_split := grouper palisade
+SIGNOFF_LEVELS := $(SIGNOFF_LEVELS_$(REVISION))
+SIGNOFF_VARS_grouper := -D revision=$(REVISION)
+SIGNOFF_VARS_palisade := -D revision=$(REVISION)
 VERDICTS := build/verdicts
 
 .PHONY: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
 signoff-match_bank signoff-grouper: palisade-gds
-signoff-palisade: signoff-match_bank signoff-grouper
+signoff-palisade: $(patsubst %,signoff-%,$(filter-out palisade,$(SIGNOFF_LEVELS)))
 
 $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)):
 	@mkdir -p $(VERDICTS)
-	@signoff run signoff/$(@:signoff-%=%).toml -j 8 --record; echo $$? > $(VERDICTS)/$(@:signoff-%=%)
+	@signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_VARS_$(@:signoff-%=%)) -j 8 --record; \
+	  echo $$? > $(VERDICTS)/$(@:signoff-%=%)
 
 signoff: signoff-palisade
 	@status=0; \
@@ -106,11 +116,29 @@ signoff: signoff-palisade
 	$(MAKE) -k scan-shift four-state check-targets flat-timing || status=1; \
 	exit $$status
 
+# FINAL DROP
+# The final drop builds under build/split, in a tree whose entries link to this checkout's and whose build folder is
+# its own, so that every script's paths serve both revisions unchanged. Its banks link to the base's, since their RTL
+# and flow are the same in both revisions: make split-signoff signs off its grouper and top, after the base's banks.
+SPLIT_TREE := build/split
+SPLIT_ENTRIES := Makefile designs doc flow model rtl runs scripts signoff tb tests
+
+.PHONY: split-tree
+split-tree:
+	@mkdir -p $(SPLIT_TREE)/build/signoff
+	@$(foreach entry,$(SPLIT_ENTRIES),ln -sfn $(CURDIR)/$(entry) $(SPLIT_TREE)/$(entry) &&) true
+	@ln -sfn $(CURDIR)/build/match_bank $(SPLIT_TREE)/build/match_bank
+	@ln -sfn $(CURDIR)/build/signoff/match_bank $(SPLIT_TREE)/build/signoff/match_bank
+
+split-%: split-tree
+	$(MAKE) -C $(SPLIT_TREE) REVISION=split $*
+
 # TOP LEVEL AND PARTITION VIEWS
 include flow/palisade/palisade.mk
+include flow/handoff.mk
 
 # PROJECT CHECKS
-include scripts/simulation.mk scripts/targets.mk scripts/flat_timing.mk
+include scripts/simulation.mk scripts/targets.mk scripts/flat_timing.mk scripts/compare.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

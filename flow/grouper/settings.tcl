@@ -21,3 +21,11 @@ set pin_sides {
   rst_n  south
   scan_* south
 }
+
+# FINAL DROP
+# The final drop is rebuilt inside the base revision's core (R27: 5,333.5 um2 of cells at 47.0%), so it starts
+# denser and places at a higher density.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "split"} {
+  set core_size {75.330 150.660}
+  set place_density 0.72
+}

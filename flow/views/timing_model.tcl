@@ -21,6 +21,13 @@ foreach master [list fakeram7_256x32 fakeregfile_128x64] {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 
+# A top level also reads its partitions' views of this corner.
+if {[info exists ::env(VIEW_LIBERTY)]} {
+  foreach file $::env(VIEW_LIBERTY) {
+    read_liberty $file
+  }
+}
+
 # CONSTRAINTS
 # The partition's own SDC less set_driving_cell, because the model would otherwise carry the clock port's driver in
 # every arc, and the top adds its own driver again.
