@@ -200,3 +200,382 @@ A 30 x 30 um area off center in the north band of the block is kept for the arra
 The block places no cell in it, and no wire or via below M5.
 Its own rails and lower straps stop at its edge, while signal wires on M5 to M7 and the grid on M7 to M9 may pass over it.
 Its exact coordinates are given in *Palisade-SVM design specification*, section Floorplan, with the block's outline.
+
+Ports at the chip
+-----------------
+
+The chip places Palisade-SVM as one hard macro, 281.34 um square (*Palisade-SVM design specification*, section Outlines).
+Every port is constrained in both modes by the block's SDC.
+A time in the table is the outside's share in each direction, counted from the mean clock arrival at the block's registers, as in `Port budgets`_.
+The minimum outside delay is 0 ps for every port in both modes.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - width
+     - side
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock, 909 ps
+     - not used
+   * - ``scan_clk``
+     - in
+     - 1
+     - south
+     - not used
+     - clock, 10 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - at most 909 ps to the synchronizer, no hold check
+     - at most 10 ns, no hold check
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     - held at 0
+     - held at 1
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - held at 0, 227 ps
+     - held at 1
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - south
+     - 227 ps
+     - 2,500 ps
+   * - ``dr_valid``, ``dr_data``
+     - in
+     - 1, 640
+     - west
+     - 365 ps
+     - 2,500 ps
+   * - ``dr_ready``
+     - out
+     - 1
+     - west
+     - 365 ps
+     - 2,500 ps
+   * - ``ray_q_valid``, ``ray_q_data``
+     - out
+     - 1, 166
+     - north, above the grouper
+     - 500 ps
+     - 2,500 ps
+   * - ``ray_credit``
+     - in
+     - 1
+     - north, above the grouper
+     - 500 ps
+     - 2,500 ps
+   * - ``ray_hit0_valid``, ``ray_hit0_data``, ``ray_hit1_valid``, ``ray_hit1_data``
+     - in
+     - 1, 14, 1, 14
+     - north, above the bank array
+     - 500 ps
+     - 2,500 ps
+   * - ``ray_hit0_ready``, ``ray_hit1_ready``
+     - out
+     - 1 each
+     - north, above the bank array
+     - 500 ps
+     - 2,500 ps
+   * - ``shd_ready``
+     - in
+     - 1
+     - east
+     - 410 ps
+     - 2,500 ps
+   * - ``shd_valid``, ``shd_data``
+     - out
+     - 1, 80
+     - east
+     - 410 ps
+     - 2,500 ps
+
+The specification's limits fix the budgets of ``dr_*``, ``ray_*`` and ``shd_*`` in ``func`` and of the scan ports in ``shift``, together with the driver, the load, both clock periods and the uncertainty.
+
+.. list-table:: The specification's limits at the ports
+   :header-rows: 1
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - clock period
+     - 909 ps
+     - 10 ns
+   * - uncertainty, setup and hold
+     - 27 ps, 8 ps
+     - 27 ps, 8 ps
+   * - ``dr_*``, in and out
+     - 365 ps
+     -
+   * - ``ray_*``, in and out
+     - 500 ps
+     -
+   * - ``shd_*``, in and out
+     - 410 ps
+     -
+   * - ``scan_in*`` in, ``scan_out*`` out
+     -
+     - 25% of the period
+   * - driver of every input
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+   * - load of every output
+     - 10 fF
+     - 10 fF
+
+The other budgets in the table are our own.
+The scan ports carry no data in ``func`` and the functional ports are quiet in ``shift``, so each gets 25% of its mode's period only to keep every path bounded.
+``rst_n`` has no clock, because it enters only the reset synchronizer.
+Its bound of one period makes both synchronizer stages see it in the same cycle.
+
+Pins on the west and east edges are on M4 and M6, and pins on the north and south edges on M5 and M7.
+The supply pins are the ``VDD`` and ``VSS`` straps on M9, at a pitch of 10.8 um.
+
+Each SDC takes the mean clock arrival from a helper of the sign-off command (``at_mean_arrival``, sourced from ``/opt/signoff/sdc.tcl``), so its budgets follow the clock tree of the layout that it is read with.
+A tool that reads these SDC files needs that helper.
+
+Clock root and scan
+-------------------
+
+Both clocks enter on the south edge and meet at the clock multiplexer behind the ``scan_clock_mux`` wrapper, which is the root of every register in every level.
+It is a plain multiplexer on ``scan_mode``, and it cannot glitch while ``scan_mode`` stays static as `Clocks and modes`_ requires.
+No mode times ``clk`` against ``scan_clk``.
+
+The multiplexer stands where the channel east of the grouper meets the channel between the bank rows, at (89.1, 95.6) um.
+The clock port has a ``BUFx12`` beside it, and so has each partition's clock pin, so that the pin sees the sharp edge that its view assumes (R28, *Closure of the base revision*, section Clock feed of the top).
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+   * - 0 to 2
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``u_grouper``
+   * - 3 to 6
+     - ``scan_in[6:3]``, ``scan_out[6:3]``
+     - ``u_bank0`` to ``u_bank3``, one chain each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - the top's own flops
+
+Each chain lies within one level and so on one clock tree, and no chain has a lockup latch.
+Every clock gate is open while ``scan_en`` is high.
+The chain lengths are given in *Palisade-SVM design specification*, section Test.
+
+For shift, ``scan_mode`` and ``scan_en`` are set high and ``scan_clk`` runs at 100 MHz.
+To return to function, both clocks are stopped while ``scan_mode`` and ``scan_en`` go low, and the block is then reset as in `Reset`_.
+
+The shift simulation through every chain passed on the grouper and bank of R19 and on the top's netlist of R22 (*ECO by threshold swaps, and the top's register tree*, section Sign-off of R24).
+It has not been run on the top of R28.
+
+Reset at the chip
+-----------------
+
+``rst_n`` is the only reset at the block's ports.
+In ``func`` it passes the reset synchronizer (asynchronous assertion, release through two stages) and a top register, then two local stages in every level, so every level enters and leaves reset on the same edges.
+The partitions have no reset of their own at the chip.
+
+The minimum of 4 cycles in `Reset`_ is the time that an assertion takes through the top register and both local stages, and then to clear every register with a synchronous reset (*Palisade-SVM design specification*, section Minimum length).
+The edges at which the ports go quiet and come back are in *Palisade-SVM interface*, section Reset.
+
+There is one functional clock, so a reset of one clock domain is a reset of the whole block.
+Scan shift has no reset of its own.
+While ``scan_mode`` is high the synchronizer is bypassed, and ``rst_n`` is bounded only by one shift period.
+
+Clock insertion
+---------------
+
+``make check-targets`` reads the insertion and the skew at SS from each level's finished database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - insertion
+     - skew
+     - the specification's limits
+     - run
+   * - ``palisade``
+     - 386.1 ps
+     - 129.1 ps, misses
+     - 400 ps, 60 ps
+     - R28
+   * - ``grouper``
+     - 276.5 ps
+     - 36.3 ps
+     - 300 ps, 40 ps
+     - R27
+   * - ``match_bank``
+     - 180.5 ps
+     - 28.1 ps
+     - 300 ps, 40 ps
+     - R27
+
+The top's skew runs from ``u_retire_seq.labels[90]`` at 257.1 ps to ``u_retire_seq.words[255]`` at 386.1 ps.
+With it goes one register's clock pin, which sees 119.9 ps of slew at TT against 60 ps.
+Both are open (R28).
+
+Each Liberty view gives its level's insertion on ``clk`` as two timing arcs, ``min_clock_tree_path`` for the earliest register and ``max_clock_tree_path`` for the latest.
+The views are written with an ideal clock pin, without the SDC's driving cells and with a source latency of 0, so the chip's own source latency and the driver of ``clk`` come on top.
+The top reads its partitions' insertion from these arcs when it balances its tree (*Palisade-SVM design specification*, section Clock trees).
+The figures in the table above come from the routed databases, not from the views.
+
+Power and IR drop
+-----------------
+
+The static IR drop of the block is shared between the levels, since their drops add.
+Each partition may drop 1.5% per rail and the top 1.5%, so the block stays within the requirements' 3% from its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - IR drop per rail
+     - share
+   * - ``palisade``, whole block
+     - 147.78 mW (R28)
+     - 1.14% (R24)
+     - 1.5%
+   * - ``grouper``
+     - 13.07 mW (R27)
+     - 0.30% (R19)
+     - 1.5%
+   * - ``match_bank``, each
+     - 32.59 mW (R27)
+     - 0.76% (R14)
+     - 1.5%
+
+In R27 and R28 the sign-off of every level passed ``ir`` against its share, but the lines kept from those runs do not print the drop, so the table gives the last run that did.
+The top's power counts the partitions' power, which sign-off reads from their own runs.
+Cell power comes from the activity of the bench's sustained workload.
+Each SRAM is taken at a fixed power, 2 mW for ``fakeram7_256x32`` and 3 mW for ``fakeregfile_128x64`` (32 mW in the whole block), so the bank and block figures are estimates.
+
+Base revision and final drop
+----------------------------
+
+Both revisions ship, and the final drop is held back until the engine partner approves its image quality.
+The final drop adds depth-split refinement in the grouper alone (*Palisade-SVM design specification*, section Final drop).
+The outline, the pins, the macros, the keep-out, the grid, the port budgets and the specification's limits are the same in both, and one bank netlist serves both.
+Placement and routing inside the partitions may differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - final drop
+   * - ``ray_q_data[155:146]`` (``split``, ``part``, ``anchor``, ``rep_pixel``)
+     - always 0
+     - filled for both queries of a split group, 0 otherwise
+   * - ``ray_q_data[165:156]``
+     - 0
+     - 0
+   * - record bits 31:24, inside the block
+     - 0
+     - 0
+   * - ``SPLIT_THRESHOLD``
+     - stored, not used
+     - splits a group whose depth range exceeds it
+   * - queries for each group
+     - one
+     - two for a split group
+
+The fields are defined in *Palisade-SVM interface*, sections Shadow query and Depth split.
+With ``SPLIT_THRESHOLD`` at its reset value the final drop sends the same words on every port as the base revision, cycle for cycle.
+The rate at which the final drop takes quads is given in `Throughput`_.
+
+The base revision ties ``ray_q_data[165:146]`` to zero inside the grouper, and its top SDC holds those pins at zero by case analysis.
+Its views therefore carry no timing arc on these bits.
+The final drop drives bits 155:146 and keeps the same 500 ps budget for them.
+The final drop's RTL has not landed, so only the base revision has views.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level of each revision into ``build/handoff/<revision>/<level>/``.
+It builds no database, so the revision must have been taken to GDS first (``make palisade-gds``, or ``make signoff``).
+Each file is built through the flow's stage script, which hashes its inputs, so a second run rebuilds only what has changed.
+The revisions are listed in ``REVISIONS`` in the Makefile, each with its own build folder, and only ``base`` is listed now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``<level>.gds``
+     - the finished layout; the top's holds its partitions' layouts
+   * - ``<level>.lef``
+     - abstract, pins as placed
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - Liberty at SS, TT and FF, in ``func``
+   * - ``<level>_slow.sdc``, ``<level>_typical.sdc``, ``<level>_fast.sdc``
+     - the constraints from which each Liberty view was written
+   * - ``<level>.v``
+     - gate-level netlist; the top's names the partitions as cells
+   * - ``<level>.spef``
+     - parasitics of the routed level
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode, as sign-off reads them
+
+Each Liberty view is written from the routed database and its SPEF in a session for its corner only, because with several corners loaded every model takes the slow corner's clock-to-output.
+It is written from the ``func`` SDC without ``set_driving_cell``, and with ``scan_en`` left free so that the model keeps the shift arcs.
+The top's view reads its partitions' hand-off views of the same corner.
+The SRAMs have a typical view only, which every corner reads, so timing through them is an estimate.
+
+The flow extracts each level once, with the kit's extraction rules, so each level has one SPEF.
+The netlists leave out the fill, tap and decap cells.
+The kit's SRAM macros have no layout, so they are empty cells in the GDS.
+The top's SDC of each mode is its mode file followed by the revision's own file, in the order in which sign-off reads them.
+
+The abstract blocks every layer that the level uses over its whole outline.
+For the top that includes the keep-out, so the thermal sensor's cells and its wires below M5 need the keep-out taken out of the abstract's obstructions, at the place given in *Palisade-SVM design specification*, section Placement.
+
+The delivered databases are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - sign-off
+     - setup, hold
+   * - ``grouper``
+     - R27
+     - SIGNOFF PASS
+     - +16.67 ps, +0.86 ps
+   * - ``match_bank``
+     - R27
+     - SIGNOFF PASS
+     - +3.07 ps, +9.19 ps
+   * - ``palisade``
+     - R28
+     - 28 groups pass, ``clocks`` fails on one register's clock slew
+     - +33.7 ps, +6.08 ps
+
+The block is therefore not signed off.
+
+Run records
+-----------
+
+Every run that decided something has a row in the table of *Runs*, in the repository's ``runs`` folder, with the stage reached, setup and hold, overflow, DRC count and area.
+Short records there describe those runs, with the tool's own lines, the diagnosis, the fix and the figures before and after.
+The lines that sign-off printed for the delivered databases are kept in the same folder, and *Closure of the base revision* describes how R27 and R28 came about.
