@@ -60,15 +60,6 @@ set_propagated_clock [all_clocks]
 $mux setPlacementStatus PLACED
 detailed_placement
 
-# BALANCE ESTIMATE
-# The balancing below reads wires at M7's resistance and capacitance, signal nets included, since the feeds to the
-# partitions' clock pins are not clock nets to the estimator. On the routed top of R21 the default estimate read
-# the grouper's 150 um feed 41 ps slow and put its registers 31 ps early; M7's figures gave every partition's
-# offset from the top's registers within 7 ps of extraction.
-set_wire_rc -signal -layer M7
-set_wire_rc -clock -layer M7
-estimate_parasitics -placement
-
 # BRANCH BUFFERS AT THEIR LOADS
 # The tree builder stands each branch buffer of the register tree at the tap of its quadrant, but the top's
 # registers lie in a band and a column. A branch whose leaves sit far from its tap ran its wire out and back, and
@@ -97,9 +88,23 @@ detailed_placement
 estimate_parasitics -placement
 
 # REGISTER NETS
-# A register net far from the tree, such as the reset synchronizer's at the south edge, still arrives late. The
-# repeaters toward it then take the clock one tree level higher. A register net that the tree builder hung on a
-# branch arrives early, and its registers get a buffer of their own. Both bounds are 20 ps from the median.
+# The tree builder leaves the top's register nets far apart: those behind the repeaters toward the configuration
+# registers at the grouper's north-east corner arrive late, and a net that it hung on a branch arrives early. Each
+# round measures every register net's latest arrival against the first round's median. A late net's head, the cell
+# below the branch buffer on the way from the root, takes its clock one tree level higher, about 20 ps at SS; a head
+# that serves several late nets moves once a round. In R28 one repeater served four late nets and climbed four
+# levels to the root, which put u_retire_seq.labels[90] 129 ps ahead of the latest register, the top's skew miss.
+# An early net's registers get a buffer of their own at their centre. The bounds are 15 ps from the median, and
+# four rounds at most.
+#
+# The rounds read global routes. On the R28 placement, nets balanced to 27 ps under M7's estimate spread over 58 ps
+# at global route, and the platform's estimate put the long repeater nets 100 ps late, where global route put them
+# 35 ps late.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+
 proc register_nets {} {
   set nets {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
@@ -117,35 +122,148 @@ proc register_nets {} {
   return [list $nets $arrivals [lindex $sorted [expr {[llength $sorted] / 2}]]]
 }
 
-lassign [register_nets] nets arrivals median
-dict for {name arrival} $arrivals {
-  if {$arrival <= $median + 20} continue
-  set head [driver_of [$block findNet $name]]
-  while {![regexp {^clkbuf_(\d+_\d+_\d+|0)_clk_root_regs$} [[driver_of [[$head findITerm A] getNet]] getName]]} {
-    set head [driver_of [[$head findITerm A] getNet]]
+# The head of a register net and the input pins on the head's output net that lead to the net's registers, or NULL
+# where the net already hangs on the register tree's root
+proc register_head {name} {
+  set net [$::block findNet $name]
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend below $iterm
+    }
   }
-  set upper [[[driver_of [[$head findITerm A] getNet]] findITerm A] getNet]
-  puts [format "CTS %s at %.1f ps: %s moves up to %s" $name $arrival [$head getName] [$upper getName]]
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect $upper
+  set head [driver_of $net]
+  while {$head ne "NULL" && [$head findITerm A] ne "NULL"} {
+    set upper [driver_of [[$head findITerm A] getNet]]
+    if {$upper eq "NULL"} break
+    if {[regexp {^clkbuf_(\d+_\d+_\d+|0)_clk_root_regs$} [$upper getName]]} {
+      return [list $head $below]
+    }
+    set below [list [$head findITerm A]]
+    set head $upper
+  }
+  return NULL
 }
-estimate_parasitics -placement
 
-set index 0
-dict for {name arrival} $arrivals {
-  if {$arrival >= $median - 20} continue
-  set pins [dict get $nets $name]
+# A buffer of their own at the registers' centre
+proc buffer_registers {pins} {
+  global index dbu
   set locations [lmap pin $pins {[[sta::sta_to_db_pin $pin] getInst] getLocation}]
   set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / double([llength $locations]) / $dbu}]
   set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / double([llength $locations]) / $dbu}]
-  puts [format "CTS %s at %.1f ps: %d registers get a buffer" $name $arrival [llength $pins]]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
     -buffer_name clkbuf_register_$index -net_name clknet_register_$index
   incr index
 }
+
+lassign [register_nets] nets arrivals target
+set index 0
+for {set round 0} {$round < 4} {incr round} {
+  set heads {}
+  set below_heads {}
+  set early {}
+  dict for {name arrival} $arrivals {
+    if {$arrival > $target + 15} {
+      set found [register_head $name]
+      if {$found ne "NULL"} {
+        lassign $found head below
+        dict set heads [$head getName] $head
+        dict lappend below_heads [$head getName] {*}$below
+      }
+    } elseif {$arrival < $target - 15} {
+      lappend early $name
+    }
+  }
+  if {![dict size $heads] && ![llength $early]} break
+  global_route -start_incremental
+  # A head that also serves nets on time keeps them, and a copy of it one level higher takes the late ones.
+  dict for {head_name head} $heads {
+    set below [lsort -unique [dict get $below_heads $head_name]]
+    set branch [driver_of [[$head findITerm A] getNet]]
+    set upper [[$branch findITerm A] getNet]
+    set loads [lmap iterm [[[$head findITerm Y] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $below] == [llength $loads]} {
+      puts "CTS round $round: $head_name moves up from [$branch getName] to [$upper getName]"
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $upper
+    } else {
+      set copy [odb::dbInst_create $block [$head getMaster] clkbuf_late_$index]
+      set net [odb::dbNet_create $block clknet_late_$index]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $upper
+      [$copy findITerm Y] connect $net
+      foreach iterm $below {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation {*}[$head getLocation]
+      $copy setPlacementStatus PLACED
+      puts "CTS round $round: [llength $below] of [llength $loads] loads of $head_name move to a copy on [$upper getName]"
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  foreach name $early {
+    set pins [dict get $nets $name]
+    puts [format "CTS round %d: %s at %.1f ps, %d registers get a buffer" $round $name [dict get $arrivals $name] \
+      [llength $pins]]
+    buffer_registers $pins
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  lassign [register_nets] nets arrivals
+}
+
+# CLOCK SLEW AT THE REGISTERS
+# A register that the tree builder left on a repeater's long net saw 119.9 ps of clock slew at TT in R28 (limit
+# 60). Registers whose clock slew at SS exceeds 45 ps get a buffer at their centre.
+proc slow_registers {} {
+  set slow {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > 45} {
+      dict lappend slow [[$iterm getNet] getName] $pin
+    }
+  }
+  return $slow
+}
+global_route -start_incremental
+dict for {name pins} [slow_registers] {
+  puts [format "CTS %s: %d registers over 45 ps of clock slew get a buffer" $name [llength $pins]]
+  buffer_registers $pins
+}
 detailed_placement
-estimate_parasitics -placement
-register_nets
+global_route -end_incremental
+estimate_parasitics -global_routing
+lassign [register_nets] nets arrivals
+set slews {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+}
+puts [format "CTS register clock slew at SS up to %.1f ps at %s" {*}[lindex [lsort -real -decreasing -index 0 $slews] 0]]
+
+# BALANCE AT GLOBAL ROUTE
+# The root, the partitions' feeds and the top's registers are balanced on global routes, like the register nets
+# above. On the R28 placement, the estimate at M7's figures, which served the partitions' feeds since R21, put two
+# banks' registers 13 ps ahead of the top's, where global route put them 26 ps ahead. The bounds are 10 ps.
+proc reroute {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+# insert_buffer takes only the placement estimate.
+proc insert_clock_buffer {args} {
+  estimate_parasitics -placement
+  insert_buffer {*}$args
+}
+global_route -start_incremental
 
 # CLOCK ROOT
 # The clock multiplexer comes out of synthesis at the smallest drive and a slow threshold, which took 110 ps at SS.
@@ -168,7 +286,7 @@ puts "CTS root net [$root_net getName] behind [$driver_inst getName] ([[$driver_
 # slew at SS in R21. The clock port stands 100 um south of the multiplexer, and its wire took 50 ps with 92 ps of
 # slew behind the port's driver. An input whose driver is a port, or a cell other than a buffer, and stands over
 # 50 um away gets a BUFx12 beside that driver.
-estimate_parasitics -placement
+reroute
 lassign [$driver_inst getLocation] mux_x mux_y
 foreach iterm [$driver_inst getITerms] {
   if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -189,7 +307,7 @@ foreach iterm [$driver_inst getITerms] {
   if {abs($x - $mux_x) + abs($y - $mux_y) < 50 * $dbu} continue
   set pin [[$iterm getMTerm] getName]
   puts "CTS [$driver_inst getName]/$pin gets a buffer beside $source_name"
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins [$driver_inst getName]/$pin] \
+  insert_clock_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins [$driver_inst getName]/$pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_mux_$pin \
     -net_name clknet_mux_$pin
 }
@@ -260,23 +378,22 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
+  insert_clock_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_pin_$name \
     -net_name clknet_pin_$name
 }
-detailed_placement
+reroute
 
 # Each partition's registers should see the top registers' mean arrival. A partition that arrives late, since its
 # own tree is deep, takes its clock from the root through a buffer of its own. One that arrives early gets buffers
 # in front of its clock pin, each about 20 ps at SS.
-estimate_parasitics -placement
 set mean [top_mean]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set target [expr {$mean - [view_insertion [[$inst getMaster] getName]]}]
-  if {[rise_arrival $name/clk] > $target + 12} {
+  if {[rise_arrival $name/clk] > $target + 10} {
     set clock_pin [[driver_of [[$inst findITerm clk] getNet]] findITerm A]
     $clock_pin disconnect
     set net [odb::dbNet_create $block clknet_partition_$name]
@@ -287,18 +404,16 @@ foreach inst [$block getInsts] {
     $clock_pin connect $net
     $buffer setLocation {*}[$driver_inst getLocation]
     $buffer setPlacementStatus PLACED
-    detailed_placement
-    estimate_parasitics -placement
+    reroute
   }
-  for {set count 0} {$count < 8 && [rise_arrival $name/clk] < $target - 12} {incr count} {
+  for {set count 0} {$count < 8 && [rise_arrival $name/clk] < $target - 10} {incr count} {
     # Each buffer stands beside the pin's driver, so the long wire stays behind the last buffer.
     set net [[$inst findITerm clk] getNet]
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set location [lmap value [[$driver getInst] getLocation] {expr {double($value) / $dbu}}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \
+    insert_clock_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \
       -buffer_name clkbuf_delay_${name}_$count -net_name clknet_delay_${name}_$count
-    detailed_placement
-    estimate_parasitics -placement
+    reroute
     sta::worst_slack_cmd max
   }
 }
@@ -323,24 +438,22 @@ if {$steps > 0} {
   }
   set location [lmap value [$head getLocation] {expr {double($value) / $dbu}}]
   for {set count 0} {$count < $steps} {incr count} {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins [$head getName]/A] -location $location \
+    insert_clock_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins [$head getName]/A] -location $location \
       -buffer_name clkbuf_top_delay_$count -net_name clknet_top_delay_$count
   }
-  detailed_placement
-  estimate_parasitics -placement
+  reroute
   puts "CTS $steps buffers ahead of [$head getName] for a partition [format %.1f $latest] ps late"
   set mean [top_mean]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set target [expr {$mean - [view_insertion [[$inst getMaster] getName]]}]
-    for {set count 8} {$count < 16 && [rise_arrival $name/clk] < $target - 12} {incr count} {
+    for {set count 8} {$count < 16 && [rise_arrival $name/clk] < $target - 10} {incr count} {
       set net [[$inst findITerm clk] getNet]
       set location [lmap value [[driver_of $net] getLocation] {expr {double($value) / $dbu}}]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \
+      insert_clock_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \
         -buffer_name clkbuf_delay_${name}_$count -net_name clknet_delay_${name}_$count
-      detailed_placement
-      estimate_parasitics -placement
+      reroute
       sta::worst_slack_cmd max
     }
   }
@@ -349,6 +462,7 @@ report_balance
 
 # REPAIR
 # Repair goes back to the platform's estimate.
+global_route -end_incremental
 source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/tcl/post_tree.tcl
