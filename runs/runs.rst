@@ -288,6 +288,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0 router
      - 10,791 own cells
+   * - R29
+     - ``palisade`` rebuilt from its tree on the R28 placement: register tree balanced at global route, copies for shared heads
+     - GDS; ``make check-targets`` skew 54.4 ps and insertion 383.5 ps pass; ``signoff run --only clocks`` passes (``r29_top_clock_tree.rst``)
+     - +16.25 (flow, extracted)
+     - 0
+     - +7.49 (FF, flow)
+     - 0
+     - 0 router
+     -
 
 Records
 -------
@@ -301,6 +310,7 @@ Records
 * ``r25_grouper_mutants.rst``: three further attempts on the grouper's surviving mutants, and the grouper's own bench.
 * ``r25_b1_late_hits.rst``: finding B1, its failing run and the bank's fix.
 * ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R28).
+* ``r29_top_clock_tree.rst``: the top's register tree balanced at global route, skew from 129.1 to 54.4 ps (R29).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).
