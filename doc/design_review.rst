@@ -120,7 +120,7 @@ Final drop
 
 The final drop's changed plan, with the depth split and its new match loop, was reviewed in the same way before its RTL was written.
 D1 to D4 are the cases that failed, and their fixes are in *Palisade-SVM design specification*, section Final drop, and in *Palisade-SVM interface*, section Depth split.
-The final drop's RTL is not written yet, so none of these tests has run.
+These tests were named before the final drop's RTL was written. They now run in the final revision's bench, where all of them pass (runs R32 and R33 in ``runs/runs.rst``, and ``runs/r31_final_drop.rst``).
 
 .. list-table::
    :header-rows: 1

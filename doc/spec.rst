@@ -1207,6 +1207,9 @@ The bank takes nothing, against the requirements' 54%.
 In total this is less than the requirements foresee (about 680 um2 in the grouper and 200 um2 in each bank, 1,480 um2), but all of it lands in the grouper.
 The routed base grouper already stands at 59.4% (R16), so the final drop's placement density is the main physical risk, and the first synthesis of the final drop replaces these estimates.
 
+Measured, the final drop's grouper synthesizes to 7,807 um2 and 58,502 cells (run R33), 2,474 um2 above the base and 68.8% of the frozen core, where the estimate above gave about 57%.
+It places at 76% and stands at 83% after the tree, and its global route overflows in the core's north-west corner (R34, ``runs/r31_final_drop.rst``), so the final drop does not yet fit the frozen core.
+
 We give both queries of a split group the representative's position, as *Palisade-SVM interface* states under Depth split.
 A stored position for the far query (96 bits and a pixel in each table entry and each queue entry, about 2,400 flip-flops and 1,200 um2 with their selects) would take the grouper to about 68% and was left out for that reason.
 
@@ -1220,12 +1223,25 @@ In the final drop the step moves to the end of the loop.
 The compare, hit resolution and allocation run from ``cand_valid`` alone, and ``cand_valid`` is 0 for every word that is not a quad, so a tile end in the stage drives no compare, miss order or victim pick.
 The step is ``quad_step`` or ``end_step``, the flush's own step for each batch of four entries, and both are gated by ``queue_room``.
 
-Only the state registers take the step as their enable: the valid bits, keys and ages of the table, the stage register and the late sample registers.
+Only the state registers take the step as their enable: the valid bits, keys and ages of the table, and the stage register.
+The late sample registers load in every cycle, since they are read only through the deferred-write selects and the eviction register's hits, which are empty after a cycle without a step.
 The deferred-write valid bit and the valid bits of the eviction register load the step ANDed with their new value in every cycle, as in the base, so they clear in a cycle without a step.
 Held with the step instead, the eviction register would queue its group again in every stalled cycle, and the deferred write would repeat with the next word's samples.
 A stage that does not step therefore makes no table write and evicts nothing.
 
 ``queue_room`` then reaches the register enables through a buffer tree, instead of entering at the compare and passing through the hit resolution, miss order and target select.
+
+Eviction path in the final drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placement of the final drop (run R31) showed the match loop within reach and the split decision 601 ps short: one path ran from the late depth codes through the candidates' anchors, the merge's compares, a subtraction and the threshold compare into the query queue's split bit.
+The decision keeps its cycle and its threshold, and three changes shorten that path without changing any port's words:
+
+* The candidates' anchors are found in the step's own cycle, from the stage's coverage and depth codes, and registered with the late sample registers in place of the late codes.
+* The leaving groups are known in the step's cycle from registered state alone (the targets, or the flush), so their stored depth fields are selected then, from the values that the table takes at the cycle's end, and registered for the eviction cycle.
+* The merged range of a group is the largest difference between a far anchor and a near anchor of the entry and of the step's hits, because each side's far is at least its near. Each of the four pairs is compared with the threshold by itself, as the sign of one three-operand sum, so no subtraction waits for the merge.
+
+The first two add 288 and 160 flip-flops. The figures of each placement are in the run records.
 
 Verification of the final drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

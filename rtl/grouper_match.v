@@ -443,31 +443,42 @@ module grouper_match #(
   end
 
 `ifdef PALISADE_DEPTH_SPLIT
-  // LATE DEPTH CODES
+  // CANDIDATE ANCHORS
   // The depth fields feed no compare, so they take the deferred write with coverage and sample.
-  reg [127:0] late_code;
+  // The anchors are found from the stage registers and registered, so that the depth write and
+  // the split decision start from registers.
+  wire [127:0] step_near;
+  wire [15:0]  step_near_pixel;
+  wire [127:0] step_far;
+  wire [15:0]  step_far_pixel;
+
+  grouper_anchors u_anchors (
+    .coverage  (cand_cover),
+    .code      (cand_depth),
+    .near      (step_near),
+    .near_pixel(step_near_pixel),
+    .far       (step_far),
+    .far_pixel (step_far_pixel)
+  );
+
+  reg [127:0] cand_near;               // anchors of the late candidates
+  reg [15:0]  cand_near_pixel;
+  reg [127:0] cand_far;
+  reg [15:0]  cand_far_pixel;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      late_code <= 128'd0;
+      cand_near <= 128'd0;
+      cand_near_pixel <= 16'd0;
+      cand_far <= 128'd0;
+      cand_far_pixel <= 16'd0;
     end else begin
-      late_code <= cand_depth;
+      cand_near <= step_near;
+      cand_near_pixel <= step_near_pixel;
+      cand_far <= step_far;
+      cand_far_pixel <= step_far_pixel;
     end
   end
-
-  wire [127:0] cand_near;
-  wire [15:0]  cand_near_pixel;
-  wire [127:0] cand_far;
-  wire [15:0]  cand_far_pixel;
-
-  grouper_anchors u_anchors (
-    .coverage  (late_cover),
-    .code      (late_code),
-    .near      (cand_near),
-    .near_pixel(cand_near_pixel),
-    .far       (cand_far),
-    .far_pixel (cand_far_pixel)
-  );
 
   // DEPTH FIELDS
   // A new entry takes its candidate's anchors. A merge replaces an anchor only on a lower
@@ -531,9 +542,68 @@ module grouper_match #(
     end
   end
 
+  // LEAVING GROUPS' DEPTH FIELDS
+  // The leaving groups are known from registered state, so their depth fields are selected from
+  // the table's next values a cycle early. This keeps the eviction register's wide select out of
+  // the split decision.
+  reg [127:0] step_group_near;
+  reg [15:0]  step_group_near_pixel;
+  reg [127:0] step_group_far;
+  reg [15:0]  step_group_far_pixel;
+
+  always @(*) begin : b_group_depth
+    integer e;
+    integer k;
+
+    step_group_near = 128'd0;
+    step_group_near_pixel = 16'd0;
+    step_group_far = 128'd0;
+    step_group_far_pixel = 16'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      for (e = 0; e < N; e = e + 1) begin
+        step_group_near[32*k +: 32] = step_group_near[32*k +: 32] | ({32{source[k*N + e]}} & next_near[32*e +: 32]);
+        step_group_near_pixel[4*k +: 4] = step_group_near_pixel[4*k +: 4] | ({4{source[k*N + e]}} & next_near_pixel[4*e +: 4]);
+        step_group_far[32*k +: 32] = step_group_far[32*k +: 32] | ({32{source[k*N + e]}} & next_far[32*e +: 32]);
+        step_group_far_pixel[4*k +: 4] = step_group_far_pixel[4*k +: 4] | ({4{source[k*N + e]}} & next_far_pixel[4*e +: 4]);
+      end
+    end
+  end
+
+  reg [127:0] evict_near;              // group k at 32*k, the entry's stored near anchor
+  reg [15:0]  evict_near_pixel;
+  reg [127:0] evict_far;
+  reg [15:0]  evict_far_pixel;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      evict_near <= 128'd0;
+      evict_near_pixel <= 16'd0;
+      evict_far <= 128'd0;
+      evict_far_pixel <= 16'd0;
+    end else begin
+      evict_near <= step_group_near;
+      evict_near_pixel <= step_group_near_pixel;
+      evict_far <= step_group_far;
+      evict_far_pixel <= step_group_far_pixel;
+    end
+  end
+
   // SPLIT DECISION
   // A leaving group is judged in the eviction register's cycle, from the same merged fields
-  // that go to the queue.
+  // that go to the queue. Its merged range is the largest far minus near over the entry's and
+  // the hits' anchors, because each side's far is at least its near, so each pair is compared
+  // with the threshold on its own and no subtraction waits for the merge.
+  function exceeds;                    // far - near > threshold
+    input [31:0] far;
+    input [31:0] near;
+    input [31:0] threshold;
+    reg   [33:0] margin;
+    begin
+      margin = {2'b00, far} - {2'b00, near} - {2'b00, threshold} - 34'd1;
+      exceeds = ~margin[33];
+    end
+  endfunction
+
   reg [31:0] group_near;
   reg [3:0]  group_near_pixel;
   reg [31:0] group_far;
@@ -544,6 +614,8 @@ module grouper_match #(
   reg [31:0] hit_far;
   reg [3:0]  hit_far_pixel;
   reg [3:0]  better_rank;
+  reg        group_hit;
+  reg        group_over;
   reg        group_split;
 
   always @(*) begin : b_split
@@ -552,16 +624,12 @@ module grouper_match #(
     integer k;
 
     for (k = 0; k < 4; k = k + 1) begin
-      group_near = 32'd0;
-      group_near_pixel = 4'd0;
-      group_far = 32'd0;
-      group_far_pixel = 4'd0;
+      group_near = evict_near[32*k +: 32];
+      group_near_pixel = evict_near_pixel[4*k +: 4];
+      group_far = evict_far[32*k +: 32];
+      group_far_pixel = evict_far_pixel[4*k +: 4];
       group_rank = 4'd0;
       for (e = 0; e < N; e = e + 1) begin
-        group_near = group_near | ({32{evict_source[k*N + e]}} & entry_near[32*e +: 32]);
-        group_near_pixel = group_near_pixel | ({4{evict_source[k*N + e]}} & entry_near_pixel[4*e +: 4]);
-        group_far = group_far | ({32{evict_source[k*N + e]}} & entry_far[32*e +: 32]);
-        group_far_pixel = group_far_pixel | ({4{evict_source[k*N + e]}} & entry_far_pixel[4*e +: 4]);
         group_rank = group_rank | ({4{evict_source[k*N + e]}} & entry_rank[4*e +: 4]);
       end
       hit_near = 32'd0;
@@ -576,18 +644,23 @@ module grouper_match #(
         hit_far_pixel = hit_far_pixel | ({4{evict_hit[4*k + c]}} & cand_far_pixel[4*c +: 4]);
         better_rank = better_rank | ({4{evict_better[4*k + c]}} & late_rank[4*c +: 4]);
       end
-      if (|evict_hit[4*k +: 4] && hit_near < group_near) begin
+      group_hit = |evict_hit[4*k +: 4];
+      group_over = exceeds(group_far, group_near, split_threshold) |
+                   (group_hit & (exceeds(hit_far, group_near, split_threshold) |
+                                 exceeds(group_far, hit_near, split_threshold) |
+                                 exceeds(hit_far, hit_near, split_threshold)));
+      if (group_hit && hit_near < group_near) begin
         group_near = hit_near;
         group_near_pixel = hit_near_pixel;
       end
-      if (|evict_hit[4*k +: 4] && hit_far > group_far) begin
+      if (group_hit && hit_far > group_far) begin
         group_far = hit_far;
         group_far_pixel = hit_far_pixel;
       end
       if (|evict_better[4*k +: 4]) begin
         group_rank = better_rank;
       end
-      group_split = ~evict_message[k] & (group_far - group_near > split_threshold) & (group_near_pixel != group_far_pixel);
+      group_split = ~evict_message[k] & group_over & (group_near_pixel != group_far_pixel);
       evict_refine[13*k +: 13] = {group_split, group_near_pixel, group_far_pixel, rank_pixel(group_rank)};
     end
   end

@@ -297,6 +297,51 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0 router
      -
+   * - R31
+     - ``grouper`` final drop, first RTL, in the base's core
+     - detailed placement
+     - -595.8
+     -
+     -
+     -
+     -
+     - 53,422 cells, 7,188 um2 at synthesis, 63.3% of the core; 77.4% at placement
+   * - R32
+     - ``grouper`` final drop, anchors registered in the step's cycle, range compared pair by pair
+     - detailed placement
+     - -79.0
+     -
+     -
+     -
+     -
+     - 58,028 cells, 7,725 um2, 68.1%; 82.7% at placement
+   * - R33
+     - ``grouper`` final drop, leaving groups' depth fields registered in the step's cycle
+     - detailed placement
+     - -7.5
+     -
+     -
+     -
+     -
+     - 58,502 cells, 7,807 um2, 68.8%; 83.8% at placement
+   * - R34
+     - ``grouper`` final drop, tree and global route probe on R33
+     - global route
+     - -40.3 (tree stage)
+     -
+     - +12.6 (FF)
+     - 4,024
+     -
+     - 9,364 um2 after the tree, 83%, 6,121 hold buffers
+   * - R35
+     - ``grouper`` final drop, R33 with routability-driven global placement (probe)
+     - detailed placement
+     - -7.5
+     -
+     -
+     -
+     -
+     - target density set to 0.84, the least that fits; same placement as R33, stopped in the tree stage
 
 Records
 -------
@@ -311,6 +356,7 @@ Records
 * ``r25_b1_late_hits.rst``: finding B1, its failing run and the bank's fix.
 * ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R28).
 * ``r29_top_clock_tree.rst``: the top's register tree balanced at global route, skew from 129.1 to 54.4 ps (R29).
+* ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, and its congestion at global route (R31 to R35).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).

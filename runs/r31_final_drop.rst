@@ -1,0 +1,110 @@
+R31 to R35: the final drop's grouper in the frozen core
+=======================================================
+
+The final drop's grouper was synthesized and placed in the base's outline (75.330 x 150.660 um, 11,349 um2 of core), with the base's pins, grid and port budgets and ``place_density`` 0.72.
+The runs build in ``build/split`` (``make split-place-grouper``), and the bench runs are ``signoff run signoff/grouper.toml -D revision=split --only design,bench`` and the same for ``palisade``.
+
+Cause
+-----
+
+R31 placed the final drop's first RTL and missed by 595.8 ps.
+Its worst path did not run through the match loop, whose step already enables the registers at its end, but through the split decision in the eviction cycle:
+
+.. code-block:: text
+
+   u_match.late_code[47]/QN                      86.7
+   ... anchors of the late candidates           507.3
+   ... merge compare, hit against entry         758.4
+   ... subtraction and threshold compare       1319.8
+   ... queue lane select                       1448.4  u_query_queue.g_refine[1].stored[12]/D
+   slack                                       -601.3  (estimate at placement, probe script)
+
+The anchors took 420 ps, the merge's compare 250 ps and the serial subtraction and threshold compare 560 ps.
+With the decision 600 ps short, the placer's repair spent its effort there, and the match loop (``u_decode.stage_block`` to ``u_match.age``, -300.3 ps) and the stage enables (-183.5 ps) were left with undersized drivers.
+
+Changes
+-------
+
+The decision keeps its cycle and the threshold that it reads, so no port's words change (the bench compares every port against the reference model in both revisions).
+
+* R32: the candidates' anchors are found in the step's cycle from the stage's coverage and depth codes and registered in place of the late codes (160 more flip-flops). Each of the four far-near pairs of the entry and the hits is compared with the threshold on its own, as the sign of one three-operand sum.
+* R33: the leaving groups' stored depth fields are selected in the step's cycle, from the values the table takes at the cycle's end, and registered (288 flip-flops). R32's worst path had started at ``u_match.evict_source[7]`` with four buffer levels (216 ps) into the eight-way select.
+
+A mutant of the pair compare (the sign taken from bit 32 instead of bit 33) fails three bench runs (``split``, ``review`` and ``table``), so the bench sees the decision.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells at synthesis
+     - area at synthesis (um2)
+     - of the core
+     - placement utilization (GPL)
+     - WNS at placement (ps)
+     - worst endpoint
+   * - base, R27
+     - 38,264
+     - 5,333
+     - 47.0%
+     - 58.2%
+     - (R27 closed)
+     -
+   * - R31
+     - 53,422
+     - 7,188
+     - 63.3%
+     - 77.4%
+     - -595.8
+     - ``u_query_queue.g_refine[*].stored[12]``
+   * - R32
+     - 58,028
+     - 7,725
+     - 68.1%
+     - 82.7%
+     - -79.0
+     - ``u_query_queue.g_refine[*].stored[12]``
+   * - R33
+     - 58,502
+     - 7,807
+     - 68.8%
+     - 83.8%
+     - -7.5
+     - ``u_query_queue.g_refine[*].stored[12]``
+
+In R33 the match loop (``u_match.entry_prim``, -8.2 ps) and the split bit (-9.7 ps) are at the base's level at placement (R07 -22.7 ps, R11 -6.2 ps).
+Both revisions' benches pass on the R33 RTL: grouper 15 of 15 runs (``quad_rate_pct`` 99.89, ``hit_to_word_cycles`` 7, 29.42% of groups split at ``SPLIT_THRESHOLD`` 32'h00010000) and palisade 16 of 16.
+
+R34: tree and global route
+--------------------------
+
+The tree stage on R33 ends at -40.3 ps setup at SS, +38.4 ps hold at SS and +12.6 ps at FF, with 6,121 hold buffers, and a setup skew of 168.5 ps from ``u_query_queue.queue_room`` to the link's clock gate.
+The global route of the tree stage's result (the route stage's script up to detailed routing, run as a probe) ends with 4,024 overflows, and no detailed route was started.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        269028   193574      71.95         651
+   M3        409987   318695      77.73        1133
+   M4        310631   193717      62.36        1165
+   M5        302386   160498      53.08         752
+   M6        190602    54879      28.79         323
+   Total    1482634   921363      62.14        4024
+
+The base's R30 global route uses 40.6% of the same resources with no overflow.
+Every overflow lies in the north-west corner, within 30 um of the west edge and 45 um of the north edge, where the depth-resolve pins on the west edge meet the ray unit's pins on the north edge and the link's input registers sit.
+The design area after the tree is 9,364 um2 (83%) against the base's 6,640 um2 (59%).
+Of the 6,121 hold buffers, 4,713 drive a scan input (the base has 5,618 hold buffers). The tree stage repairs hold with 15 ps of margin over the 8 ps uncertainty, which we take to be why nearly every direct scan link gets a buffer; the scan paths were counted, not read one by one.
+
+R35 placed R33 again with routability-driven global placement, as a probe.
+The placer set its target density to 0.84, the least that fits (9,467 um2 of cells, with 964 um2 added for pin density, in 11,292 um2 of free core), so it had no room to spread cells out of the congested corner, and the placement came out at R33's -7.5 ps. It was stopped in the tree stage.
+
+The core has no free area left to trade, so the next runs must take area out: the hold buffers on the scan links, and the final drop's own logic, which is about 1,370 um2 above the specification's estimate.
+
+Not run
+-------
+
+Detailed routing, the ECO, the views, the final drop's top and their sign-off runs.
+Mutants and coverage of the final revision were not run on the R33 RTL.
