@@ -107,4 +107,10 @@ Not run
 -------
 
 Detailed routing, the ECO, the views, the final drop's top and their sign-off runs.
-Mutants and coverage of the final revision were not run on the R33 RTL.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/grouper.toml -D revision=split --only design,coverage,mutants`` on the R33 RTL passes both: line and branch coverage 100.0%, and 27 of 30 mutants caught (90.0%) by the design's own bench.
+Survivors 6 and 9 lie in the target select and in a token FIFO's reset, which the final drop does not change.
+Survivor 26 inverts bit 9 of candidate 1's far anchor where it enters a hit's far anchor in the split decision (``rtl/grouper_match.v``, ``hit_far``). A test that reaches it needs a group that leaves in the step where candidate 1 hits it, with a far code that decides the split or the far pixel at bit 9. No such test has been written yet.

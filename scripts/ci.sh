@@ -16,13 +16,19 @@ step() {
   return 1
 }
 
-# SOURCES: lock, design, bench, mutants and coverage at every level
-# The levels run side by side, three cores each, since one after another they took about half an hour.
+# SOURCES: lock, design, bench, mutants and coverage at every level of both revisions
+# The runs go side by side, three cores each, since one after another they took about half an hour a revision.
+# The bank is the same in both revisions.
 sources() {
   local level
   for level in palisade grouper match_bank; do
     step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j 3 \
       --out "build/ci/signoff_$level" > "build/ci/sources_$level.out" &
+  done
+  for level in palisade grouper; do
+    step "signoff_${level}_split" signoff run "signoff/$level.toml" -D revision=split \
+      --only lock,design,bench,mutants,coverage -j 3 \
+      --out "build/ci/signoff_${level}_split" > "build/ci/sources_${level}_split.out" &
   done
   wait
   cat build/ci/sources_*.out

@@ -99,10 +99,16 @@ dict for {name driver} $slow_drivers {
     swap_to $inst $twin "load slew over [format %.0f $port_limit] ps"
   }
 }
+# A driver that its fastest flavour leaves over the limit grows by one size in the general repair below, since
+# repair_design reads the global route's estimate there and saw nothing to mend (the R30 top, 325 ps at SS).
 set slew_left 0
+set slow_left {}
 foreach pin [get_pins -hierarchical -filter "direction == input"] {
   if {[get_property $pin slew_max] > $port_limit && [cell_pin $pin]} {
     incr slew_left
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set slow_left [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
   }
 }
 puts "ECO [dict size $slow_drivers] drivers of slow load pins, $slew_left pins still over"
@@ -182,6 +188,14 @@ if {$general} {
     if {[dict exists $steps $size]} {
       set stronger [[ord::get_db] findMaster [regsub {^[^_]+} $master [dict get $steps $size]]]
       swap_to $inst $stronger "[$bterm getName] still near the limit"
+    }
+  }
+  dict for {name inst} $slow_left {
+    set master [[$inst getMaster] getName]
+    set size [lindex [split $master _] 0]
+    if {[dict exists $steps $size]} {
+      set stronger [[ord::get_db] findMaster [regsub {^[^_]+} $master [dict get $steps $size]]]
+      swap_to $inst $stronger "load slew still over [format %.0f $port_limit] ps"
     }
   }
   if {$slew_left} {
