@@ -383,8 +383,7 @@ The chain lengths are given in *Palisade-SVM design specification*, section Test
 For shift, ``scan_mode`` and ``scan_en`` are set high and ``scan_clk`` runs at 100 MHz.
 To return to function, both clocks are stopped while ``scan_mode`` and ``scan_en`` go low, and the block is then reset as in `Reset`_.
 
-The shift simulation through every chain passed on the grouper and bank of R19 and on the top's netlist of R22 (*ECO by threshold swaps, and the top's register tree*, section Sign-off of R24).
-It has not been run on the top of R28.
+The shift simulation through every chain passes on every level's final netlist of R30 (``make scan-shift``, ``runs/r30_clean_signoff.rst``).
 
 Reset at the chip
 -----------------
@@ -414,24 +413,22 @@ Clock insertion
      - the specification's limits
      - run
    * - ``palisade``
-     - 386.1 ps
-     - 129.1 ps, misses
+     - 383.5 ps
+     - 54.4 ps
      - 400 ps, 60 ps
-     - R28
+     - R30
    * - ``grouper``
      - 276.5 ps
      - 36.3 ps
      - 300 ps, 40 ps
-     - R27
+     - R30
    * - ``match_bank``
      - 180.5 ps
      - 28.1 ps
      - 300 ps, 40 ps
-     - R27
+     - R30
 
-The top's skew runs from ``u_retire_seq.labels[90]`` at 257.1 ps to ``u_retire_seq.words[255]`` at 386.1 ps.
-With it goes one register's clock pin, which sees 119.9 ps of slew at TT against 60 ps.
-Both are open (R28).
+The top's skew runs from ``u_config.cfg_split_threshold[19]`` at 329.0 ps to the grouper's clock pin plus its longest tree path, 383.5 ps.
 
 Each Liberty view gives its level's insertion on ``clk`` as two timing arcs, ``min_clock_tree_path`` for the earliest register and ``max_clock_tree_path`` for the latest.
 The views are written with an ideal clock pin, without the SDC's driving cells and with a source latency of 0, so the chip's own source latency and the driver of ``clk`` come on top.
@@ -452,19 +449,19 @@ Each partition may drop 1.5% per rail and the top 1.5%, so the block stays withi
      - IR drop per rail
      - share
    * - ``palisade``, whole block
-     - 147.78 mW (R28)
-     - 1.14% (R24)
+     - 148.07 mW
+     - 1.20%
      - 1.5%
    * - ``grouper``
-     - 13.07 mW (R27)
-     - 0.30% (R19)
+     - 13.07 mW
+     - 0.27%
      - 1.5%
    * - ``match_bank``, each
-     - 32.59 mW (R27)
-     - 0.76% (R14)
+     - 32.59 mW
+     - 0.76%
      - 1.5%
 
-In R27 and R28 the sign-off of every level passed ``ir`` against its share, but the lines kept from those runs do not print the drop, so the table gives the last run that did.
+The figures are from the sign-off reports of R30, where every level passed ``ir`` against its share.
 The top's power counts the partitions' power, which sign-off reads from their own runs.
 Cell power comes from the activity of the bench's sustained workload.
 Each SRAM is taken at a fixed power, 2 mW for ``fakeram7_256x32`` and 3 mW for ``fakeregfile_128x64`` (32 mW in the whole block), so the bank and block figures are estimates.

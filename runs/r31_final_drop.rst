@@ -1,4 +1,4 @@
-R31 to R35: the final drop's grouper in the frozen core
+R31 to R36: the final drop's grouper in the frozen core
 =======================================================
 
 The final drop's grouper was synthesized and placed in the base's outline (75.330 x 150.660 um, 11,349 um2 of core), with the base's pins, grid and port budgets and ``place_density`` 0.72.
@@ -102,6 +102,52 @@ R35 placed R33 again with routability-driven global placement, as a probe.
 The placer set its target density to 0.84, the least that fits (9,467 um2 of cells, with 964 um2 added for pin density, in 11,292 um2 of free core), so it had no room to spread cells out of the congested corner, and the placement came out at R33's -7.5 ps. It was stopped in the tree stage.
 
 The core has no free area left to trade, so the next runs must take area out: the hold buffers on the scan links, and the final drop's own logic, which is about 1,370 um2 above the specification's estimate.
+
+Area of the final drop
+----------------------
+
+We removed one item at a time from a private copy of the R33 RTL and synthesized each with Yosys and ABC's speed script at 909 ps to ASAP7 RVT cells at SS (not the flow's mixed-threshold synthesis, so totals differ by a few percent: base 5,372 um2, final drop 7,785 um2).
+Items overlap, so the column does not add up exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item removed from the final drop
+     - area (um2)
+     - flip-flops
+   * - the 16 pair compares of the split decision (one compare on the merged range instead: -439)
+     - -554
+     - 0
+   * - the table's depth fields with their deferred write (8 x 72 bits)
+     - -538
+     - -576
+   * - the merge of the hits' anchors in the eviction cycle
+     - -246
+     - 0
+   * - the 16 merge compares of the deferred depth write
+     - -200
+     - 0
+   * - R33's registered depth fields of the leaving groups
+     - -194
+     - -288
+   * - the query queue's split fields
+     - -182
+     - -208
+   * - R32's registered candidate anchors
+     - -172
+     - -244
+   * - the anchor logic
+     - about -120
+     -
+   * - the query issue's split logic
+     - -65
+     - -18
+   * - the stage's depth codes in decode
+     - -39
+     - -128
+
+R36 put the single compare on the merged range back, behind R33's registers, to win the 510 um2 that the pair compares cost in the flow's synthesis: 53,988 cells and 7,297 um2 (64.3%), 72% at placement, but -186.4 ps at placement, from ``u_match.evict_hit`` through the merge's compare into the sum.
+The pair compares stay, and R36's RTL was not committed. Its tree stage was stopped in setup repair.
 
 Not run
 -------

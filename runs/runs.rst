@@ -342,6 +342,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      -
      - target density set to 0.84, the least that fits; same placement as R33, stopped in the tree stage
+   * - R36
+     - ``grouper`` final drop, R33 with one compare on the merged range (not committed)
+     - detailed placement
+     - -186.4
+     -
+     -
+     -
+     -
+     - 53,988 cells, 7,297 um2, 64.3%; 72% at placement; stopped in the tree stage
 
 Records
 -------
@@ -356,7 +365,7 @@ Records
 * ``r25_b1_late_hits.rst``: finding B1, its failing run and the bank's fix.
 * ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R28).
 * ``r29_top_clock_tree.rst``: the top's register tree balanced at global route, skew from 129.1 to 54.4 ps (R29).
-* ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, and its congestion at global route (R31 to R35).
+* ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, and its area by item (R31 to R36).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).
