@@ -556,17 +556,17 @@ The delivered databases are these.
      - sign-off
      - setup, hold
    * - ``grouper``
-     - R27
+     - R30
      - SIGNOFF PASS
      - +16.67 ps, +0.86 ps
    * - ``match_bank``
-     - R27
+     - R30
      - SIGNOFF PASS
      - +3.07 ps, +9.19 ps
    * - ``palisade``
-     - R28
-     - 28 groups pass, ``clocks`` fails on one register's clock slew
-     - +33.7 ps, +6.08 ps
+     - R37
+     - 28 groups pass, ``levels`` fails because the partitions' reports are older than a change in the final drop's part of the grouper RTL
+     - +29.17 ps, +4.03 ps
 
 The block is therefore not signed off.
 
@@ -575,4 +575,4 @@ Run records
 
 Every run that decided something has a row in the table of *Runs*, in the repository's ``runs`` folder, with the stage reached, setup and hold, overflow, DRC count and area.
 Short records there describe those runs, with the tool's own lines, the diagnosis, the fix and the figures before and after.
-The lines that sign-off printed for the delivered databases are kept in the same folder, and *Closure of the base revision* describes how R27 and R28 came about.
+The lines that sign-off printed for the delivered databases are kept in the same folder. *Closure of the base revision* describes how R27 and R28 came about, and ``r30_clean_signoff.rst`` the clean run R30 and the top's rerun R37.

@@ -297,6 +297,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0 router
      -
+   * - R30
+     - every level, one ``make -j2 signoff`` from a fresh clone with an empty build folder
+     - GDS at every level; ``grouper`` and ``match_bank`` SIGNOFF PASS; ``palisade`` FAIL on ``electrical`` only (one pin's slew); every project check passes
+     - grouper +16.67, bank +3.07, top +28.71 (sign-off)
+     - 0
+     - grouper +0.86, bank +9.19, top +3.93 (sign-off)
+     - 0
+     - 0
+     - 45,981, 23,365 and 10,880 cells
    * - R31
      - ``grouper`` final drop, first RTL, in the base's core
      - detailed placement
@@ -351,6 +360,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      -
      - 53,988 cells, 7,297 um2, 64.3%; 72% at placement; stopped in the tree stage
+   * - R37
+     - ``palisade`` from its ECO on R30's databases, with the ECO's driver upsizing
+     - GDS; ``electrical`` passes; FAIL on ``levels`` only, the partitions' R30 reports being older than ``rtl/grouper_match.v``
+     - +29.17 (sign-off)
+     - 0
+     - +4.03 (sign-off)
+     - 0
+     - 0
+     - 10,880 own cells
 
 Records
 -------
@@ -365,9 +383,10 @@ Records
 * ``r25_b1_late_hits.rst``: finding B1, its failing run and the bank's fix.
 * ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R28).
 * ``r29_top_clock_tree.rst``: the top's register tree balanced at global route, skew from 129.1 to 54.4 ps (R29).
+* ``r30_clean_signoff.rst``: the clean ``make signoff`` (R30) and the top's ECO rerun (R37), with wall times and a before-and-after table against R19 and R24.
 * ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, and its area by item (R31 to R36).
 
-``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R19 and R24.
+``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).
 Worst paths of R11, R12, R13, R16, R24 and R28 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

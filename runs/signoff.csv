@@ -28,16 +28,16 @@ match_bank,timed_endpoints,13432
 match_bank,wire_length_um,146456
 palisade,bench_hit_to_word_cycles,7
 palisade,bench_quad_rate_pct,99.89
-palisade,cell_area_um2,1324.42
+palisade,cell_area_um2,1335.34
 palisade,core_area_um2,78545.7
 palisade,die_area_um2,79152.2
 palisade,excepted_endpoints,12
 palisade,exceptions,10
-palisade,hold_slack_ns,0.006084
+palisade,hold_slack_ns,0.004028
 palisade,max_delays_ns,10.909
 palisade,period_ns,0.909
-palisade,power_mw,147.784
-palisade,setup_slack_ns,0.033667
+palisade,power_mw,148.073
+palisade,setup_slack_ns,0.029169
 palisade,synth_cells,9704
 palisade,timed_endpoints,6527
-palisade,wire_length_um,106891
+palisade,wire_length_um,106876

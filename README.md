@@ -4,9 +4,11 @@ Palisade-SVM is the shadow visibility merger that sits behind the depth resolve 
 It takes one 2x2 quad a cycle, groups samples by primitive and 4x4 coarse block, sends one shadow query per group to the ray unit, scatters the returned hit masks into per-block visibility, and releases finished blocks to shading in raster order.
 It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `grouper` partition and four copies of the `match_bank` partition, with 12 SRAM macros.
 
-![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R28)](runs/palisade_final.png)
+![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R30)](runs/palisade_final.png)
 
-The design is **not signed off**. The base revision's partitions were rebuilt with clock trees in SLVT and the fix of review finding B1 (runs R25 to R27, runs/r25_closure.rst). Both partitions give SIGNOFF PASS (R27). The top was rebuilt on them (R28): flat timing passes in both modes at SS and FF, and clock insertion passes at 386.1 ps, but its skew misses at 129.1 ps against 60 ps, and its R28 sign-off passes every group but `clocks`, on one register's clock slew (119.9 ps at TT against 60), listed in `signoff/pending`. A single `make signoff` from a clean checkout in one go has not been made: R26 stopped at the top's placement, and R27 continued it after a fix.
+The design is **not signed off**. One `make signoff` from a clean checkout in one go (R30, commit 0993d0b) gives SIGNOFF PASS at `grouper` and `match_bank`, and every project check passes at every level, the top's clock skew (54.4 ps against 60) and scan shift included. The top failed one group, `electrical`, on one pin's slew (325.4 ps against 320 ps). Commit 9693fd7 mends it in the ECO, and the top rerun from its ECO (R37) passes `electrical` but fails `levels`, because the partitions' reports predate a change to `rtl/grouper_match.v` that lies inside the final drop's define. Details in runs/r30_clean_signoff.rst.
+
+The final drop (depth-split refinement) passes its bench, mutants and coverage, and places at -7.5 ps, but does not fit the frozen grouper core: 68.8% at synthesis, 83% after the clock tree, and its global route overflows (runs/r31_final_drop.rst).
 
 ## Targets and results
 
@@ -14,24 +16,24 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +33.7 ps | R27, R28 |
-| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +6.08 ps | R27, R28 |
-| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R28 |
-| scan shift clock | 10 ns, asynchronous | shift mode passes at every level | R19, R24 |
-| I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC, met | R24 |
-| SLVT cells | at most 35% | grouper 13.7%, bank 20.4%, top 20.3% | `make check-targets` on R27, R24 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +29.17 ps | R30, R37 |
+| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +4.03 ps | R30, R37 |
+| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R30 |
+| scan shift clock | 10 ns, asynchronous | shift mode passes at every level; `make scan-shift` passes on every level's final netlist | R30 |
+| I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; sign-off's `sdc` and `constrained` pass | R30 |
+| SLVT cells | at most 35% | grouper 13.7%, bank 20.4%, top 26.0% | `make check-targets` on R30 |
 | outlines | square top, grouper 2:1 west, square banks | top 281.34 um square, grouper 77.49 x 152.82 um, bank 83.862 x 83.97 um | doc/spec.rst, RTL freeze |
-| starting utilization | grouper 47%, bank 51% | 47.0% and 51% at freeze; the bank starts at 54.6% in its frozen core after the B1 fix; 58.6% and 61.0% when finished | R27 |
-| top channels | at most 12 um | 11.77 to 11.93 um | R24 |
-| routing layers | partitions M6, top M7 | signoff `routing` passes at every level | R19, R24 |
-| pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R19, R24 |
-| keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | R24 |
-| static IR drop | 1.5% per rail and level | grouper 0.30%, bank 0.76%, top 1.14% (R24) | R19, R24 |
-| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps and bank 28.1 ps pass; top 129.1 ps misses (55.4 ps in R24) | `make check-targets` on R27, R28 |
-| clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps, bank 180.5 ps and top 386.1 ps pass (top 489.5 ps in R24) | `make check-targets` on R27, R28 |
+| starting utilization | grouper 47%, bank 51% | 47.0% and 51% at freeze; the bank starts at 54.6% in its frozen core after the B1 fix; 58.6% and 61.0% when finished | R30 |
+| top channels | at most 12 um | 11.77 to 11.93 um | `make check-targets` on R30 |
+| routing layers | partitions M6, top M7 | signoff `routing` passes at every level | R30 |
+| pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R30 |
+| keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | `make check-targets` on R30 |
+| static IR drop | 1.5% per rail and level | grouper 0.27%, bank 0.76%, top 1.20% | R30 |
+| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps, bank 28.1 ps and top 54.4 ps pass | `make check-targets` on R30 |
+| clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps, bank 180.5 ps and top 383.5 ps pass | `make check-targets` on R30 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
-| size | grouper 22,000, bank 18,500, top 10,000 cells (first estimate; planned size now about 128,400 at synthesis, doc/spec.rst) | 38,264, 22,097, 9,704 at synthesis (45,981, 23,365 and 13,068 when finished) | R27, R24 |
+| size | grouper 22,000, bank 18,500, top 10,000 cells (first estimate; planned size now about 128,400 at synthesis, doc/spec.rst) | 38,264, 22,097, 9,704 at synthesis (45,981, 23,365 and 10,880 when finished) | R30 |
 
 ## Test command
 
@@ -64,21 +66,16 @@ Each has a `-fails` target that shows it failing on a bad input kept in `tests/c
 Landed:
 
 - Specification, interface, integration notes, review table and the protocol models' record in `doc/`.
-- Full RTL of all three levels, frozen at commit f1f2c6f, the reference model and the self-checking bench with twelve runs, which pass at every level.
-- The flow to GDS for every level, with scan chains stitched by location at every level (the top's own flops on chain 7), a clock tree per level, an ECO stage on each routed database that swaps thresholds on the database itself and routes again only what it must, and views written from the routed partitions one corner a session.
-- The top's clock tree with branch buffers moved to their loads and each partition balanced on M7's wire figures, its grid at half pitch for the partitions' 136 mW, and a 290 ps transition limit on the partitions' pins.
-- Full sign-off runs of every level (R19 to R24), flat timing, scan shift, four-state runs and target checks.
-
-Landed in R25 to R27:
-
-- Clock gates and tree buffers of the partitions in SLVT; the top's clock multiplexer at the channel crossing, with buffers beside the clock port and each partition's clock pin (flow/palisade/cts.tcl).
-- Case analysis on the base revision's 28 constant depth-split pins (flow/sdc/palisade_base.sdc), chosen by the sign-off configuration's `revision` variable.
-- Finding B1 fixed in the bank (exact query counts, records beyond 31 in flight marked and their hits dropped), with `+test=saturate_reuse`.
-- The grouper's mutants at 26 of 30 with its own port-level bench (tb/grouper_tb.sv). The command does not count that bench at a release, where the top-level bench alone gives 25 of 30.
-- The final drop's rule in doc/spec.rst and doc/interface.rst, its Murphi model and its design review (D1 to D4). Its RTL and bench exist as work in progress outside the repository and are not landed, because the base netlist did not yet come out byte-identical with the revision-aware RTL.
+- Full RTL of all three levels, frozen at commit f1f2c6f and changed since only for review finding B1 and, under its own define, for the final drop, the reference model and the self-checking bench, which pass at every level.
+- The flow to GDS for every level, with scan chains stitched by location, a clock tree per level (the partitions' in SLVT, the top's register tree balanced on global routes), an ECO stage on each routed database, and views written from the routed partitions one corner a session.
+- Case analysis on the base revision's constant depth-split pins, finding B1 fixed in the bank, and the grouper's mutants at 26 of 30 with its own bench.
+- R30: one `make signoff` from a clean checkout in one go (commit 0993d0b). Both partitions give SIGNOFF PASS and every project check passes, at every level. The top failed `electrical` on one pin's slew, which the ECO fix of commit 9693fd7 mends (R37, runs/r30_clean_signoff.rst).
+- The final drop's RTL, bench and models in the same checkout (`REVISION=split`, built in `build/split` by `make split-TARGET`), with both revisions' benches, mutants and coverage passing and the base's synthesized grouper unchanged.
 
 Open:
 
-- The top's clock skew of 129.1 ps and one register's clock slew of 119.9 ps (R28, `signoff/pending`), and the top's scan shift simulation on R28.
-- One `make signoff` from a clean checkout in one go.
-- At a release the grouper's mutants stand at 25 of 30 on the top-level bench (runs/r25_grouper_mutants.rst).
+- The top's SIGNOFF PASS: R37 fails only `levels`, and R38 (partitions and top signed off again on the same databases) had not finished when this was written. A second clean `make signoff` on the current commit has not been run.
+- The final drop does not fit the frozen grouper core (R31 to R36). The next runs must take area out: the hold buffers on scan links (4,713 of its 6,121 hold buffers), the split decision's pair compares (554 um2) and the table's depth fields (538 um2). Its top, its hand-off views, the revision comparison on its real abstracts and release 1.0 are not started.
+- The final drop's grouper mutant 26 (a far-anchor bit in the split decision) survives with no aimed test yet. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
+
+The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets.
