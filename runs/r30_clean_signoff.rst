@@ -35,6 +35,9 @@ The run still fails, on ``levels``: the partitions' reports come from R30 at com
            fail match_bank: build/signoff/match_bank/report.json says PASS, but changed since: rtl/grouper_match.v
    SIGNOFF FAIL palisade (not signed off): 28 passed; failed: levels
 
+On R37's databases ``make check-targets`` passes at every level (top skew 53.9 ps, insertion 383.7 ps) and ``make flat-timing`` passes all four sessions (func SS +3.12 ps, func FF hold +9.19 ps).
+The scan shift simulation was not repeated on R37, whose top netlist differs from R30's in one buffer's size, and four-state reads the RTL, which R37 did not change.
+
 R38 signs off the partitions again on the current sources and then the top, on the same databases (``make -j2 signoff-palisade``). It was still running when this record was written, so its verdicts are not given here.
 
 Wall time
