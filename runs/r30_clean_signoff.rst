@@ -38,7 +38,7 @@ The run still fails, on ``levels``: the partitions' reports come from R30 at com
 On R37's databases ``make check-targets`` passes at every level (top skew 53.9 ps, insertion 383.7 ps) and ``make flat-timing`` passes all four sessions (func SS +3.12 ps, func FF hold +9.19 ps).
 The scan shift simulation was not repeated on R37, whose top netlist differs from R30's in one buffer's size, and four-state reads the RTL, which R37 did not change.
 
-R38 signs off the partitions again on the current sources and then the top, on the same databases (``make -j2 signoff-palisade``). It was still running when this record was written, so its verdicts are not given here.
+R38 signs off the partitions again on the current sources and then the top, on the same databases (``make -j2 signoff-palisade``). When this record was written, ``grouper`` and ``match_bank`` gave SIGNOFF PASS on the current sources, and the top had passed every group it had reached (electrical, slack, clocks, ir, lvs and mutants among them) with ``drc`` and ``levels`` still running, so the top's verdict is not given here.
 
 Wall time
 ---------

@@ -74,7 +74,7 @@ Landed:
 
 Open:
 
-- The top's SIGNOFF PASS: R37 fails only `levels`, and R38 (partitions and top signed off again on the same databases) had not finished when this was written. A second clean `make signoff` on the current commit has not been run.
+- The top's SIGNOFF PASS: R37 fails only `levels`, and R38 (partitions and top signed off again on the same databases) gave SIGNOFF PASS at both partitions but had not finished the top's `drc` and `levels` when this was written. A second clean `make signoff` on the current commit has not been run.
 - The final drop does not fit the frozen grouper core (R31 to R36). The next runs must take area out: the hold buffers on scan links (4,713 of its 6,121 hold buffers), the split decision's pair compares (554 um2) and the table's depth fields (538 um2). Its top, its hand-off views, the revision comparison on its real abstracts and release 1.0 are not started.
 - The final drop's grouper mutant 26 (a far-anchor bit in the split decision) survives with no aimed test yet. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
