@@ -89,17 +89,20 @@ bench:
 	$(foreach level,palisade $(LEVELS),signoff run signoff/$(level).toml --only design,bench &&) true
 
 # SIGN-OFF
-# Every level from the sources to GDS, the command at every level, then the project's own checks. The top's run
-# reads the partitions' reports for their levels and power, so it starts only once both have been written. A failing
-# step stops none of the others, and the target fails if any did.
+# Every level from the sources to GDS, the command at every level, and the project's own checks. The top's run
+# reads the partitions' reports for their levels and power, so it starts only once both have been written. The
+# project's checks read only the finished netlists, databases and SPEF, so they start once every level has its GDS
+# and run beside the sign-off runs (make -j4 signoff). A failing step stops none of the others, and the target
+# fails if any did.
 SIGNOFF_LEVELS_base := match_bank grouper palisade
 SIGNOFF_LEVELS_split := grouper palisade
 SIGNOFF_LEVELS := $(SIGNOFF_LEVELS_$(REVISION))
 SIGNOFF_VARS_grouper := -D revision=$(REVISION)
 SIGNOFF_VARS_palisade := -D revision=$(REVISION)
 VERDICTS := build/verdicts
+PROJECT_CHECKS := scan-shift four-state check-targets flat-timing
 
-.PHONY: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
+.PHONY: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) project-checks
 signoff-match_bank signoff-grouper: palisade-gds
 signoff-palisade: $(patsubst %,signoff-%,$(filter-out palisade,$(SIGNOFF_LEVELS)))
 
@@ -108,12 +111,16 @@ $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)):
 	@signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_VARS_$(@:signoff-%=%)) -j 8 --record; \
 	  echo $$? > $(VERDICTS)/$(@:signoff-%=%)
 
-signoff: signoff-palisade
+project-checks: palisade-gds
+	@mkdir -p $(VERDICTS)
+	@rm -f $(VERDICTS)/checks
+	@$(MAKE) -k $(PROJECT_CHECKS); echo $$? > $(VERDICTS)/checks
+
+signoff: signoff-palisade project-checks
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  test "$$(cat $(VERDICTS)/$$level)" = 0 || status=1; \
+	for verdict in $(SIGNOFF_LEVELS) checks; do \
+	  test "$$(cat $(VERDICTS)/$$verdict)" = 0 || { echo "signoff: $$verdict failed"; status=1; }; \
 	done; \
-	$(MAKE) -k scan-shift four-state check-targets flat-timing || status=1; \
 	exit $$status
 
 # FINAL DROP

@@ -44,7 +44,7 @@ make ci
 `.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of the base revision and on the final drop's `grouper` and `palisade` (`-D revision=split`; the bank is the same in both), the flow of `grouper` and `match_bank` through detailed placement with `scripts/flow_checks.tcl` (unmatched constraints, unconstrained endpoints, illegal macros, floating supplies), the floorplan and scan check `scripts/check_floorplan.tcl`, each check once more on a deliberately bad input, the top's synthesis on the partitions' placed views, and `signoff run --early` on every level.
 It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS (partitions, their views, then the top), runs `signoff run` on each level, and then the project's own checks, which `signoff` does not make:
+`make -j4 signoff` rebuilds every level from a clean checkout to GDS (partitions, their views, then the top), runs `signoff run` on each level and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
 
 | target | check |
 |---|---|
