@@ -6,7 +6,7 @@ BACKEND_OPENROAD := openroad -exit -no_init -threads $(BACKEND_THREADS)
 # BACK END OF A PARTITION
 # $(1) level; each stage hashes its scripts, constraints and the previous database, as the front stages do.
 define backend
-BACKEND_SETTINGS_$(1) := flow/tcl/corners.tcl flow/$(1)/settings.tcl flow/$(1)/flow.sdc flow/sdc/$(1)_func.sdc
+BACKEND_SETTINGS_$(1) := flow/tcl/corners.tcl flow/tcl/hold.tcl flow/$(1)/settings.tcl flow/$(1)/flow.sdc flow/sdc/$(1)_func.sdc
 BACKEND_RUN_$(1) = env LEVEL=$(1) STAGE_IN=build/$(1)/$$(1) STAGE_OUT=build/$(1)/$$(2) $(BACKEND_OPENROAD)
 
 cts-$(1): place-$(1)

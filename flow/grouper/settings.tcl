@@ -28,4 +28,9 @@ set pin_sides {
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "split"} {
   set core_size {75.330 150.660}
   set place_density 0.72
+
+  # The kit's hold buffers give more delay for their area than BUFx2, which the tree stage's hold repair used
+  # 6,121 times (R34). They serve hold repair only.
+  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set scan_hold_margin 5
 }

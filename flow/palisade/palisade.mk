@@ -48,7 +48,7 @@ PALISADE_STAGE = env VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENR
 PALISADE_COMMON := flow/palisade/libraries.tcl flow/palisade/partitions.tcl flow/palisade/settings.tcl \
                    flow/palisade/flow.sdc flow/sdc/palisade_func.sdc flow/sdc/palisade_$(REVISION).sdc $(VIEW_FILES)
 PALISADE_BACKEND = env LEVEL=palisade STAGE_IN=build/palisade/$(1) STAGE_OUT=build/palisade/$(2) $(BACKEND_OPENROAD)
-PALISADE_BACKEND_SETTINGS := flow/tcl/corners.tcl flow/palisade/settings.tcl flow/palisade/flow.sdc \
+PALISADE_BACKEND_SETTINGS := flow/tcl/corners.tcl flow/tcl/hold.tcl flow/palisade/settings.tcl flow/palisade/flow.sdc \
                              flow/sdc/palisade_func.sdc flow/sdc/palisade_$(REVISION).sdc $(VIEW_FILES)
 
 .PHONY: palisade palisade-synth palisade-floorplan palisade-pdn palisade-scan palisade-place palisade-report \

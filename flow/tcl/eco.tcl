@@ -159,10 +159,10 @@ puts "ECO [setup_swaps $setup_margin 200] threshold swaps for setup"
 report_corners "after threshold swaps"
 
 # GENERAL REPAIR
-# Needed when setup still misses, when the swaps broke a hold path that held before, or for port buffers that
-# must grow. Everything it changes is routed again below.
-set general [expr {[sta::worst_slack_cmd max] < 0 || [llength $upsize] || $slew_left
-  || ([sta::worst_slack_cmd min] < 5 && [sta::worst_slack_cmd min] < $hold_before)}]
+# Needed when setup or hold still misses, when the swaps broke a hold path that held before, or for port buffers
+# that must grow. Everything it changes is routed again below.
+set general [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength $upsize]
+  || $slew_left || ([sta::worst_slack_cmd min] < 5 && [sta::worst_slack_cmd min] < $hold_before)}]
 
 # ROUTER MARKERS
 # A signal net in a marker that the route stage's last iteration left is routed again as well.

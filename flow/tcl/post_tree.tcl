@@ -9,7 +9,7 @@ report_corners "before repair"
 # Hold keeps a margin for extraction and for flat timing at the top.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+source flow/tcl/hold.tcl
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 
 # DETAILED PLACEMENT

@@ -63,7 +63,7 @@ report_corners "global route"
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
+source flow/tcl/hold.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $logs 9_congestion_repair.rpt]
