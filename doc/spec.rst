@@ -1257,6 +1257,8 @@ The final drop runs every run of `Verification`_, and these in addition.
      - the same words on every port in every cycle, the base's tile-end cases included, with ray credits withheld so that ``queue_room`` falls in the cycle after an evicting step, and an assertion that each group enters the query queue exactly once
    * - ``+test=review``
      - a tile end directly behind a quad that merges into a group that then leaves split, with both record writes and then the tile end at the bank, in that order, and the configuration race case with ray credits exhausted and with credits plentiful
+   * - ``+test=threshold``
+     - ranges one below, at and one above the threshold, code order with signed zeros, infinities and NaN, ties, and a group evicted in the step where the evicting quad merges into it, as each of the three groups that such a step can evict, with the hit's far anchor deciding the split and then the far pixel
    * - ``+test=workload`` at ``SPLIT_THRESHOLD`` 0 and ``32'h00010000``
      - quads a cycle, queries a cycle and the share of groups that split, at each threshold
    * - reference model

@@ -2949,6 +2949,45 @@ module palisade_tb;
     end
   endfunction
 
+  // Group on pixels 2 and 3 of block 90 that leaves a full table as the given target of the
+  // evicting quad, in the step where candidate 1 of that quad merges pixel 1 into it
+  function automatic void merge_at_eviction(int target, logic [31:0] threshold, logic [31:0] entry_far,
+                                            logic [31:0] hit_depth);
+    logic [31:0] depths [16];
+    logic [31:0] quad_depths [4];
+    int shapes [4];
+    int shape;
+    int evictions;
+    foreach (depths[pixel]) begin
+      depths[pixel] = 32'h3F800000;
+    end
+    depths[3] = entry_far;
+    depth_begin(threshold);
+
+    // Table filled in age order, with one-pixel groups of block 91 around the merged group
+    shape = scene.new_primitive(0);
+    for (int group = 0; group < OPEN_GROUPS; group++) begin
+      if (group == target) begin
+        depth_group(90, shape, 16'h000C, depths);
+      end else begin
+        depth_group(91, scene.new_primitive(0), 16'd1 << group, depths);
+      end
+    end
+
+    // Samples 0, 2 and 3 miss in that order and take the oldest entries as targets
+    evictions = depth_plan.evictions;
+    shapes = '{scene.new_primitive(0), shape, -1, -1};
+    for (int index = 2; index < target + 2; index++) begin
+      shapes[index] = scene.new_primitive(0);
+    end
+    quad_depths = '{32'h3F800000, hit_depth, 32'h3F800000, 32'h3F800000};
+    depth_push(depth_quad(90, 0, shapes, quad_depths));
+    if (depth_plan.evictions != evictions + target + 1) begin
+      fail($sformatf("merge at eviction: the quad did not evict the merged group as target %0d", target));
+    end
+    depth_push(scene.end_word());
+  endfunction
+
   // Depths by pixel from a table of four rows
   function automatic void row_depths(output logic [31:0] depths [16], input logic [31:0] rows [4]);
     foreach (depths[pixel]) begin
@@ -3053,6 +3092,25 @@ module palisade_tb;
     depth_group(255, scene.new_primitive(0), 16'hFFFF, depths);
     depth_push(scene.end_word());
     expect_group("whole block", first, 1, 16'h137F, 16'hEC80, 0, 15, 5);
+
+    // Group leaving as the evicting quad merges into it. The hit's far code gives a range one
+    // over the threshold and then equal to it, so a change in any of its bits moves the decision.
+    // In the last case it is one code above the entry's, and the far pixel rests on it. A quad
+    // whose candidate 1 hits leaves at most three groups, so targets 0 to 2 are all there are.
+    for (int target = 0; target < 3; target++) begin
+      first = depth_plan.queries.size() + target;
+      merge_at_eviction(target, 32'h000000FF, 32'h3F800000, 32'h3F800100);
+      expect_group($sformatf("merge at eviction over the threshold, target %0d", target), first, 1,
+                   16'h000C, 16'h0002, 2, 1, 1);
+      first = depth_plan.queries.size() + target;
+      merge_at_eviction(target, 32'h00000100, 32'h3F800000, 32'h3F800100);
+      expect_group($sformatf("merge at eviction at the threshold, target %0d", target), first, 0,
+                   16'h000E, 16'h0000, 0, 0, 0);
+      first = depth_plan.queries.size() + target;
+      merge_at_eviction(target, 32'h0, 32'h3F800200, 32'h3F800201);
+      expect_group($sformatf("merge at eviction beyond the far anchor, target %0d", target), first, 1,
+                   16'h000C, 16'h0002, 2, 1, 1);
+    end
 
     // D4 case A, a floor at world z = 0 seen at a grazing angle
     rows = '{32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000};
