@@ -1240,8 +1240,9 @@ The decision keeps its cycle and its threshold, and three changes shorten that p
 * The candidates' anchors are found in the step's own cycle, from the stage's coverage and depth codes, and registered with the late sample registers in place of the late codes.
 * The leaving groups are known in the step's cycle from registered state alone (the targets, or the flush), so their stored depth fields are selected then, from the values that the table takes at the cycle's end, and registered for the eviction cycle.
 * The merged range of a group is the largest difference between a far anchor and a near anchor of the entry and of the step's hits, because each side's far is at least its near. Each of the four pairs is compared with the threshold by itself, as the sign of one three-operand sum, so no subtraction waits for the merge.
+* The anchors of the candidate that hits each leaving group are also selected in the step's cycle and registered (run R41). Before that, each bit of the eviction register's hits drove 89 loads in the decision through six buffers (235 ps after the tree in R40).
 
-The first two add 288 and 160 flip-flops. The figures of each placement are in the run records.
+These add 160, 288 and 288 flip-flops, in that order. The figures of each placement are in the run records.
 
 Verification of the final drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

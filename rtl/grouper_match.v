@@ -480,6 +480,51 @@ module grouper_match #(
     end
   end
 
+  // HITS' ANCHORS OF THE LEAVING GROUPS
+  // Selected in the step's cycle and registered beside the eviction register's hits, so that the split decision
+  // starts from registers and the hits' wide fanout stays out of it.
+  reg [127:0] step_hit_near;
+  reg [15:0]  step_hit_near_pixel;
+  reg [127:0] step_hit_far;
+  reg [15:0]  step_hit_far_pixel;
+
+  always @(*) begin : b_hit_depth
+    integer c;
+    integer k;
+
+    step_hit_near = 128'd0;
+    step_hit_near_pixel = 16'd0;
+    step_hit_far = 128'd0;
+    step_hit_far_pixel = 16'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      for (c = 0; c < 4; c = c + 1) begin
+        step_hit_near[32*k +: 32] = step_hit_near[32*k +: 32] | ({32{step_hit[4*k + c]}} & step_near[32*c +: 32]);
+        step_hit_near_pixel[4*k +: 4] = step_hit_near_pixel[4*k +: 4] | ({4{step_hit[4*k + c]}} & step_near_pixel[4*c +: 4]);
+        step_hit_far[32*k +: 32] = step_hit_far[32*k +: 32] | ({32{step_hit[4*k + c]}} & step_far[32*c +: 32]);
+        step_hit_far_pixel[4*k +: 4] = step_hit_far_pixel[4*k +: 4] | ({4{step_hit[4*k + c]}} & step_far_pixel[4*c +: 4]);
+      end
+    end
+  end
+
+  reg [127:0] evict_hit_near;          // group k at 32*k, near anchor of the candidate that hits it
+  reg [15:0]  evict_hit_near_pixel;
+  reg [127:0] evict_hit_far;
+  reg [15:0]  evict_hit_far_pixel;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      evict_hit_near <= 128'd0;
+      evict_hit_near_pixel <= 16'd0;
+      evict_hit_far <= 128'd0;
+      evict_hit_far_pixel <= 16'd0;
+    end else begin
+      evict_hit_near <= step_hit_near;
+      evict_hit_near_pixel <= step_hit_near_pixel;
+      evict_hit_far <= step_hit_far;
+      evict_hit_far_pixel <= step_hit_far_pixel;
+    end
+  end
+
   // DEPTH FIELDS
   // A new entry takes its candidate's anchors. A merge replaces an anchor only on a lower
   // near or a higher far code, so the entry keeps its own pixel on an equal code.
@@ -632,16 +677,12 @@ module grouper_match #(
       for (e = 0; e < N; e = e + 1) begin
         group_rank = group_rank | ({4{evict_source[k*N + e]}} & entry_rank[4*e +: 4]);
       end
-      hit_near = 32'd0;
-      hit_near_pixel = 4'd0;
-      hit_far = 32'd0;
-      hit_far_pixel = 4'd0;
+      hit_near = evict_hit_near[32*k +: 32];
+      hit_near_pixel = evict_hit_near_pixel[4*k +: 4];
+      hit_far = evict_hit_far[32*k +: 32];
+      hit_far_pixel = evict_hit_far_pixel[4*k +: 4];
       better_rank = 4'd0;
       for (c = 0; c < 4; c = c + 1) begin
-        hit_near = hit_near | ({32{evict_hit[4*k + c]}} & cand_near[32*c +: 32]);
-        hit_near_pixel = hit_near_pixel | ({4{evict_hit[4*k + c]}} & cand_near_pixel[4*c +: 4]);
-        hit_far = hit_far | ({32{evict_hit[4*k + c]}} & cand_far[32*c +: 32]);
-        hit_far_pixel = hit_far_pixel | ({4{evict_hit[4*k + c]}} & cand_far_pixel[4*c +: 4]);
         better_rank = better_rank | ({4{evict_better[4*k + c]}} & late_rank[4*c +: 4]);
       end
       group_hit = |evict_hit[4*k +: 4];

@@ -1,4 +1,4 @@
-R31 to R36: the final drop's grouper in the frozen core
+R31 to R41: the final drop's grouper in the frozen core
 =======================================================
 
 The final drop's grouper was synthesized and placed in the base's outline (75.330 x 150.660 um, 11,349 um2 of core), with the base's pins, grid and port budgets and ``place_density`` 0.72.
@@ -149,10 +149,77 @@ Items overlap, so the column does not add up exactly.
 R36 put the single compare on the merged range back, behind R33's registers, to win the 510 um2 that the pair compares cost in the flow's synthesis: 53,988 cells and 7,297 um2 (64.3%), 72% at placement, but -186.4 ps at placement, from ``u_match.evict_hit`` through the merge's compare into the sum.
 The pair compares stay, and R36's RTL was not committed. Its tree stage was stopped in setup repair.
 
-Not run
--------
+R40: hold repair on the scan links
+----------------------------------
 
-Detailed routing, the ECO, the views, the final drop's top and their sign-off runs.
+R34's hold buffers were the cheapest area to win, since they follow from a flow setting and not from the function.
+At ideal clocks a direct scan link already holds by 22.7 ps at FF (``prim_mask[4]`` to ``prim_mask[10]``, clock-to-QN 32.4 ps against 9.8 ps required), so the buffers came from the tree's skew between neighbours of a chain against the tree stage's 15 ps margin.
+That margin covers extraction and flat timing at the top, and a scan link inside a partition sees neither a long wire nor the top's clock.
+
+``flow/tcl/hold.tcl`` now repairs the functional paths to 15 ps first, with a hold exception on every scan input that is removed again before the second pass, and then the scan links to the level's ``scan_hold_margin``.
+Scan enable held low by case analysis does not do this, because the scan inputs' hold checks stay in place.
+The final drop's grouper sets 5 ps and frees the kit's hold buffers HB1 to HB4 for hold repair only. The base revision sets neither, so its commands are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - R34
+     - R40
+   * - hold cells
+     - 6,121 BUFx2 (446 um2)
+     - 2,229 HB4 and 57 BUFx4 (233 um2)
+   * - design area
+     - 9,364 um2 (83%)
+     - 9,151 um2 (81%)
+   * - setup at SS, flow
+     - -40.3 ps
+     - -42.4 ps
+   * - hold at FF, flow
+     - +12.6 ps
+     - +3.2 ps
+   * - global route overflow
+     - 4,024
+     - 0
+   * - global route usage
+     - 62.1%
+     - 54.6%
+
+With the scan links' buffers gone from the north-west corner, the global route has no overflow, so the final drop fits the frozen core at global route.
+The worst setup path after the tree starts at ``u_match.evict_hit[10]``, whose flop drives 89 loads in the split decision through six buffers (235 ps), and ends at a query queue entry's split bit.
+
+R41: the hits' anchors registered in the step's cycle
+-----------------------------------------------------
+
+The hits' near and far anchors of each leaving group are now selected in the step's cycle from ``step_hit`` and the candidates' anchors and registered (288 flip-flops), so the split decision starts from registers and ``evict_hit`` drives only the coverage merge.
+The registers load in every cycle from the same values as ``evict_hit`` and ``cand_near``/``cand_far``, so every port's words are unchanged: both revisions' benches pass with the same figures (grouper ``quad_rate_pct`` 99.89, palisade ``hit_to_word_cycles`` 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R40
+     - R41
+   * - synthesis
+     - 58,502 cells, 7,807 um2
+     - 58,261 cells, 7,773 um2
+   * - placement WNS
+     - -7.5 ps
+     - -9.8 ps (``ray_q_valid`` from the reset register, before the tree sets port budgets)
+   * - after the tree, setup at SS
+     - -42.4 ps
+     - -43.0 ps, one endpoint; the next at -31.4 ps
+   * - global route before repair, setup at SS
+     - -82.7 ps
+     - -67.8 ps
+   * - global route overflow, usage
+     - 0, 54.6%
+     - 0, 52.7%
+   * - design area after the tree
+     - 9,151 um2
+     - 9,092 um2
+
+R41's worst path now runs from ``u_match.evict_hit_far[33]`` through the three-operand compare (about 450 ps) and the query queue's lane select into a split bit.
 
 Mutants and coverage
 --------------------
