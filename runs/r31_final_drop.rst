@@ -186,6 +186,17 @@ The final drop's grouper sets 5 ps and frees the kit's hold buffers HB1 to HB4 f
      - 54.6%
 
 With the scan links' buffers gone from the north-west corner, the global route has no overflow, so the final drop fits the frozen core at global route.
+
+R40 then ran the route stage. Its repair at global route took setup from -72.0 to -51.5 ps at SS, with hold at FF +4.95 ps.
+Detailed routing did not converge at the base's pace, and we stopped it in its second iteration, after 66 minutes, because its memory (21.6 GB) and the top's route of the clean run beside it left 8 GB free.
+
+.. code-block:: text
+
+   detailed route        base grouper (R39)      final drop (R40)
+   iteration 0           17,275 violations       36,061
+   iteration 1            3,188                  15,287 at 90% of the iteration (41 min)
+   whole route           0 after 6 iterations,   stopped
+                         89 min at 8 threads
 The worst setup path after the tree starts at ``u_match.evict_hit[10]``, whose flop drives 89 loads in the split decision through six buffers (235 ps), and ends at a query queue entry's split bit.
 
 R41: the hits' anchors registered in the step's cycle
@@ -226,4 +237,8 @@ Mutants and coverage
 
 ``signoff run signoff/grouper.toml -D revision=split --only design,coverage,mutants`` on the R33 RTL passes both: line and branch coverage 100.0%, and 27 of 30 mutants caught (90.0%) by the design's own bench.
 Survivors 6 and 9 lie in the target select and in a token FIFO's reset, which the final drop does not change.
-Survivor 26 inverts bit 9 of candidate 1's far anchor where it enters a hit's far anchor in the split decision (``rtl/grouper_match.v``, ``hit_far``). A test that reaches it needs a group that leaves in the step where candidate 1 hits it, with a far code that decides the split or the far pixel at bit 9. No such test has been written yet.
+Survivor 26 inverts bit 9 of candidate 1's far anchor where it enters a hit's far anchor in the split decision (``rtl/grouper_match.v``, ``hit_far``, R33's RTL).
+Matched against the synthesized netlist, the flip lies only in the copy of that select for group 3 (``evict_hit[13]``).
+A quad evicts group 3 only when all four candidates miss, and a tile end evicts with no candidates, since decode loads ``cand_valid`` for quads alone, so group 3 never leaves in a step where candidate 1 hits it and no input reaches the mutant.
+``+test=threshold`` now evicts a group at each of targets 0 to 2 in the step where the evicting quad's candidate 1 merges into it, with the hit's far anchor deciding the split (a range one above and one equal to the threshold) and then the far pixel.
+The same flip made by hand in groups 0, 1 and 2 fails that run (queries 29, 60 and 94 sent split where the model expects them whole), and in group 3 it passes. Mutants on R33's RTL stay at 27 of 30 (6 min 23 s before the test, 7 min 13 s after, at four jobs).

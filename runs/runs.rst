@@ -369,6 +369,42 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 10,880 own cells
+   * - R38
+     - partitions and top signed off again on R30's and R37's databases (``make -j2 signoff-palisade``)
+     - ``grouper`` and ``match_bank`` SIGNOFF PASS on the current sources; the top's ``drc`` and ``levels`` unfinished at the session's end
+     - as R30 and R37
+     -
+     -
+     -
+     -
+     -
+   * - R39
+     - every level, one ``make -j4 signoff`` from a fresh clone of 79c4d5c with an empty build folder
+     - SIGNOFF PASS at ``grouper``, ``match_bank`` and ``palisade``; every project check passes
+     - grouper +16.67, bank +3.07, top +29.17 (sign-off)
+     - 0
+     - grouper +0.86, bank +9.19, top +4.03 (sign-off)
+     - 0
+     - 0
+     - 45,981, 23,365 and 10,880 cells
+   * - R40
+     - ``grouper`` final drop, R33's RTL with the scan links' hold repaired to 5 ps and the kit's hold buffers
+     - global route with no overflow; detailed route stopped in its second iteration (15,287 violations)
+     - -42.4 (tree stage), -51.5 (global route, repaired)
+     -
+     - +4.95 (FF, global route)
+     - 0
+     -
+     - 9,151 um2 after the tree, 81%, 2,286 hold cells
+   * - R41
+     - ``grouper`` final drop, the hits' anchors of the leaving groups registered in the step's cycle
+     - global route with no overflow; detailed route running at the session's end
+     - -43.0 (tree stage), -68.6 (global route, repaired)
+     -
+     - +4.95 (FF, global route)
+     - 0
+     -
+     - 58,261 cells and 7,773 um2 at synthesis; 9,092 um2 after the tree, 80%
 
 Records
 -------
@@ -384,7 +420,8 @@ Records
 * ``r25_closure.rst``: clock trees in SLVT, the top's clock feed, the constant depth-split pins, and the bank's fix through the flow (R25 to R28).
 * ``r29_top_clock_tree.rst``: the top's register tree balanced at global route, skew from 129.1 to 54.4 ps (R29).
 * ``r30_clean_signoff.rst``: the clean ``make signoff`` (R30) and the top's ECO rerun (R37), with wall times and a before-and-after table against R19 and R24.
-* ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, and its area by item (R31 to R36).
+* ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, its area by item, and the hold repair that removed the congestion (R31 to R36, R40, R41).
+* ``r39_clean_signoff.rst``: the second clean ``make signoff``, on commit 79c4d5c (R39).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).

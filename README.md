@@ -6,9 +6,9 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R30)](runs/palisade_final.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout in one go (R30, commit 0993d0b) gives SIGNOFF PASS at `grouper` and `match_bank`, and every project check passes at every level, the top's clock skew (54.4 ps against 60) and scan shift included. The top failed one group, `electrical`, on one pin's slew (325.4 ps against 320 ps). Commit 9693fd7 mends it in the ECO, and the top rerun from its ECO (R37) passes `electrical` but fails `levels`, because the partitions' reports predate a change to `rtl/grouper_match.v` that lies inside the final drop's define. Details in runs/r30_clean_signoff.rst.
+The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define, its flow settings and no command of the base revision's flow.
 
-The final drop (depth-split refinement) passes its bench, mutants and coverage, and places at -7.5 ps, but does not fit the frozen grouper core: 68.8% at synthesis, 83% after the clock tree, and its global route overflows (runs/r31_final_drop.rst).
+The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off. In the frozen grouper core it stood at 83% after the clock tree with its global route overflowing (R34). With the scan links repaired for hold to a smaller margin and with the kit's hold buffers, it stands at 80% and its global route has no overflow (R40, R41), but detailed routing had not converged when R40 was stopped, and setup is about 69 ps short at global route (runs/r31_final_drop.rst).
 
 ## Targets and results
 
@@ -16,24 +16,24 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +29.17 ps | R30, R37 |
-| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +4.03 ps | R30, R37 |
-| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R30 |
-| scan shift clock | 10 ns, asynchronous | shift mode passes at every level; `make scan-shift` passes on every level's final netlist | R30 |
-| I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; sign-off's `sdc` and `constrained` pass | R30 |
-| SLVT cells | at most 35% | grouper 13.7%, bank 20.4%, top 26.0% | `make check-targets` on R30 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +29.17 ps | R39 |
+| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +4.03 ps | R39 |
+| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R39 |
+| scan shift clock | 10 ns, asynchronous | shift mode passes at every level; `make scan-shift` passes on every level's final netlist | R39 |
+| I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; sign-off's `sdc` and `constrained` pass | R39 |
+| SLVT cells | at most 35% | grouper 13.7%, bank 20.4%, top 26.0% | `make check-targets` on R39 |
 | outlines | square top, grouper 2:1 west, square banks | top 281.34 um square, grouper 77.49 x 152.82 um, bank 83.862 x 83.97 um | doc/spec.rst, RTL freeze |
-| starting utilization | grouper 47%, bank 51% | 47.0% and 51% at freeze; the bank starts at 54.6% in its frozen core after the B1 fix; 58.6% and 61.0% when finished | R30 |
-| top channels | at most 12 um | 11.77 to 11.93 um | `make check-targets` on R30 |
-| routing layers | partitions M6, top M7 | signoff `routing` passes at every level | R30 |
-| pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R30 |
-| keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | `make check-targets` on R30 |
-| static IR drop | 1.5% per rail and level | grouper 0.27%, bank 0.76%, top 1.20% | R30 |
-| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps, bank 28.1 ps and top 54.4 ps pass | `make check-targets` on R30 |
-| clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps, bank 180.5 ps and top 383.5 ps pass | `make check-targets` on R30 |
+| starting utilization | grouper 47%, bank 51% | 47.0% and 51% at freeze; the bank starts at 54.6% in its frozen core after the B1 fix; 58.6% and 61.0% when finished | R39 |
+| top channels | at most 12 um | 11.77 to 11.93 um | `make check-targets` on R39 |
+| routing layers | partitions M6, top M7 | signoff `routing` passes at every level | R39 |
+| pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R39 |
+| keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | `make check-targets` on R39 |
+| static IR drop | 1.5% per rail and level | grouper 0.27%, bank 0.76%, top 1.20% | R39 |
+| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps, bank 28.1 ps and top 53.9 ps pass | `make check-targets` on R39 |
+| clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps, bank 180.5 ps and top 383.7 ps pass | `make check-targets` on R39 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
-| size | grouper 22,000, bank 18,500, top 10,000 cells (first estimate; planned size now about 128,400 at synthesis, doc/spec.rst) | 38,264, 22,097, 9,704 at synthesis (45,981, 23,365 and 10,880 when finished) | R30 |
+| size | grouper 22,000, bank 18,500, top 10,000 cells (first estimate; planned size now about 128,400 at synthesis, doc/spec.rst) | 38,264, 22,097, 9,704 at synthesis (45,981, 23,365 and 10,880 when finished) | R39 |
 
 ## Test command
 
@@ -69,13 +69,14 @@ Landed:
 - Full RTL of all three levels, frozen at commit f1f2c6f and changed since only for review finding B1 and, under its own define, for the final drop, the reference model and the self-checking bench, which pass at every level.
 - The flow to GDS for every level, with scan chains stitched by location, a clock tree per level (the partitions' in SLVT, the top's register tree balanced on global routes), an ECO stage on each routed database, and views written from the routed partitions one corner a session.
 - Case analysis on the base revision's constant depth-split pins, finding B1 fixed in the bank, and the grouper's mutants at 26 of 30 with its own bench.
-- R30: one `make signoff` from a clean checkout in one go (commit 0993d0b). Both partitions give SIGNOFF PASS and every project check passes, at every level. The top failed `electrical` on one pin's slew, which the ECO fix of commit 9693fd7 mends (R37, runs/r30_clean_signoff.rst).
+- R39: one `make -j4 signoff` from a clean checkout in one go (commit 79c4d5c) gives SIGNOFF PASS at every level, and every project check passes at every level (runs/r39_clean_signoff.rst). R30 (commit 0993d0b) had failed the top on one pin's slew, which commit 9693fd7 mends in the ECO.
 - The final drop's RTL, bench and models in the same checkout (`REVISION=split`, built in `build/split` by `make split-TARGET`), with both revisions' benches, mutants and coverage passing and the base's synthesized grouper unchanged.
+- The final drop's scan links are repaired for hold to 5 ps with the kit's hold buffers (`flow/tcl/hold.tcl`), which took its hold cells from 446 to 233 um2 and its global route from 4,024 overflows to none (R40). The hits' anchors of its leaving groups are registered in the step's cycle (R41).
 
 Open:
 
-- The top's SIGNOFF PASS: R37 fails only `levels`, and R38 (partitions and top signed off again on the same databases) gave SIGNOFF PASS at both partitions but had not finished the top's `drc` and `levels` when this was written. A second clean `make signoff` on the current commit has not been run.
-- The final drop does not fit the frozen grouper core (R31 to R36). The next runs must take area out: the hold buffers on scan links (4,713 of its 6,121 hold buffers), the split decision's pair compares (554 um2) and the table's depth fields (538 um2). Its top, its hand-off views, the revision comparison on its real abstracts and release 1.0 are not started.
-- The final drop's grouper mutant 26 (a far-anchor bit in the split decision) survives with no aimed test yet. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
+- The final drop is not signed off. Its grouper fits the frozen core at global route (80% after the tree) but is about 69 ps short of setup there (R41), and its detailed route did not converge at the base's pace (R40: 15,287 violations late in the second iteration, where the base had 3,188). The worst path runs from the split decision's three-operand compare through the query queue's lane select into an entry's split bit. Its top, its hand-off views, the revision comparison on its real abstracts, a `make signoff` that builds both revisions and release 1.0 are not started.
+- The final drop's grouper mutant 26 survives. Its bit flip lies in the copy of the split decision for group 3, which no input can reach while candidate 1 hits it (runs/r31_final_drop.rst); `+test=threshold` catches the same flip in groups 0 to 2.
+- The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
 The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets.
