@@ -230,6 +230,8 @@ The registers load in every cycle from the same values as ``evict_hit`` and ``ca
      - 9,151 um2
      - 9,092 um2
 
+On R41's RTL, ``signoff run signoff/grouper.toml -D revision=split --only mutants,coverage -j 4`` passes both: line and branch coverage 100.0%, and 28 of 30 mutants caught (93.3%), the survivors being 6 and 9, which the final drop does not change (823 s).
+
 R41's worst path now runs from ``u_match.evict_hit_far[33]`` through the three-operand compare (about 450 ps) and the query queue's lane select into a split bit.
 
 Mutants and coverage
