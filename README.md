@@ -76,7 +76,7 @@ Landed:
 Open:
 
 - The final drop is not signed off. Its grouper fits the frozen core at global route (80% after the tree) but is about 69 ps short of setup there (R41), and its detailed route did not converge at the base's pace (R40: 15,287 violations late in the second iteration, where the base had 3,188). The worst path runs from the split decision's three-operand compare through the query queue's lane select into an entry's split bit. Its top, its hand-off views, the revision comparison on its real abstracts, a `make signoff` that builds both revisions and release 1.0 are not started.
-- The final drop's grouper mutant 26 survives. Its bit flip lies in the copy of the split decision for group 3, which no input can reach while candidate 1 hits it (runs/r31_final_drop.rst); `+test=threshold` catches the same flip in groups 0 to 2.
+- On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R41's RTL 28 of 30 are caught, with 100% line and branch coverage (runs/r31_final_drop.rst).
 - The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
 The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets.
