@@ -232,6 +232,8 @@ The registers load in every cycle from the same values as ``evict_hit`` and ``ca
 
 On R41's RTL, ``signoff run signoff/grouper.toml -D revision=split --only mutants,coverage -j 4`` passes both: line and branch coverage 100.0%, and 28 of 30 mutants caught (93.3%), the survivors being 6 and 9, which the final drop does not change (823 s).
 
+R41's route stage ran after the clean run's sign-off (paused for part of it, see runs/r39_clean_signoff.rst). Its detailed route had 33,664 violations after iteration 0 and 8,689 after iteration 1 (the base: 17,275 and 3,188), and was still running when this record was written.
+
 R41's worst path now runs from ``u_match.evict_hit_far[33]`` through the three-operand compare (about 450 ps) and the query queue's lane select into a split bit.
 
 Mutants and coverage

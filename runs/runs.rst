@@ -398,7 +398,7 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 9,151 um2 after the tree, 81%, 2,286 hold cells
    * - R41
      - ``grouper`` final drop, the hits' anchors of the leaving groups registered in the step's cycle
-     - global route with no overflow; detailed route running at the session's end
+     - global route with no overflow; detailed route at 8,689 violations after iteration 1, still running when recorded
      - -43.0 (tree stage), -68.6 (global route, repaired)
      -
      - +4.95 (FF, global route)
