@@ -639,13 +639,21 @@ module grouper_match #(
   // the hits' anchors, because each side's far is at least its near, so each pair is compared
   // with the threshold on its own and no subtraction waits for the merge.
   function exceeds;                    // far - near > threshold
+    // The sign of far - near - threshold - 1 in 34 bits. The three operands are reduced to two by one carry-save
+    // row, far + ~near + ~threshold, and the +1 enters as the carry row's free low bit. The top two bits of the
+    // 34-bit sum then leave only the carry out of the low 32 bits and the carry row's bit 32 to decide the sign,
+    // so one carry chain, which synthesis builds as a prefix tree, follows the row.
     input [31:0] far;
     input [31:0] near;
     input [31:0] threshold;
-    reg   [33:0] margin;
+    reg   [31:0] sum;
+    reg   [31:0] carry;
+    reg   [32:0] low;
     begin
-      margin = {2'b00, far} - {2'b00, near} - {2'b00, threshold} - 34'd1;
-      exceeds = ~margin[33];
+      sum = far ^ ~near ^ ~threshold;
+      carry = (far & ~near) | (far & ~threshold) | (~near & ~threshold);
+      low = {1'b0, sum} + {1'b0, carry[30:0], 1'b1};
+      exceeds = carry[31] & low[32];
     end
   endfunction
 
@@ -661,6 +669,9 @@ module grouper_match #(
   reg [3:0]  better_rank;
   reg        group_hit;
   reg        group_over;
+  reg        hit_lower;
+  reg        hit_higher;
+  reg        pixels_differ;
   reg        group_split;
 
   always @(*) begin : b_split
@@ -690,18 +701,27 @@ module grouper_match #(
                    (group_hit & (exceeds(hit_far, group_near, split_threshold) |
                                  exceeds(group_far, hit_near, split_threshold) |
                                  exceeds(hit_far, hit_near, split_threshold)));
-      if (group_hit && hit_near < group_near) begin
+      // The four pixel comparisons come from registers, so that the anchor compares only select one.
+      hit_lower = group_hit & (hit_near < group_near);
+      hit_higher = group_hit & (hit_far > group_far);
+      case ({hit_lower, hit_higher})
+        2'b00:   pixels_differ = group_near_pixel != group_far_pixel;
+        2'b01:   pixels_differ = group_near_pixel != hit_far_pixel;
+        2'b10:   pixels_differ = hit_near_pixel != group_far_pixel;
+        default: pixels_differ = hit_near_pixel != hit_far_pixel;
+      endcase
+      if (hit_lower) begin
         group_near = hit_near;
         group_near_pixel = hit_near_pixel;
       end
-      if (group_hit && hit_far > group_far) begin
+      if (hit_higher) begin
         group_far = hit_far;
         group_far_pixel = hit_far_pixel;
       end
       if (|evict_better[4*k +: 4]) begin
         group_rank = better_rank;
       end
-      group_split = ~evict_message[k] & group_over & (group_near_pixel != group_far_pixel);
+      group_split = ~evict_message[k] & pixels_differ & group_over;
       evict_refine[13*k +: 13] = {group_split, group_near_pixel, group_far_pixel, rank_pixel(group_rank)};
     end
   end
