@@ -205,6 +205,47 @@ if {$general} {
     repair_timing -setup -setup_margin 3 -skip_last_gasp
   }
   repair_timing -hold -hold_margin 5
+
+  # HOLD THAT REPAIR LEAVES
+  # repair_timing can leave a hold miss on a flop's pin (RSZ-0064): in R42 the grouper's first scan input of a
+  # chain, driven straight from its scan_in port, stayed 17 ps short through every repair. Each endpoint still
+  # short gets a kit hold cell in front of its pin, the smallest that brings its hold slack to 5 ps, and a larger
+  # one only while its setup slack stays at 3 ps or more.
+  set ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string first / $name] >= 0} {
+      lappend short $name
+    }
+  }
+  # The paths are read before any edit, since an edit invalidates them. Up to three cells go in front of a pin.
+  set added 0
+  foreach name [lsort -unique $short] {
+    set pin [get_pins $name]
+    for {set cells 0} {$cells < 3 && [get_property $pin slack_min] < 5} {incr cells} {
+      insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $ladder 0]] 0] -load_pins $pin \
+        -buffer_name eco_hold_${added}_ -net_name eco_hold_net_${added}_
+      # The command appends a number to the name that it is given.
+      set inst [$block findInst [get_full_name [get_cells eco_hold_${added}_*]]]
+      incr added
+      set held 1
+      foreach cell [lrange $ladder 1 end] {
+        if {[get_property $pin slack_min] >= 5} break
+        set master [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        if {[get_property $pin slack_max] < 3} {
+          $inst swapMaster $master
+          set held 0
+          break
+        }
+      }
+      puts "ECO [$inst getName] [[$inst getMaster] getName] before $name, hold [format %.2f \
+        [get_property $pin slack_min]] ps, setup [format %.2f [get_property $pin slack_max]] ps"
+      if {!$held} break
+    }
+  }
+  puts "ECO $added hold cells in front of pins that repair left short"
   detailed_placement
 }
 
