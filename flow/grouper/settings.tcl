@@ -33,4 +33,8 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "split"} {
   # 6,121 times (R34). They serve hold repair only.
   set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set scan_hold_margin 5
+
+  # The wires from the clock pin to the tree's root buffers are longer in the denser core (R42), so a strong buffer
+  # beside the pin drives them, for the clock insertion target.
+  set clock_port_buffer BUFx12f_ASAP7_75t_SL
 }
