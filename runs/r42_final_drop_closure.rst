@@ -1,0 +1,90 @@
+R42 and R43: the final drop's grouper closed in the frozen core
+===============================================================
+
+These runs build the final drop in ``build/split`` (``make split-route-grouper`` and the later stages), on the
+outline, pins, grid and port budgets of the base revision, as in ``r31_final_drop.rst``.
+Times are wall-clock at 8 threads, with the base revision's partitions rebuilding beside them at a lower priority.
+
+R42: the split decision's compare
+---------------------------------
+
+R41's worst path ran from ``u_match.evict_hit_far[33]`` through the three-operand compare of the split decision
+(13 cell levels, about 450 ps at SS) and nine more levels of pixel compare and lane select into a query queue
+entry's split bit, -68.6 ps after repair at global route, with 16 endpoints failing.
+Synthesis had built far - near - threshold - 1 as two chained subtractions.
+
+Commit e58374a writes the compare as one carry-save row, far + ~near + ~threshold, whose carry row's free low bit
+takes the +1, so the sign of the 34-bit sum is the carry row's bit 32 and the carry out of one 32-bit addition.
+The four pixel inequalities (entry's near against entry's far, and so on) are computed from registers and selected
+by the two anchor compares, so the compares no longer feed a 4-bit comparison.
+The function is the same: a Python model of both expressions agreed on 2,000,000 random operand sets and on every
+combination of eleven corner values (0, 1, 2, 2^16 and its neighbours, 2^31 and its neighbours, 2^32 - 1 and
+2^32 - 2), and both revisions' grouper and palisade benches pass with the same figures (``quad_rate_pct`` 99.89,
+``hit_to_word_cycles`` 7, 29.42% and 94.37% of groups split at thresholds ``32'h00010000`` and 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R41
+     - R42
+   * - synthesis
+     - 58,261 cells, 7,773 um2
+     - 57,964 cells, 7,798 um2
+   * - placement, worst register endpoint
+     - split bit, about -9.8 ps
+     - ``u_decode.cand_payload[69]``, +3.7 ps; no split bit among the worst twelve
+   * - after the tree, setup at SS
+     - -43.0 ps
+     - -25.9 ps (``u_issue.token_index[6]`` from its port through a hold cell)
+   * - global route, setup at SS before and after repair
+     - -67.8 and -68.6 ps, 16 endpoints left
+     - -45.5 and -9.8 ps
+   * - global route overflow
+     - 0
+     - 0, 54.6%
+
+R42 showed two further faults, and its detailed route was stopped in iteration 0 so that R43 could carry both fixes.
+
+* Clock insertion. A probe of every register clock pin's arrival at SS on the tree-stage database gave 296.4 to
+  341.9 ps, against 262.9 to 308.7 ps on the base's (R39), and the base measured 276.5 ps against the
+  specification's 300 ps in ``check-targets``. The spread was the same (45.5 and 45.8 ps); the offset came from the
+  clock port's own wire. The port's driver saw 16.3 fF to the two root buffers (72.2 ps with a 137 ps slew), against
+  9.9 fF (40.3 ps) in the base, since the denser core placed the root buffers further from the pin at the south
+  edge. A leaf cluster of 10 sinks within 50 um, the size that the base's tree had chosen (R42's chose 30), was
+  tried on the placed database and made the arrivals later (298.5 to 363.5 ps), so the clusters were left to the
+  builder. A ``BUFx12f`` inserted beside the pin on the tree-stage database brought every arrival 24 to 26 ps
+  earlier (270.3 to 317.6 ps). ``flow/tcl/cts.tcl`` now inserts it where a level sets ``clock_port_buffer``, which
+  only the final drop's grouper does.
+* Hold that repair leaves. After the tree and again at global route, ``repair_timing -hold`` left
+  ``u_match.entry_far[202]/SI`` 17.2 ps short at FF (RSZ-0064). Its scan input is a chain's first, driven straight
+  from ``scan_in[0]``. The ECO now puts the smallest kit hold cell that gives such a pin 5 ps of hold in front of it
+  (commit 46304bd); tried on R42's tree-stage database with placement parasitics, 84 cells took hold from -24.0 to
+  +0.04 ps, and the pin's setup kept 52 ps.
+
+R43: clock port buffer
+----------------------
+
+R43 is R42's RTL with the clock port buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R42
+     - R43
+   * - after the tree, setup at SS and hold at FF (flow)
+     - -25.9 and -16.8 ps
+     - -19.0 and -2.0 ps
+   * - register clock arrival at SS, tree stage, placement parasitics
+     - 296.4 to 341.9 ps
+     - 269.5 to 315.8 ps
+   * - global route, setup at SS before and after repair
+     - -45.5 and -9.8 ps
+     - -33.0 and -3.4 ps
+   * - global route, hold at FF after repair
+     - -17.2 ps
+     - -0.5 ps (the same scan input, left to the ECO)
+   * - global route overflow, usage
+     - 0, 54.6%
+     - 0, 54.4%
