@@ -1259,7 +1259,7 @@ The final drop runs every run of `Verification`_, and these in addition.
    * - ``+test=review``
      - a tile end directly behind a quad that merges into a group that then leaves split, with both record writes and then the tile end at the bank, in that order, and the configuration race case with ray credits exhausted and with credits plentiful
    * - ``+test=threshold``
-     - ranges one below, at and one above the threshold, code order with signed zeros, infinities and NaN, ties, and a group evicted in the step where the evicting quad merges into it, as each of the three groups that such a step can evict, with the hit's far anchor deciding the split and then the far pixel
+     - ranges one below, at and one above the threshold, code order with signed zeros, infinities and NaN, ties, and a group evicted in the step where the evicting quad merges into it, as each of the three groups that such a step can evict, with the hit's far anchor deciding the split and then the far pixel, then a range at and one over the threshold across depth 2.0 held by each of the four pairs of entry and hit anchors in turn, and a threshold of 2^27
    * - ``+test=workload`` at ``SPLIT_THRESHOLD`` 0 and ``32'h00010000``
      - quads a cycle, queries a cycle and the share of groups that split, at each threshold
    * - reference model

@@ -88,3 +88,25 @@ R43 is R42's RTL with the clock port buffer.
    * - global route overflow, usage
      - 0, 54.6%
      - 0, 54.4%
+
+Mutants and coverage on R42's RTL
+---------------------------------
+
+``signoff run signoff/grouper.toml -D revision=split --only mutants,coverage -j 4`` on commit e58374a passes both:
+line and branch coverage 100.0%, and 27 of 30 mutants caught (90.0%), with survivors 6 and 9 as before and a new
+survivor 28, bit 27 of ``far & ~near`` held at 1 in the carry row of the split decision's compare.
+Synthesis gives every call of ``exceeds`` cells of its own, and the mutated cell is the copy for leaving group 3
+that compares the hit's far anchor with the entry's near anchor.
+Group 3 leaves only on a quad whose four candidates all miss, or at a tile end, when no candidate is loaded, so
+``evict_hit[15:12]`` is zero whenever group 3 leaves and the AND with ``group_hit`` hides that compare, as it did
+for mutant 26 on R33's RTL (``r31_final_drop.rst``).
+
+``+test=threshold`` now also holds a range of ``32'h10000`` codes across depth 2.0 (codes ``32'h3FFF8000`` to
+``32'h40008000``, which straddle a multiple of 2^28) at and one over the threshold, with each of the four pairs of
+entry and hit anchors carrying it in turn, at each target that the merge-at-eviction step can reach, and a threshold
+of 2^27. With bit 27 of ``far & ~near`` held at 1 in one copy at a time (a private copy of the RTL, selected by
+plusargs), the new runs fail for all twelve copies in groups 0 to 2, where the old bench caught only the entry's own
+compare of group 0. The four copies of group 3 pass every run, as the argument above says they must. With the
+new runs, the mutation run still catches 27 of 30 (90.0%, 502 s), since its draw holds only the group 3 copy.
+Both revisions' grouper and palisade benches pass with the same figures, and the base revision passes
+``+test=threshold`` by hand as well, though its bench list does not include it.

@@ -2950,9 +2950,10 @@ module palisade_tb;
   endfunction
 
   // Group on pixels 2 and 3 of block 90 that leaves a full table as the given target of the
-  // evicting quad, in the step where candidate 1 of that quad merges pixel 1 into it
-  function automatic void merge_at_eviction(int target, logic [31:0] threshold, logic [31:0] entry_far,
-                                            logic [31:0] hit_depth);
+  // evicting quad, in the step where candidate 1 of that quad merges pixel 1 into it. A hit
+  // whose far code differs from its near code also brings pixel 5, from sample 3.
+  function automatic void merge_at_eviction(int target, logic [31:0] threshold, logic [31:0] entry_near,
+                                            logic [31:0] entry_far, logic [31:0] hit_near, logic [31:0] hit_far);
     logic [31:0] depths [16];
     logic [31:0] quad_depths [4];
     int shapes [4];
@@ -2961,6 +2962,7 @@ module palisade_tb;
     foreach (depths[pixel]) begin
       depths[pixel] = 32'h3F800000;
     end
+    depths[2] = entry_near;
     depths[3] = entry_far;
     depth_begin(threshold);
 
@@ -2980,7 +2982,14 @@ module palisade_tb;
     for (int index = 2; index < target + 2; index++) begin
       shapes[index] = scene.new_primitive(0);
     end
-    quad_depths = '{32'h3F800000, hit_depth, 32'h3F800000, 32'h3F800000};
+    quad_depths = '{32'h3F800000, hit_near, 32'h3F800000, 32'h3F800000};
+    if (hit_far != hit_near) begin
+      if (target > 1) begin
+        fail("merge at eviction: a hit of two samples leaves no sample for target 2");
+      end
+      shapes[3] = shape;
+      quad_depths[3] = hit_far;
+    end
     depth_push(depth_quad(90, 0, shapes, quad_depths));
     if (depth_plan.evictions != evictions + target + 1) begin
       fail($sformatf("merge at eviction: the quad did not evict the merged group as target %0d", target));
@@ -3002,6 +3011,10 @@ module palisade_tb;
     logic [31:0] range;
     logic [31:0] thresholds [5];
     bit splits [5];
+    string pairs [4];
+    logic [31:0] anchors [4][4];       // entry near and far, hit near and far
+    logic [15:0] parts [4][2];
+    int pixels [4][3];                 // near, far and representative
     int first;
     int shape;
     default_timing();
@@ -3099,18 +3112,50 @@ module palisade_tb;
     // whose candidate 1 hits leaves at most three groups, so targets 0 to 2 are all there are.
     for (int target = 0; target < 3; target++) begin
       first = depth_plan.queries.size() + target;
-      merge_at_eviction(target, 32'h000000FF, 32'h3F800000, 32'h3F800100);
+      merge_at_eviction(target, 32'h000000FF, 32'h3F800000, 32'h3F800000, 32'h3F800100, 32'h3F800100);
       expect_group($sformatf("merge at eviction over the threshold, target %0d", target), first, 1,
                    16'h000C, 16'h0002, 2, 1, 1);
       first = depth_plan.queries.size() + target;
-      merge_at_eviction(target, 32'h00000100, 32'h3F800000, 32'h3F800100);
+      merge_at_eviction(target, 32'h00000100, 32'h3F800000, 32'h3F800000, 32'h3F800100, 32'h3F800100);
       expect_group($sformatf("merge at eviction at the threshold, target %0d", target), first, 0,
                    16'h000E, 16'h0000, 0, 0, 0);
       first = depth_plan.queries.size() + target;
-      merge_at_eviction(target, 32'h0, 32'h3F800200, 32'h3F800201);
+      merge_at_eviction(target, 32'h0, 32'h3F800000, 32'h3F800200, 32'h3F800201, 32'h3F800201);
       expect_group($sformatf("merge at eviction beyond the far anchor, target %0d", target), first, 1,
                    16'h000C, 16'h0002, 2, 1, 1);
     end
+
+    // The same step with a range of 32'h10000 codes across depth 2.0, held by each pair of
+    // anchors in turn. Codes 32'hBFFF8000 and 32'hC0008000 lie on either side of a multiple of
+    // 2^28, so bit 27 of the compare's carry-save row gets no carry, which a range within one
+    // binade never gives. The hit's own pair needs a second sample, so it stops at target 1.
+    pairs = '{"the entry's anchors", "the hit's far and the entry's near anchor",
+              "the entry's far and the hit's near anchor", "the hit's anchors"};
+    anchors = '{'{32'h3FFF8000, 32'h40008000, 32'h40000000, 32'h40000000},
+                '{32'h3FFF8000, 32'h40000000, 32'h40008000, 32'h40008000},
+                '{32'h40000000, 32'h40008000, 32'h3FFF8000, 32'h3FFF8000},
+                '{32'h40000000, 32'h40000000, 32'h3FFF8000, 32'h40008000}};
+    parts = '{'{16'h0006, 16'h0008}, '{16'h000C, 16'h0002}, '{16'h0006, 16'h0008}, '{16'h000E, 16'h0020}};
+    pixels = '{'{2, 3, 1}, '{2, 1, 1}, '{1, 3, 1}, '{1, 5, 5}};
+    foreach (pairs[pair]) begin
+      for (int target = 0; target < (pair == 3 ? 2 : 3); target++) begin
+        for (int over = 1; over >= 0; over--) begin
+          first = depth_plan.queries.size() + target;
+          merge_at_eviction(target, 32'h00010000 - 32'(over), anchors[pair][0], anchors[pair][1],
+                            anchors[pair][2], anchors[pair][3]);
+          expect_group($sformatf("range of %s across 2.0 %s the threshold, target %0d", pairs[pair],
+                                 over == 1 ? "over" : "at", target),
+                       first, over == 1, parts[pair][0], parts[pair][1], pixels[pair][0], pixels[pair][1],
+                       pixels[pair][2]);
+        end
+      end
+    end
+
+    // A threshold of 2^27 also leaves bit 27 without a carry, for anchors within one binade. The
+    // hit at target 2 has one sample, so only this case reaches the compare of its own pair.
+    first = depth_plan.queries.size() + 2;
+    merge_at_eviction(2, 32'h08000000, 32'h3F800000, 32'h3F800000, 32'h3F800100, 32'h3F800100);
+    expect_group("merge at eviction at a threshold of 2^27, target 2", first, 0, 16'h000E, 16'h0000, 0, 0, 0);
 
     // D4 case A, a floor at world z = 0 seen at a grazing angle
     rows = '{32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000};
