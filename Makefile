@@ -116,9 +116,14 @@ project-checks: palisade-gds
 	@rm -f $(VERDICTS)/checks
 	@$(MAKE) -k $(PROJECT_CHECKS); echo $$? > $(VERDICTS)/checks
 
-signoff: signoff-palisade project-checks
+# The base's make signoff also signs off the final drop, in its own tree (see FINAL DROP), once the base's banks,
+# which both revisions share, are signed off. Its verdict is the final drop's make signoff.
+SIGNOFF_SPLIT_base := signoff-split
+SIGNOFF_VERDICTS := $(SIGNOFF_LEVELS) checks $(if $(SIGNOFF_SPLIT_$(REVISION)),split)
+
+signoff: signoff-palisade project-checks $(SIGNOFF_SPLIT_$(REVISION))
 	@status=0; \
-	for verdict in $(SIGNOFF_LEVELS) checks; do \
+	for verdict in $(SIGNOFF_VERDICTS); do \
 	  test "$$(cat $(VERDICTS)/$$verdict)" = 0 || { echo "signoff: $$verdict failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -139,6 +144,16 @@ split-tree:
 
 split-%: split-tree
 	$(MAKE) -C $(SPLIT_TREE) REVISION=split $*
+
+# The final drop's grouper and top are built beside the base's levels once the shared banks have their GDS, and its
+# sign-off runs start once the banks' sign-off, whose reports its top reads, has passed.
+.PHONY: build-split signoff-split
+build-split: gds-match_bank split-tree
+	$(MAKE) -C $(SPLIT_TREE) REVISION=split palisade-gds
+
+signoff-split: signoff-match_bank build-split
+	@mkdir -p $(VERDICTS)
+	@$(MAKE) -C $(SPLIT_TREE) REVISION=split signoff; echo $$? > $(VERDICTS)/split
 
 # TOP LEVEL AND PARTITION VIEWS
 include flow/palisade/palisade.mk

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Like flat-timing, the target builds no database, so a revision must have been taken to GDS first (make palisade-gds
 # or make signoff).
-REVISIONS := base
+REVISIONS := base split
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := grouper match_bank palisade
 HANDOFF_MODES := func shift
@@ -10,6 +10,8 @@ HANDOFF_MODES := func shift
 # Each revision names its build folder and the top's revision SDC, which sign-off reads after the mode's own.
 HANDOFF_BUILD_base := build/
 HANDOFF_TOP_SDC_base := flow/sdc/palisade_base.sdc
+HANDOFF_BUILD_split := $(SPLIT_TREE)/build/
+HANDOFF_TOP_SDC_split := flow/sdc/palisade_split.sdc
 
 # FINISHED DATABASES
 HANDOFF_STEM_grouper := 10_final

@@ -8,7 +8,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define, its flow settings and no command of the base revision's flow.
 
-The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off. In the frozen grouper core it stood at 83% after the clock tree with its global route overflowing (R34). With the scan links repaired for hold to a smaller margin and with the kit's hold buffers, it stands at 80% and its global route has no overflow (R40, R41), but detailed routing had not converged when R40 was stopped, and setup is about 69 ps short at global route (runs/r31_final_drop.rst).
+The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation), and its ECO, sign-off and top follow (runs/r42_final_drop_closure.rst).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ make ci
 `.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of the base revision and on the final drop's `grouper` and `palisade` (`-D revision=split`; the bank is the same in both), the flow of `grouper` and `match_bank` through detailed placement with `scripts/flow_checks.tcl` (unmatched constraints, unconstrained endpoints, illegal macros, floating supplies), the floorplan and scan check `scripts/check_floorplan.tcl`, each check once more on a deliberately bad input, the top's synthesis on the partitions' placed views, and `signoff run --early` on every level.
 It ends with a line `ci: N passed, N failed`.
 
-`make -j4 signoff` rebuilds every level from a clean checkout to GDS (partitions, their views, then the top), runs `signoff run` on each level and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
+`make -j4 signoff` rebuilds every level of both revisions from a clean checkout to GDS (partitions, their views, then the top, and the final drop's grouper and top in `build/split` once the shared banks are done), runs `signoff run` on each level and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
 
 | target | check |
 |---|---|
@@ -72,11 +72,14 @@ Landed:
 - R39: one `make -j4 signoff` from a clean checkout in one go (commit 79c4d5c) gives SIGNOFF PASS at every level, and every project check passes at every level (runs/r39_clean_signoff.rst). R30 (commit 0993d0b) had failed the top on one pin's slew, which commit 9693fd7 mends in the ECO.
 - The final drop's RTL, bench and models in the same checkout (`REVISION=split`, built in `build/split` by `make split-TARGET`), with both revisions' benches, mutants and coverage passing and the base's synthesized grouper unchanged.
 - The final drop's scan links are repaired for hold to 5 ps with the kit's hold buffers (`flow/tcl/hold.tcl`), which took its hold cells from 446 to 233 um2 and its global route from 4,024 overflows to none (R40). The hits' anchors of its leaving groups are registered in the step's cycle (R41).
+- The final drop's split decision compares with one carry-save row and a carry, and the clock pin of its grouper has a buffer beside it (R42, R43). Its grouper then routes with no overflow and no detailed-route violation in the frozen core, at -3.4 ps after repair at global route (runs/r42_final_drop_closure.rst). The ECO gives a hold cell to any pin that hold repair leaves short.
+- `make signoff` in the base tree also builds and signs off the final drop in its own tree (`signoff-split`), and `make handoff` writes both revisions' views. Neither has yet been run end to end with the final drop in it.
+- At commit 24bb118 the bank rebuilds byte for byte as in R39 and gives SIGNOFF PASS with the same figures.
 
 Open:
 
-- The final drop is not signed off. Its grouper fits the frozen core at global route (80% after the tree) but is about 69 ps short of setup there (R41), and its detailed route did not converge at the base's pace (R40: 15,287 violations late in the second iteration, where the base had 3,188). The worst path runs from the split decision's three-operand compare through the query queue's lane select into an entry's split bit. Its top, its hand-off views, the revision comparison on its real abstracts, a `make signoff` that builds both revisions and release 1.0 are not started.
-- On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R41's RTL 28 of 30 are caught, with 100% line and branch coverage (runs/r31_final_drop.rst).
+- The final drop is not signed off. Its grouper's ECO, GDS and sign-off were running when this was written (R43), and its top, the revision comparison on its real abstracts and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39), whose flow commands for them are unchanged.
+- On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
 The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets.
