@@ -110,3 +110,23 @@ compare of group 0. The four copies of group 3 pass every run, as the argument a
 new runs, the mutation run still catches 27 of 30 (90.0%, 502 s), since its draw holds only the group 3 copy.
 Both revisions' grouper and palisade benches pass with the same figures, and the base revision passes
 ``+test=threshold`` by hand as well, though its bench list does not include it.
+
+R43: detailed route and ECO
+---------------------------
+
+R43's detailed route converged to no violation in eight iterations and 2 h 47 min at 8 threads (the base's
+grouper took six and 1 h 29 min in R39), with a peak of 22.3 GB.
+For its first 70 minutes the base revision's grouper was rebuilding beside it, until that run was stopped to keep
+memory free.
+
+.. code-block:: text
+
+   iteration          0       1       2      3     4    5    6    7
+   base (R39)    17,275   3,188   2,783    112    20    4    0
+   R43           35,698   9,153   8,671    417    34    4    4    0
+
+On the routed wires, extracted by the flow, setup at SS fell from -3.4 ps at global route to -35.0 ps, and the ECO's
+61 threshold swaps brought it to +3.1 ps before its general repair, with hold at FF at -2.9 ps.
+The general repair and the marker nets sent 1,409 nets to the router again, and its first attempt stopped after 14
+minutes on a scan enable pin without an access point (DRT-1231), whose net the ECO then stripped as well before the
+second attempt.
