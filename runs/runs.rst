@@ -405,6 +405,24 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      -
      - 58,261 cells and 7,773 um2 at synthesis; 9,092 um2 after the tree, 80%
+   * - R42
+     - ``grouper`` final drop, the split decision's compare as one carry-save row
+     - global route with no overflow; detailed route stopped in iteration 0 for R43
+     - -20.3 (placement, ``ray_q_valid`` before the tree sets port budgets), -25.9 (tree stage), -9.8 (global route, repaired)
+     - -12.5 (global route, repaired)
+     - -17.2 (FF, global route, one scan input from its port)
+     - 0
+     -
+     - 57,964 cells and 7,798 um2 at synthesis
+   * - R43
+     - ``grouper`` final drop, R42 with a ``BUFx12f`` beside the clock pin
+     - detailed route with no violation; ECO
+     - -19.0 (tree stage), -3.4 (global route, repaired), -35.0 (routed, flow extraction), +3.1 (after the ECO's swaps)
+     - -7.6 (global route, repaired)
+     - -0.5 (FF, global route)
+     - 0
+     - 0 after 8 iterations
+     - 57,964 cells and 7,798 um2 at synthesis
 
 Records
 -------
@@ -422,6 +440,7 @@ Records
 * ``r30_clean_signoff.rst``: the clean ``make signoff`` (R30) and the top's ECO rerun (R37), with wall times and a before-and-after table against R19 and R24.
 * ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, its area by item, and the hold repair that removed the congestion (R31 to R36, R40, R41).
 * ``r39_clean_signoff.rst``: the second clean ``make signoff``, on commit 79c4d5c (R39).
+* ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, and its grouper's route in the frozen core (R42, R43).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).
