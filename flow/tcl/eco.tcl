@@ -246,7 +246,23 @@ if {$general} {
     }
   }
   puts "ECO $added hold cells in front of pins that repair left short"
+
+  # Cells that the repair left as they were are locked while the new and resized ones are legalized, so that the
+  # router gets back only their nets. In R43 the free legalization moved enough neighbours to send 1,409 nets back,
+  # and the router's first pass over them left 11,623 violations.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "ECO [llength $held] cells held in place"
 }
 
 if {$general} {
