@@ -130,3 +130,10 @@ On the routed wires, extracted by the flow, setup at SS fell from -3.4 ps at glo
 The general repair and the marker nets sent 1,409 nets to the router again, and its first attempt stopped after 14
 minutes on a scan enable pin without an access point (DRT-1231), whose net the ECO then stripped as well before the
 second attempt.
+
+That first ECO's detailed route stood at 11,623 violations after its first iteration, against 35,698 for the whole
+route, because the legalization after the hold repair had moved enough neighbouring cells to send 1,409 nets back
+to the router. It was stopped, and the ECO now locks every cell that the repair left unchanged while the new and
+resized cells are legalized (commit 0cb8ea4). The second ECO legalized 119 cells, the largest move 7.5 um, and sent
+238 nets back. Its router stopped once more on the same scan enable pin (DRT-1231) and started again without that
+net's wires, and it stood at 1,447 violations late in its first iteration when this record was written.
