@@ -503,7 +503,7 @@ The rate at which the final drop takes quads is given in `Throughput`_.
 The base revision ties ``ray_q_data[165:146]`` to zero inside the grouper, and its top SDC holds those pins at zero by case analysis.
 Its views therefore carry no timing arc on these bits.
 The final drop drives bits 155:146 and keeps the same 500 ps budget for them.
-The final drop's RTL has not landed, so only the base revision has views.
+The final drop's views will come from its routed grouper and top, which are not finished (*Runs*, R43).
 
 Hand-off views
 --------------
@@ -511,7 +511,7 @@ Hand-off views
 ``make handoff`` writes the views of every level of each revision into ``build/handoff/<revision>/<level>/``.
 It builds no database, so the revision must have been taken to GDS first (``make palisade-gds``, or ``make signoff``).
 Each file is built through the flow's stage script, which hashes its inputs, so a second run rebuilds only what has changed.
-The revisions are listed in ``REVISIONS`` in the Makefile, each with its own build folder, and only ``base`` is listed now.
+The revisions are listed in ``REVISIONS`` in ``flow/handoff.mk``, each with its own build folder: ``base`` in ``build`` and ``split`` in ``build/split/build``.
 
 .. list-table::
    :header-rows: 1
