@@ -158,6 +158,85 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 puts "ECO [setup_swaps $setup_margin 200] threshold swaps for setup"
 report_corners "after threshold swaps"
 
+# HOLD BY THRESHOLD SWAPS
+# Where hold misses, each pin short of the hold margin takes a slower flavour of a cell on its data path (the
+# launching register included) where every path through that cell keeps the setup margin and no setup slack
+# elsewhere drops under it. A swap keeps the wires; a hold buffer is placed and routed again. In R43 the routed
+# grouper stood at -2.9 ps on one scan input and under 5 ps on 114 more, and the 115 buffers that repair_timing
+# gave them sent 238 nets back to the router, whose detailed route then ran for hours without converging. What
+# the swaps leave goes to the general repair below.
+proc slower_twins {master} {
+  set twins {}
+  if {![regexp {^(.*_75t_)(L|R|SL)$} $master -> stem flavour]} {
+    return $twins
+  }
+  set order {SL L R}
+  foreach slower [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
+    set twin [[ord::get_db] findMaster ${stem}$slower]
+    if {$twin ne "NULL"} {
+      lappend twins $twin
+    }
+  }
+  return $twins
+}
+
+proc hold_swaps {hold_margin setup_margin} {
+  set count 0
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string first / $name] >= 0} {
+      lappend names $name
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    set tried {}
+    while {[get_property $pin slack_min] < $hold_margin} {
+      set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+      set done 0
+      foreach point [lreverse [get_property $path points]] {
+        set stage [get_property $point pin]
+        if {[get_property $stage direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $stage]]
+        set iterm [$inst findITerm [get_property $stage lib_pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        if {[lsearch -exact $tried [$inst getName]] >= 0} continue
+        lappend tried [$inst getName]
+        set master [$inst getMaster]
+        set hold [get_property $pin slack_min]
+        set floor [expr {min($setup_margin, [sta::worst_slack_cmd max])}]
+        set kept $master
+        foreach twin [slower_twins [$master getName]] {
+          $inst swapMaster $twin
+          if {[get_property $stage slack_max] < $setup_margin || [sta::worst_slack_cmd max] < $floor
+              || [get_property $pin slack_min] <= $hold} {
+            break
+          }
+          set kept $twin
+        }
+        $inst swapMaster $kept
+        if {$kept ne $master} {
+          puts "ECO [$inst getName] [$master getName] to [$kept getName] (hold at $name [format %.2f $hold] to\
+            [format %.2f [get_property $pin slack_min]] ps)"
+          incr count
+          set done 1
+          break
+        }
+      }
+      if {!$done} {
+        break
+      }
+    }
+  }
+  return $count
+}
+# They run only where hold misses, so a level that holds keeps its database as before.
+if {[sta::worst_slack_cmd min] < 0} {
+  puts "ECO [hold_swaps 5 $setup_margin] threshold swaps for hold"
+  report_corners "after hold swaps"
+}
+
 # GENERAL REPAIR
 # Needed when setup or hold still misses, when the swaps broke a hold path that held before, or for port buffers
 # that must grow. Everything it changes is routed again below.
