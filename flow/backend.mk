@@ -19,13 +19,15 @@ route-$(1): cts-$(1)
 	  flow/tcl/markers.tcl -- \
 	  $$(call BACKEND_RUN_$(1),8_cts.odb,9_route.odb) flow/tcl/route.tcl
 
-# Timing repair on the routed database with extracted parasitics
+# Timing repair on the routed database with extracted parasitics. ECO_ROUTE_LEVEL_REVISION = full routes every
+# signal net again after the repair (flow/tcl/eco.tcl, DETAILED ROUTE).
 eco-$(1): route-$(1)
 	@$(STAGE) build/$(1)/9_route.spef build/$(1)/9_route.odb flow/tcl/extract.tcl -- \
 	  $$(call BACKEND_RUN_$(1),9_route.odb,9_route.spef) flow/tcl/extract.tcl
 	@$(STAGE) build/$(1)/9_eco.odb build/$(1)/9_route.odb build/$(1)/9_route.spef $$(BACKEND_SETTINGS_$(1)) \
-	  flow/tcl/eco.tcl flow/tcl/markers.tcl -- env STAGE_SPEF=build/$(1)/9_route.spef \
-	  $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) flow/tcl/eco.tcl
+	  flow/tcl/eco.tcl flow/tcl/markers.tcl flow/tcl/extract.tcl -- env STAGE_SPEF=build/$(1)/9_route.spef \
+	  ECO_ROUTE=$$(or $$(ECO_ROUTE_$(1)_$$(REVISION)),incremental) $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) \
+	  flow/tcl/eco.tcl
 
 final-$(1): eco-$(1)
 	@$(STAGE) build/$(1)/10_final.odb build/$(1)/9_eco.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
@@ -35,5 +37,9 @@ gds-$(1): final-$(1)
 	@$(STAGE) build/$(1)/10_final.gds build/$(1)/10_final.odb build/$(1)/10_final.def flow/$(1)/settings.tcl flow/tcl/gds.tcl -- \
 	  tclsh flow/tcl/gds.tcl $(1) 10_final
 endef
+
+# The final drop's grouper: its routed database took 9 cells and 18 nets from the ECO, and the router's ECO mode
+# did not converge around them (runs/r42_final_drop_closure.rst, R44).
+ECO_ROUTE_grouper_split := full
 
 $(foreach level,$(LEVELS),$(eval $(call backend,$(level))))

@@ -205,7 +205,8 @@ proc hold_swaps {hold_margin setup_margin} {
         lappend tried [$inst getName]
         set master [$inst getMaster]
         set hold [get_property $pin slack_min]
-        set floor [expr {min($setup_margin, [sta::worst_slack_cmd max])}]
+        # worst_slack_cmd gives seconds, the pins' properties picoseconds.
+        set floor [expr {min($setup_margin * 1e-12, [sta::worst_slack_cmd max])}]
         set kept $master
         foreach twin [slower_twins [$master getName]] {
           $inst swapMaster $twin
@@ -379,10 +380,28 @@ if {$general} {
   global_route -end_incremental -congestion_report_file [file join $logs 9_eco_congestion.rpt]
 
   # DETAILED ROUTE
-  if {[dict size $touched]} {
+  # ECO_ROUTE=full routes every signal net again from the guides. In R44 the final drop's grouper routed only its
+  # changed nets for five iterations and stopped at 929 markers, most of them M1 and M2 spacing at the rails around
+  # two pins that had lost their access points among the kept wires (DRT-1231); a route from the guides gave every
+  # pin its access points in R43.
+  set route_mode incremental
+  if {[info exists ::env(ECO_ROUTE)]} {
+    set route_mode $::env(ECO_ROUTE)
+  }
+  set drc_report [file join $logs 9_eco_drc.rpt]
+  if {$route_mode eq "full"} {
+    set stripped 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
+    }
+    puts "ECO every signal net routed again: $stripped nets lose their wires"
+    detailed_route -output_drc $drc_report -verbose 1
+  } elseif {[dict size $touched]} {
     # The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That net loses its
     # wires as well, and the route starts again.
-    set drc_report [file join $logs 9_eco_drc.rpt]
     set stage_log [file join $logs [file rootname [file tail $::env(STAGE_OUT)]].log]
     for {set attempt 0} {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {incr attempt} {
       set file [open $stage_log]
@@ -403,11 +422,42 @@ if {$general} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+  }
+  if {$route_mode eq "full" || [dict size $touched]} {
     lassign [router_markers $drc_report] markers
     puts "DRC $markers markers after the ECO's detailed route"
     if {$markers > 0} {
       error "the ECO's detailed route left $markers markers"
     }
+  }
+
+  # SECOND ROUND
+  # A full route changes every wire, so the new wires are extracted (in a session of their own, since extraction
+  # drops the router's patches from its session's database) and setup and hold are mended once more by threshold
+  # swaps alone, which keep the wires.
+  if {$route_mode eq "full"} {
+    set routed [file rootname $::env(STAGE_OUT)]_routed.odb
+    write_db $routed
+    exec env LEVEL=$level STAGE_IN=$routed STAGE_OUT=$routed.spef openroad -exit -no_init -threads 8 \
+      flow/tcl/extract.tcl > [file join $logs 9_eco_extract.log] 2>@1
+    foreach corner {slow fast} {
+      read_spef -corner $corner $routed.spef
+    }
+    report_corners "after the full route"
+    puts "ECO [setup_swaps $setup_margin 200] threshold swaps for setup after the full route"
+    if {[sta::worst_slack_cmd min] < 0} {
+      puts "ECO [hold_swaps 5 $setup_margin] threshold swaps for hold after the full route"
+    }
+    report_corners "after the second round"
+    set over 0
+    foreach pin [get_pins -hierarchical -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $port_limit && [cell_pin $pin]} {
+        puts "ECO [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps, over the slew limit"
+        incr over
+      }
+    }
+    puts "ECO $over load pins over the slew limit after the full route"
+    file delete $routed $routed.spef
   }
 } else {
   # Nothing was routed again: every signal net must still have its wires.
