@@ -1,5 +1,5 @@
-R42 and R43: the final drop's grouper closed in the frozen core
-===============================================================
+R42 to R45: the final drop's grouper closed in the frozen core
+==============================================================
 
 These runs build the final drop in ``build/split`` (``make split-route-grouper`` and the later stages), on the
 outline, pins, grid and port budgets of the base revision, as in ``r31_final_drop.rst``.
@@ -137,3 +137,67 @@ to the router. It was stopped, and the ECO now locks every cell that the repair 
 resized cells are legalized (commit 0cb8ea4). The second ECO legalized 119 cells, the largest move 7.5 um, and sent
 238 nets back. Its router stopped once more on the same scan enable pin (DRT-1231) and started again without that
 net's wires, and it stood at 1,447 violations late in its first iteration when this record was written.
+
+R44: hold by threshold swaps, and the router's ECO mode
+-------------------------------------------------------
+
+R44 is the ECO stage again on R43's routed database, with commit 4a9c270: where hold misses after the setup swaps,
+each pin short of 5 ps first takes a slower flavour of a cell on its path (SL to L to R, the launching register
+included) wherever every path through that cell keeps 3 ps of setup. A swap keeps the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (flow extraction, SS setup, FF hold)
+     - setup
+     - hold
+   * - routed (R43)
+     - -34.96 ps
+     - -2.90 ps
+   * - 61 threshold swaps for setup
+     - +3.06 ps
+     - -2.90 ps, 115 pins under 5 ps
+   * - 114 threshold swaps for hold
+     - +3.06 ps
+     - +3.87 ps
+   * - general repair (6 load pins over the 320 ps slew limit)
+     - one buffer resized, 3 slew buffers, 5 hold buffers
+     - 5.0 ps
+   * - legalization with unchanged cells locked
+     - 9 cells, largest move 4.3 um
+     - 18 nets to route again
+
+Most hold swaps took a query queue or issue register from L to R, about 7.5 ps each on a scan link.
+After the swaps OpenSTA's ``worst_slack_cmd`` read -355.1 ps of setup, though ``report_checks`` and the setup slack
+of every input pin and output port, read one by one in a probe on the same database, gave nothing under +3.06 ps;
+the figure is left out of every decision below.
+
+The router's ECO mode did not converge around those 18 nets.
+
+.. code-block:: text
+
+   attempt 1   stopped at 55% of iteration 0: DRT-1231, u_match.entry_far[136]/SE has no access point
+               (net994, scan enable, 70 pins); the net loses its wires and the route starts again
+   attempt 2   iterations 0, 1: 1,258 and 929 violations (26 and 25 min each); DRT-1231 at the start of
+               iteration 2 on u_issue.g_bank[1].u_tokens.g_entry[5].stored[4]/D (push_next[4])
+   attempt 3   iterations 0 to 4: 1,669, 1,339, 1,322, 953, 929; the router stopped there
+
+Neither pin that lost its access points lies within 7.5 um of a cell that the ECO placed or resized, and the kit's
+L, R and SL flavours of each cell differ only in their threshold layers, so the swaps changed no shape.
+Of the 929 markers, 646 are metal spacing on M1 and M2 and 432 name VDD or VSS; they cluster around push_next[4]
+(261 between x = 60 and 80 um, y = 30 and 50 um) and the resized buffer's nets (167).
+A route from the guides gave every pin its access points in R43, with no marker.
+
+R45: the ECO routes in full
+---------------------------
+
+``ECO_ROUTE_grouper_split = full`` (commit 684b7ad) strips every signal net after the ECO's repair and routes the
+block from the guides, then extracts the new wires in a session of their own and mends setup and hold once more
+by threshold swaps alone. Other levels keep the incremental route.
+It was running on R44's repair when this was written.
+
+While R44 ran, the final drop's top was built to its tree stage from the grouper's and banks' tree-stage views
+(``VIEW_STAGE=8_cts``), to see its paths early; those views are replaced by the finished ones before the top's
+real build. Setup at SS after the tree's repair read -26.0 ps against the base's +10.8 ps, on the top's own hit
+port logic (``ray_hit0_valid`` through a ``NAND2x1`` of 126 ps into ``u_hit_ports.bank_hit_valid[0]``), not on the
+grouper's paths.

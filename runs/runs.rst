@@ -423,6 +423,24 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0 after 8 iterations
      - 57,964 cells and 7,798 um2 at synthesis
+   * - R44
+     - ``grouper`` final drop, R43's ECO with threshold swaps for hold
+     - ECO failed: the router's ECO mode stopped at 929 markers after two DRT-1231 restarts
+     - +3.06 (routed, flow extraction, after 61 swaps)
+     - 0
+     - +3.87 (FF, after 114 hold swaps), 5.0 after 5 hold buffers
+     -
+     - 929
+     - 9 cells placed or resized, 18 nets to route again
+   * - R45
+     - ``grouper`` final drop, R44's repair with every signal net routed again
+     - running when recorded
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -440,7 +458,7 @@ Records
 * ``r30_clean_signoff.rst``: the clean ``make signoff`` (R30) and the top's ECO rerun (R37), with wall times and a before-and-after table against R19 and R24.
 * ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, its area by item, and the hold repair that removed the congestion (R31 to R36, R40, R41).
 * ``r39_clean_signoff.rst``: the second clean ``make signoff``, on commit 79c4d5c (R39).
-* ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, and its grouper's route in the frozen core (R42, R43).
+* ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, its grouper's route in the frozen core, and the ECO's hold swaps and full route (R42 to R45).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).
