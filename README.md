@@ -6,9 +6,9 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R30)](runs/palisade_final.png)
 
-The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define, its flow settings and no command of the base revision's flow.
+The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take; at commit 684b7ad the bank rebuilds byte for byte as in R39.
 
-The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation), and its ECO, sign-off and top follow (runs/r42_final_drop_closure.rst).
+The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation). Its ECO mends setup and hold by threshold swaps (R44: +3.06 and +3.87 ps on the routed wires), but the router's ECO mode did not converge around the 18 nets that its slew repair changed, so the grouper's ECO now routes every net again from the guides (R45, running when this was written). Its sign-off and top follow (runs/r42_final_drop_closure.rst).
 
 ## Targets and results
 
@@ -73,12 +73,13 @@ Landed:
 - The final drop's RTL, bench and models in the same checkout (`REVISION=split`, built in `build/split` by `make split-TARGET`), with both revisions' benches, mutants and coverage passing and the base's synthesized grouper unchanged.
 - The final drop's scan links are repaired for hold to 5 ps with the kit's hold buffers (`flow/tcl/hold.tcl`), which took its hold cells from 446 to 233 um2 and its global route from 4,024 overflows to none (R40). The hits' anchors of its leaving groups are registered in the step's cycle (R41).
 - The final drop's split decision compares with one carry-save row and a carry, and the clock pin of its grouper has a buffer beside it (R42, R43). Its grouper then routes with no overflow and no detailed-route violation in the frozen core, at -3.4 ps after repair at global route (runs/r42_final_drop_closure.rst). The ECO gives a hold cell to any pin that hold repair leaves short.
+- Where hold misses, the ECO first takes slower threshold flavours on the short paths while setup keeps its margin, which keeps the wires (R44: 114 swaps took the final drop's grouper from -2.90 to +3.87 ps at FF). A level can have its ECO route every net again from the guides, followed by a second round of swaps on the new wires (`ECO_ROUTE_grouper_split = full` in `flow/backend.mk`).
 - `make signoff` in the base tree also builds and signs off the final drop in its own tree (`signoff-split`), and `make handoff` writes both revisions' views. Neither has yet been run end to end with the final drop in it.
 - At commit 24bb118 the bank rebuilds byte for byte as in R39 and gives SIGNOFF PASS with the same figures.
 
 Open:
 
-- The final drop is not signed off. Its grouper's ECO, GDS and sign-off were running when this was written (R43), and its top, the revision comparison on its real abstracts and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39), whose flow commands for them are unchanged.
+- The final drop is not signed off. Its grouper's ECO with the full route (R45) was running when this was written; its GDS and sign-off, its top, the revision comparison on its real abstracts, the hand-off views and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39); their ECO now takes the branch that it took then (no hold miss, incremental route), as the bank's did at commit 684b7ad.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
