@@ -45,6 +45,11 @@ flow() {
   step early_grouper signoff run signoff/grouper.toml --early build/grouper/7_place.odb --out build/ci/early_grouper
   step early_match_bank signoff run signoff/match_bank.toml --early build/match_bank/7_place.odb --out build/ci/early_match_bank
   step views make views VIEW_STAGE=7_place || return
+  # The port budgets of both revisions from their SDCs and sign-off configurations (the pins need both revisions'
+  # routed abstracts: make compare-revisions), and the comparison failing on each bad input.
+  step compare_budgets python3 scripts/compare_revisions.py --toml signoff/grouper.toml --toml signoff/match_bank.toml \
+    --toml signoff/palisade.toml
+  step compare_revisions_fails make compare-revisions-fails
   step palisade_synth make palisade-synth VIEW_STAGE=7_place || return
   step early_palisade signoff run signoff/palisade.toml --early build/palisade/1_synth.v --out build/ci/early_palisade
 }

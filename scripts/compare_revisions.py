@@ -682,7 +682,7 @@ def compare_groups(report, label, base, split):
 
 
 # SIGN-OFF CONFIGURATIONS
-def read_toml(path, seen=()):
+def read_toml(path, revision, seen=()):
     try:
         with open(path, "rb") as source:
             data = tomllib.load(source)
@@ -690,10 +690,12 @@ def read_toml(path, seen=()):
         raise InputError(f"cannot read {path}: {error.strerror}")
     except tomllib.TOMLDecodeError as error:
         raise InputError(f"cannot read {path}: {error}")
-    for name in listed(data.get("include", [])):
+    # An include's path may name the revision, as the levels' configurations do.
+    variables = dict(data.get("vars", {}), revision=revision)
+    for name in [substitute(name, variables) for name in listed(data.get("include", []))]:
         if name in seen:
             raise InputError(f"{path}: includes {name} twice")
-        other = read_toml(name, seen + (name,))
+        other = read_toml(name, revision, seen + (name,))
         for key, value in other.get("vars", {}).items():
             data.setdefault("vars", {}).setdefault(key, value)
         for section, entries in other.get("timing", {}).items():
@@ -716,7 +718,7 @@ def listed(value):
 
 
 def configuration(path, revision):
-    data = read_toml(path)
+    data = read_toml(path, revision)
     variables = dict(data.get("vars", {}), revision=revision)
     modes = {}
     for mode in data.get("mode", []):
