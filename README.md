@@ -83,4 +83,4 @@ Open:
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
-The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets. Until commit 505c3a9 the comparison could not read the levels' sign-off configurations, whose include names the revision; on the partitions' current abstracts (the final drop's from its tree stage) it now finds the pins, outlines and budgets identical, and the bank's obstructions differ only because its final drop view was written from the tree stage.
+The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets. Before commit a5ab7a3 the comparison could not read the levels' sign-off configurations, whose include names the revision; on the partitions' current abstracts (the final drop's from its tree stage) it now finds the pins, outlines and budgets identical, and the bank's obstructions differ only because its final drop view was written from the tree stage.
