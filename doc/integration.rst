@@ -570,6 +570,10 @@ The delivered databases are these.
 
 These are the base revision's databases from one ``make -j4 signoff`` on a clean checkout of commit 79c4d5c (R39, ``runs/r39_clean_signoff.rst``), whose finished databases are byte for byte those of R30 (partitions) and R37 (top).
 
+``make handoff-base`` was run on these databases at commit 2a273b4 and built every file of the three levels (508 MB with the GDS).
+In the grouper's views, ``ray_q_valid`` at the smallest load leaves 471.5, 388.3 and 342.3 ps after the clock at SS, TT and FF, so each corner's view carries its own clock-to-output.
+The final drop's views (``make handoff-split``) follow once its top is finished.
+
 Run records
 -----------
 
