@@ -200,4 +200,8 @@ While R44 ran, the final drop's top was built to its tree stage from the grouper
 (``VIEW_STAGE=8_cts``), to see its paths early; those views are replaced by the finished ones before the top's
 real build. Setup at SS after the tree's repair read -26.0 ps against the base's +10.8 ps, on the top's own hit
 port logic (``ray_hit0_valid`` through a ``NAND2x1`` of 126 ps into ``u_hit_ports.bank_hit_valid[0]``), not on the
-grouper's paths.
+grouper's paths. The same path holds +36.8 ps on the base's tree-stage database. The difference is the clock: the
+top balances its register tree to the partitions' insertion in their views, and with the tree-stage views the
+registers' mean arrival, from which the ray unit's 500 ps input budget counts, came 82 ps later (490.5 against
+408.6 ps), while the capturing register's own arrival moved 47 ps. The trap is known (a top balanced to tree-stage
+views misses at the final ones), so nothing was changed for it.
