@@ -203,5 +203,5 @@ port logic (``ray_hit0_valid`` through a ``NAND2x1`` of 126 ps into ``u_hit_port
 grouper's paths. The same path holds +36.8 ps on the base's tree-stage database. The difference is the clock: the
 top balances its register tree to the partitions' insertion in their views, and with the tree-stage views the
 registers' mean arrival, from which the ray unit's 500 ps input budget counts, came 82 ps later (490.5 against
-408.6 ps), while the capturing register's own arrival moved 47 ps. A top balanced to tree-stage views misses at
-the final ones, so nothing was changed for it.
+408.6 ps), while the capturing register's own arrival moved 47 ps. The real build balances to the finished views,
+so nothing was changed for this run's miss.
