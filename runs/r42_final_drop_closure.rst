@@ -194,7 +194,9 @@ R45: the ECO routes in full
 ``ECO_ROUTE_grouper_split = full`` (commit 684b7ad) strips every signal net after the ECO's repair and routes the
 block from the guides, then extracts the new wires in a session of their own and mends setup and hold once more
 by threshold swaps alone. Other levels keep the incremental route.
-It was running on R44's repair when this was written.
+It was running on R44's repair when this was written: 63,098 nets lost their wires, and the route stood at 35,965,
+9,365 and 8,066 violations after iterations 0 to 2 (R43's full route: 35,698, 9,153 and 8,671), about 30 min an
+iteration.
 
 While R44 ran, the final drop's top was built to its tree stage from the grouper's and banks' tree-stage views
 (``VIEW_STAGE=8_cts``), to see its paths early; those views are replaced by the finished ones before the top's

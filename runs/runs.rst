@@ -434,7 +434,7 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 9 cells placed or resized, 18 nets to route again
    * - R45
      - ``grouper`` final drop, R44's repair with every signal net routed again
-     - running when recorded
+     - ECO's full route at 35,965, 9,365 and 8,066 violations after iterations 0 to 2, still running when recorded
      -
      -
      -
