@@ -194,9 +194,46 @@ R45: the ECO routes in full
 ``ECO_ROUTE_grouper_split = full`` (commit 684b7ad) strips every signal net after the ECO's repair and routes the
 block from the guides, then extracts the new wires in a session of their own and mends setup and hold once more
 by threshold swaps alone. Other levels keep the incremental route.
-It was running on R44's repair when this was written: 63,098 nets lost their wires, and the route stood at 35,965,
-9,365 and 8,066 violations after iterations 0 to 2 (R43's full route: 35,698, 9,153 and 8,671), about 30 min an
-iteration.
+On R44's repair, 63,098 nets lost their wires, and the route converged in nine iterations (2 h 44 min at 8
+threads, the whole stage 3 h 2 min, peak 22.3 GB):
+
+.. code-block:: text
+
+   iteration          0       1       2      3     4    5    6    7    8
+   R43           35,698   9,153   8,671    417    34    4    4    0
+   R45           35,965   9,365   8,066    396    53    8    2    2    0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (flow extraction, SS setup, FF hold)
+     - setup
+     - hold
+   * - R44's repair, on R43's wires
+     - +3.06 ps
+     - 5.0 ps
+   * - the new wires
+     - -5.83 ps
+     - +4.05 ps
+   * - 12 threshold swaps for setup
+     - +2.13 ps, the worst path with no stage left to swap
+     - +4.05 ps
+   * - finished (``10_final``, the final stage's extraction)
+     - +2.13 ps
+     - +4.05 ps
+
+Six pins stand over the 320 ps slew limit at SS on the new wires: ``u_link.link_word[395]/QN`` (327.0 ps), a scan
+register that drives four gate inputs (``_080329_/B``, ``_081798_/A1``, ``_082415_/A1``, ``_083134_/A1``, 328.4 to
+328.8 ps) and the scan input of ``u_match.entry_payload[836]`` (327.2 ps). On R43's wires its slew had stayed under
+the limit, so R44's repair left it alone. Only a new or larger cell mends it, and the ECO's second round swaps only.
+
+``check-targets`` on the finished database (``scripts/check_targets.tcl``, run by hand in ``build/split``) passes
+clock skew (29.8 ps, limit 40), clock insertion (276.5 ps, limit 300), the SLVT share (19.1%), pin sides and the
+supply checks, and fails utilization: 80.3% of the frozen core (9,111 of 11,349 um2) against the range of 46.5% to
+62.0% in ``flow/targets.tcl``, whose ends are the base's start and its placement density. The final drop places at
+a density of 0.72 and ends 8 points above it, with the tree, the hold cells and repair.
+The layout picture is ``grouper_split_final.png`` (``flow/palisade/picture.py`` on ``10_final.def``, logic cells
+only).
 
 While R44 ran, the final drop's top was built to its tree stage from the grouper's and banks' tree-stage views
 (``VIEW_STAGE=8_cts``), to see its paths early; those views are replaced by the finished ones before the top's

@@ -434,13 +434,13 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 9 cells placed or resized, 18 nets to route again
    * - R45
      - ``grouper`` final drop, R44's repair with every signal net routed again
-     - ECO's full route at 35,965, 9,365 and 8,066 violations after iterations 0 to 2, still running when recorded
+     - GDS; six pins over the slew limit; sign-off running when recorded
+     - -5.83 (new wires, flow extraction), +2.13 (after 12 swaps, finished)
+     - 0
+     - +4.05 (FF, finished)
      -
-     -
-     -
-     -
-     -
-     -
+     - 0 after 9 iterations
+     - 9,111 um2 finished, 80.3% of the frozen core
 
 Records
 -------
@@ -461,6 +461,6 @@ Records
 * ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, its grouper's route in the frozen core, and the ECO's hold swaps and full route (R42 to R45).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
-Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28).
+Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only).
 Worst paths of R11, R12, R13, R16, R24 and R28 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

@@ -8,7 +8,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take; at commit 684b7ad the bank rebuilds byte for byte as in R39.
 
-The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation). Its ECO mends setup and hold by threshold swaps (R44: +3.06 and +3.87 ps on the routed wires), but the router's ECO mode did not converge around the 18 nets that its slew repair changed, so the grouper's ECO now routes every net again from the guides (R45, running when this was written). Its sign-off and top follow (runs/r42_final_drop_closure.rst).
+The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation). Its ECO mends setup and hold by threshold swaps (R44: +3.06 and +3.87 ps on the routed wires), but the router's ECO mode did not converge around the 18 nets that its slew repair changed, so the grouper's ECO now routes every net again from the guides (R45: no violation after nine iterations, setup +2.13 ps and hold +4.05 ps on the flow's extraction after a second round of swaps, clock skew 29.8 ps and insertion 276.5 ps, but six pins 7 to 9 ps over the 320 ps slew limit and 80.3% utilization). Its sign-off and top follow (runs/r42_final_drop_closure.rst).
 
 ## Targets and results
 
@@ -79,7 +79,7 @@ Landed:
 
 Open:
 
-- The final drop is not signed off. Its grouper's ECO with the full route (R45) was running when this was written; its GDS and sign-off, its top, the revision comparison on its real abstracts, the hand-off views and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39); their ECO now takes the branch that it took then (no hold miss, incremental route), as the bank's did at commit 684b7ad.
+- The final drop is not signed off. Its grouper's ECO with the full route (R45) left six pins over the slew limit, around one scan register's net (`u_link.link_word[395]`), which a new or larger cell must mend; its sign-off was running when this was written. Its top, the revision comparison on its real abstracts, the hand-off views and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39); their ECO now takes the branch that it took then (no hold miss, incremental route), as the bank's did at commit 684b7ad.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
