@@ -77,6 +77,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# ROUTE MODE
+# ECO_ROUTE=full routes every signal net again after the repair (DETAILED ROUTE below). Every wire then changes: in
+# R45 six load pins that stood within 1% under the slew limit on the old wires came out 7 to 9 ps over it. A full
+# route therefore takes load pins over 95% of the limit as slow.
+set route_mode incremental
+if {[info exists ::env(ECO_ROUTE)]} {
+  set route_mode $::env(ECO_ROUTE)
+}
+set slow_limit [expr {$route_mode eq "full" ? 0.95 * $port_limit : $port_limit}]
+
 # DRIVER SLEW
 # The extracted wires can also put a load pin inside the block over the limit where the placement estimate kept it
 # under. In R26 a scan flop of the bank drove nine loads at up to 326 ps at SS. The driver of every load pin over
@@ -87,7 +97,7 @@ proc cell_pin {pin} {
   return [expr {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]}]
 }
 foreach pin [get_pins -hierarchical -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= $port_limit || ![cell_pin $pin]} continue
+  if {[get_property $pin slew_max] <= $slow_limit || ![cell_pin $pin]} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
     dict set slow_drivers [get_full_name $driver] $driver
   }
@@ -96,7 +106,7 @@ dict for {name driver} $slow_drivers {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set twin [fastest_twin [[$inst getMaster] getName]]
   if {$twin ne ""} {
-    swap_to $inst $twin "load slew over [format %.0f $port_limit] ps"
+    swap_to $inst $twin "load slew over [format %.0f $slow_limit] ps"
   }
 }
 # A driver that its fastest flavour leaves over the limit grows by one size in the general repair below, since
@@ -104,7 +114,7 @@ dict for {name driver} $slow_drivers {
 set slew_left 0
 set slow_left {}
 foreach pin [get_pins -hierarchical -filter "direction == input"] {
-  if {[get_property $pin slew_max] > $port_limit && [cell_pin $pin]} {
+  if {[get_property $pin slew_max] > $slow_limit && [cell_pin $pin]} {
     incr slew_left
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
       dict set slow_left [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
@@ -261,7 +271,7 @@ if {$general} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  set steps {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f}
+  set steps {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f SDFHx1 SDFHx2 SDFHx2 SDFHx3}
   foreach {bterm inst} $upsize {
     set master [[$inst getMaster] getName]
     set size [lindex [split $master _] 0]
@@ -275,10 +285,12 @@ if {$general} {
     set size [lindex [split $master _] 0]
     if {[dict exists $steps $size]} {
       set stronger [[ord::get_db] findMaster [regsub {^[^_]+} $master [dict get $steps $size]]]
-      swap_to $inst $stronger "load slew still over [format %.0f $port_limit] ps"
+      swap_to $inst $stronger "load slew still over [format %.0f $slow_limit] ps"
     }
   }
-  if {$slew_left} {
+  if {$slew_left && $route_mode eq "full"} {
+    repair_design -slew_margin 5
+  } elseif {$slew_left} {
     repair_design
   }
   if {[sta::worst_slack_cmd max] < 0} {
@@ -384,10 +396,6 @@ if {$general} {
   # changed nets for five iterations and stopped at 929 markers, most of them M1 and M2 spacing at the rails around
   # two pins that had lost their access points among the kept wires (DRT-1231); a route from the guides gave every
   # pin its access points in R43.
-  set route_mode incremental
-  if {[info exists ::env(ECO_ROUTE)]} {
-    set route_mode $::env(ECO_ROUTE)
-  }
   set drc_report [file join $logs 9_eco_drc.rpt]
   if {$route_mode eq "full"} {
     set stripped 0
