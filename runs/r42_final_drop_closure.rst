@@ -232,6 +232,22 @@ clock skew (29.8 ps, limit 40), clock insertion (276.5 ps, limit 300), the SLVT 
 supply checks, and fails utilization: 80.3% of the frozen core (9,111 of 11,349 um2) against the range of 46.5% to
 62.0% in ``flow/targets.tcl``, whose ends are the base's start and its placement density. The final drop places at
 a density of 0.72 and ends 8 points above it, with the tree, the hold cells and repair.
+``signoff run signoff/grouper.toml -D revision=split -j 6 --record`` in ``build/split`` on R45 (commit 684b7ad's
+flow) passed placement, size, structure, grid, design, equiv, crossings, lvs, parasitics, slack, corners, power,
+coverage and ir, with func setup at SS +0.9 ps and hold at FF +4.0 ps (shift +2,491.9 and +4.0 ps), and failed
+electrical on the same six pins (func and shift at SS, worst ``_083134_/A1`` 328.8 ps against 320). Its remaining
+checks were still running when this was written. Its lock check reads N/A, since the tree in ``build/split`` has
+no lock beside it; its limits files are the base tree's own (``signoff`` is a link), which the base's runs compare.
+Commit 3e8721f takes load pins over 95% of the limit as slow when the ECO routes in full, lets a scan register grow
+one size, and gives ``repair_design`` a 5% slew margin there; on R43's wires about 40 pins stood over 304 ps. It
+has not been run yet.
+
+After R45's GDS the final drop's top was started on the finished partition views, and reached its tree stage: setup
+at SS after the tree's repair -23.7 ps (base +10.8 ps), again on the hit port registers against the ray unit's input
+budget. The registers' mean clock arrival, from which the budget counts, is 466.0 ps against the base's 408.6 ps,
+with the partitions' insertion in the views about the same (the tree builder's target latency at the grouper's
+clock pin -170.6 against -173.9 ps). Why the top's register tree comes out later in the final drop is open.
+
 The layout picture is ``grouper_split_final.png`` (``flow/palisade/picture.py`` on ``10_final.def``, logic cells
 only).
 
