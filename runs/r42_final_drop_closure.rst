@@ -235,8 +235,12 @@ a density of 0.72 and ends 8 points above it, with the tree, the hold cells and 
 ``signoff run signoff/grouper.toml -D revision=split -j 6 --record`` in ``build/split`` on R45 (commit 684b7ad's
 flow) passed placement, size, structure, grid, design, equiv, crossings, lvs, parasitics, slack, corners, power,
 coverage and ir, with func setup at SS +0.9 ps and hold at FF +4.0 ps (shift +2,491.9 and +4.0 ps), and failed
-electrical on the same six pins (func and shift at SS, worst ``_083134_/A1`` 328.8 ps against 320). Its remaining
-checks were still running when this was written. Its lock check reads N/A, since the tree in ``build/split`` has
+electrical on the same six pins (func and shift at SS, worst ``_083134_/A1`` 328.8 ps against 320). Its other
+checks (routing, rtl, bench, gatesim, drc, exceptions, clocks, constrained, sdc, mutants, goals) passed as well, so
+the verdict was SIGNOFF FAIL with 25 checks passed and electrical failed. Its figures: cell area 9,053.6 um2, wire
+length 480,546 um, power 18.33 mW (the base's R39: 6,596.7 um2, 354,107 um, 13.07 mW), 36,194 timed endpoints.
+``--record`` wrote them over the base grouper's rows of ``signoff.csv``, which holds one set per level name, so that
+file was left at the base's figures. Its lock check reads N/A, since the tree in ``build/split`` has
 no lock beside it; its limits files are the base tree's own (``signoff`` is a link), which the base's runs compare.
 Commit 3e8721f takes load pins over 95% of the limit as slow when the ECO routes in full, lets a scan register grow
 one size, and gives ``repair_design`` a 5% slew margin there; on R43's wires about 40 pins stood over 304 ps. It

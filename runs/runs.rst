@@ -434,7 +434,7 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 9 cells placed or resized, 18 nets to route again
    * - R45
      - ``grouper`` final drop, R44's repair with every signal net routed again
-     - GDS; sign-off fails electrical (six pins over the slew limit), slack passes
+     - GDS; SIGNOFF FAIL on electrical alone (six pins over the slew limit), 25 checks pass
      - -5.83 (new wires, flow extraction), +2.13 (after 12 swaps, finished), +0.9 (sign-off)
      - 0
      - +4.05 (FF, finished), +4.0 (sign-off)

@@ -79,7 +79,7 @@ Landed:
 
 Open:
 
-- The final drop is not signed off. Its grouper's ECO with the full route (R45) left six pins over the slew limit, around one scan register's net (`u_link.link_word[395]`), which a new or larger cell must mend; sign-off passes its slack (setup +0.9 ps, hold +4.0 ps) and fails electrical on those pins. Commit 3e8721f makes the ECO repair slew with a 5% margin before a full route; it has not been run. The top, built to its tree stage on the finished grouper, misses setup by 23.7 ps there on its hit port registers, whose clock tree came out about 57 ps later than the base's. The top's route and sign-off, the revision comparison on the finished abstracts, the final drop's hand-off views and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39); their ECO now takes the branch that it took then (no hold miss, incremental route), as the bank's did at commit 684b7ad.
+- The final drop is not signed off. Its grouper's ECO with the full route (R45) left six pins over the slew limit, around one scan register's net (`u_link.link_word[395]`), which a new or larger cell must mend; its sign-off passes 25 checks, slack among them (setup +0.9 ps, hold +4.0 ps), and fails electrical on those pins alone (SIGNOFF FAIL). Commit 3e8721f makes the ECO repair slew with a 5% margin before a full route; it has not been run. The top, built to its tree stage on the finished grouper, misses setup by 23.7 ps there on its hit port registers, whose clock tree came out about 57 ps later than the base's. The top's route and sign-off, the revision comparison on the finished abstracts, the final drop's hand-off views and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39); their ECO now takes the branch that it took then (no hold miss, incremental route), as the bank's did at commit 684b7ad.
 - `check-targets` fails utilization on the final drop's grouper: 80.3% of the frozen core (R45) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density; the final drop places at 0.72. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
