@@ -97,6 +97,13 @@ estimate_parasitics -placement
 # An early net's registers get a buffer of their own at their centre. The bounds are 15 ps from the median, and
 # four rounds at most.
 #
+# The rounds end once every register net lies within 30 ps, the width of the bounds, and a head that has moved up
+# whole does not move whole again. On the final drop's placement the first two rounds brought the nets to 479.4 to
+# 509.2 ps, 0.2 ps over the upper bound; the next two moved the same twelve leaf heads up a second level, where
+# each level cost about 60 ps behind long branch wires, and ended at 432.9 to 521.5 ps. The registers that the ray
+# unit's hit ports feed then took their clock 85 ps ahead of the register that the port budgets count from, and
+# setup at their inputs missed by 23.7 ps after the tree.
+#
 # The rounds read global routes. On the R28 placement, nets balanced to 27 ps under M7's estimate spread over 58 ps
 # at global route, and the platform's estimate put the long repeater nets 100 ps late, where global route put them
 # 35 ps late.
@@ -158,7 +165,10 @@ proc buffer_registers {pins} {
 
 lassign [register_nets] nets arrivals target
 set index 0
+set moved {}
 for {set round 0} {$round < 4} {incr round} {
+  set sorted [lsort -real [dict values $arrivals]]
+  if {[lindex $sorted end] - [lindex $sorted 0] <= 30} break
   set heads {}
   set below_heads {}
   set early {}
@@ -182,8 +192,11 @@ for {set round 0} {$round < 4} {incr round} {
     set branch [driver_of [[$head findITerm A] getNet]]
     set upper [[$branch findITerm A] getNet]
     set loads [lmap iterm [[[$head findITerm Y] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    if {[llength $below] == [llength $loads]} {
+    if {[llength $below] == [llength $loads] && [dict exists $moved $head_name]} {
+      puts "CTS round $round: $head_name has moved up once and stays"
+    } elseif {[llength $below] == [llength $loads]} {
       puts "CTS round $round: $head_name moves up from [$branch getName] to [$upper getName]"
+      dict set moved $head_name 1
       [$head findITerm A] disconnect
       [$head findITerm A] connect $upper
     } else {
