@@ -29,9 +29,17 @@ eco-$(1): route-$(1)
 	  ECO_ROUTE=$$(or $$(ECO_ROUTE_$(1)_$$(REVISION)),incremental) $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) \
 	  flow/tcl/eco.tcl
 
+# Port paths, where a level gives the top's share of its port budgets as PORT_SHARE_LEVEL_REVISION (ps): gates on an
+# output port's path that is short of the share take their input from higher up a buffer chain
+# (flow/tcl/ports.tcl). The final stage then starts from 9_ports.odb; other levels go on from 9_eco.odb.
+FINAL_IN_$(1) = $$(if $$(PORT_SHARE_$(1)_$$(REVISION)),9_ports.odb,9_eco.odb)
+
 final-$(1): eco-$(1)
-	@$(STAGE) build/$(1)/10_final.odb build/$(1)/9_eco.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
-	  $$(call BACKEND_RUN_$(1),9_eco.odb,10_final.odb) flow/tcl/finish.tcl
+	$$(if $$(PORT_SHARE_$(1)_$$(REVISION)),@$(STAGE) build/$(1)/9_ports.odb build/$(1)/9_eco.odb \
+	  $$(BACKEND_SETTINGS_$(1)) flow/tcl/ports.tcl flow/tcl/markers.tcl -- \
+	  env PORT_SHARE=$$(PORT_SHARE_$(1)_$$(REVISION)) $$(call BACKEND_RUN_$(1),9_eco.odb,9_ports.odb) flow/tcl/ports.tcl)
+	@$(STAGE) build/$(1)/10_final.odb build/$(1)/$$(FINAL_IN_$(1)) $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
+	  $$(call BACKEND_RUN_$(1),$$(FINAL_IN_$(1)),10_final.odb) flow/tcl/finish.tcl
 
 gds-$(1): final-$(1)
 	@$(STAGE) build/$(1)/10_final.gds build/$(1)/10_final.odb build/$(1)/10_final.def flow/$(1)/settings.tcl flow/tcl/gds.tcl -- \
@@ -41,5 +49,9 @@ endef
 # The final drop's grouper: its routed database took 9 cells and 18 nets from the ECO, and the router's ECO mode
 # did not converge around them (runs/r42_final_drop_closure.rst, R44).
 ECO_ROUTE_grouper_split := full
+
+# The final drop's grouper met dr_ready by 2.1 ps in R45, and the top's port buffer alone took 35.7 ps of its 35 ps
+# share (runs/r46_final_drop_top.rst). The base's levels keep their ports' paths as closed.
+PORT_SHARE_grouper_split := 35
 
 $(foreach level,$(LEVELS),$(eval $(call backend,$(level))))
