@@ -1,0 +1,128 @@
+R46: the final drop's grouper with slew margin and port paths, and its top
+==========================================================================
+
+These runs continue ``r42_final_drop_closure.rst`` in ``build/split``. Times are wall-clock at 8 threads.
+
+The top's register tree on the final drop
+-----------------------------------------
+
+R45's top at the tree stage (on R45's finished grouper views) missed setup by 23.7 ps at SS on its hit port
+registers against the ray unit's 500 ps input budget, which counts from the register whose clock arrival lies
+nearest the top registers' mean. The tree stage's log (``4_cts.log``) gives the cause: the top's register tree
+balances its register nets on global routes in up to four rounds (``flow/palisade/cts.tcl``, REGISTER NETS), and
+on the final drop's placement the rounds did not converge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - register nets after it (global route, SS)
+     - what moved
+   * - before
+     - 446.4 to 541.4 ps
+     -
+   * - 0
+     - 474.1 to 527.4 ps
+     - eleven leaf heads up one level (onto ``clknet_2_1_0``), 35 early nets get a buffer
+   * - 1
+     - 479.4 to 509.2 ps
+     - one more leaf head up, four early nets get a buffer
+   * - 2
+     - 418.8 to 534.3 ps
+     - five of the same heads up a second level (onto ``clknet_1_0_0``)
+   * - 3
+     - 432.9 to 521.5 ps
+     - seven more of them up a second level, five heads below ``clkbuf_3_2_0`` up one
+
+After round 1 every net but one lay inside the ±15 ps bounds around the first round's median, the last 0.2 ps over.
+The next rounds moved the same heads again, and one level there cost about 60 ps (61.2 and 61.4 ps at
+``clkbuf_2_1_0`` and ``clkbuf_3_2_0`` in the tree stage's path report). The top's registers ended between 349.3 and 433.1 ps after the
+repair (base 366.0 to 389.8 ps), and the hit port registers, near the early end, took their clock 85 ps ahead of
+the register that the budget counts from.
+
+Commit b09f85d ends the rounds once every register net lies within 30 ps, the width of the bounds, and keeps a
+head that has moved up whole from moving whole again. Run on the same placement (``3_2_place.odb`` of R45's top,
+4 threads, in a folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, final drop
+     - R45 (before b09f85d)
+     - b09f85d
+   * - register nets after the rounds
+     - 432.9 to 521.5 ps
+     - 479.4 to 509.2 ps (two rounds)
+   * - top registers after repair
+     - 349.3 to 433.1 ps
+     - 393.5 to 422.3 ps
+   * - hit port registers, worst setup at SS (placement estimate, flow uncertainty)
+     - -23.6 ps
+     - +4.9 ps
+   * - worst setup at SS after repair
+     - -23.7 ps (hit ports)
+     - -21.8 ps (``dr_ready``)
+
+The base's tree stage, run with b09f85d on its own placement, makes the same moves, ends at the same arrivals and
+gives the same slack as R39's.
+
+The partitions' clock insertion in their views still differs: the final drop's grouper has 231.8 ps inside (base
+201.0 ps), so the top puts two buffers ahead of its register tree instead of one, and its registers' mean arrival
+comes about 45 ps later. The port budgets count from that mean, so this moves no port path.
+
+The grouper's ``dr_ready``
+--------------------------
+
+With the tree converged, the worst path at the top's tree stage is ``dr_ready``, from the grouper's pin through the
+top's port buffer (``BUFx6f``, 35.7 ps) to the port. The top's budget there is 365 ps and the grouper's 400 ps, so
+the top has 35 ps for its buffer and wires. The grouper's own path read (R45's finished database, flow extraction,
+SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - base (R39)
+     - final drop (R45)
+   * - ``dr_ready`` arrival from the clock port
+     - 593.6 ps
+     - 742.3 ps
+   * - slack against the grouper's 400 ps budget
+     - +159.7 ps
+     - +2.1 ps
+
+Both revisions' ``dr_ready`` is ``ready_reg & rst_n``, the retimed reset, from one ``NOR2`` of the inverted
+signals. In the final drop that gate took the reset from the fifth stage of its buffer tree: a ``BUFx2`` with ten
+loads (197.7 ps of slew) and then a ``BUFx3`` with ten loads 40 um off the path, 190 ps between them, and its port
+buffer stands 80 um from the pin. The grouper's view gives the top a falling clock-to-output of 640.6 ps at the
+smallest load (base 466.7 ps).
+
+Commit cccdccb adds a stage after the ECO for a level that names the top's share of its budgets
+(``PORT_SHARE_grouper_split = 35`` in ``flow/backend.mk``; ``flow/tcl/ports.tcl``): where an output port's slack
+is under the share, each gate on its worst path that takes its input from a chain of buffers takes it from the
+chain's net that gives the port the most slack, while every other load of that net keeps its setup slack (or 3 ps)
+and the port its hold slack (or 5 ps). Only the changed nets are routed again. On R45's ECO database, with the
+placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - before
+     - after
+     - the gate's input
+   * - ``dr_ready``
+     - +9.58 ps
+     - +254.45 ps
+     - ``_104443_/A`` from the reset chain's second net (``BUFx12f``); the register's own net was refused, since
+       another load lost slack
+   * - ``ray_q_valid``
+     - +17.06 ps
+     - +179.02 ps
+     - ``_104352_/B`` from the register's own net
+   * - ``ray_q_data[0]``, ``[1]``, ``[5]``, ``[6]``, ``[8]``, ``[9]``
+     - +1.76 to +31.37 ps
+     - unchanged
+     - no buffer chain on their paths
+
+The base's levels do not run the stage; their final stages' commands are unchanged.
