@@ -20,26 +20,21 @@ route-$(1): cts-$(1)
 	  $$(call BACKEND_RUN_$(1),8_cts.odb,9_route.odb) flow/tcl/route.tcl
 
 # Timing repair on the routed database with extracted parasitics. ECO_ROUTE_LEVEL_REVISION = full routes every
-# signal net again after the repair (flow/tcl/eco.tcl, DETAILED ROUTE).
+# signal net again after the repair (flow/tcl/eco.tcl, DETAILED ROUTE). Where it does, PORT_SHARE_LEVEL_REVISION
+# (ps) gives the top's share of the level's port budgets, and gates on output port paths short of it take their
+# input from higher up a buffer chain (flow/tcl/port_paths.tcl).
 eco-$(1): route-$(1)
 	@$(STAGE) build/$(1)/9_route.spef build/$(1)/9_route.odb flow/tcl/extract.tcl -- \
 	  $$(call BACKEND_RUN_$(1),9_route.odb,9_route.spef) flow/tcl/extract.tcl
 	@$(STAGE) build/$(1)/9_eco.odb build/$(1)/9_route.odb build/$(1)/9_route.spef $$(BACKEND_SETTINGS_$(1)) \
-	  flow/tcl/eco.tcl flow/tcl/markers.tcl flow/tcl/extract.tcl -- env STAGE_SPEF=build/$(1)/9_route.spef \
-	  ECO_ROUTE=$$(or $$(ECO_ROUTE_$(1)_$$(REVISION)),incremental) $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) \
-	  flow/tcl/eco.tcl
-
-# Port paths, where a level gives the top's share of its port budgets as PORT_SHARE_LEVEL_REVISION (ps): gates on an
-# output port's path that is short of the share take their input from higher up a buffer chain
-# (flow/tcl/ports.tcl). The final stage then starts from 9_ports.odb; other levels go on from 9_eco.odb.
-FINAL_IN_$(1) = $$(if $$(PORT_SHARE_$(1)_$$(REVISION)),9_ports.odb,9_eco.odb)
+	  flow/tcl/eco.tcl flow/tcl/markers.tcl flow/tcl/extract.tcl flow/tcl/port_paths.tcl -- \
+	  env STAGE_SPEF=build/$(1)/9_route.spef ECO_ROUTE=$$(or $$(ECO_ROUTE_$(1)_$$(REVISION)),incremental) \
+	  $$(if $$(PORT_SHARE_$(1)_$$(REVISION)),PORT_SHARE=$$(PORT_SHARE_$(1)_$$(REVISION))) \
+	  $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) flow/tcl/eco.tcl
 
 final-$(1): eco-$(1)
-	$$(if $$(PORT_SHARE_$(1)_$$(REVISION)),@$(STAGE) build/$(1)/9_ports.odb build/$(1)/9_eco.odb \
-	  $$(BACKEND_SETTINGS_$(1)) flow/tcl/ports.tcl flow/tcl/markers.tcl -- \
-	  env PORT_SHARE=$$(PORT_SHARE_$(1)_$$(REVISION)) $$(call BACKEND_RUN_$(1),9_eco.odb,9_ports.odb) flow/tcl/ports.tcl)
-	@$(STAGE) build/$(1)/10_final.odb build/$(1)/$$(FINAL_IN_$(1)) $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
-	  $$(call BACKEND_RUN_$(1),$$(FINAL_IN_$(1)),10_final.odb) flow/tcl/finish.tcl
+	@$(STAGE) build/$(1)/10_final.odb build/$(1)/9_eco.odb $$(BACKEND_SETTINGS_$(1)) flow/tcl/finish.tcl -- \
+	  $$(call BACKEND_RUN_$(1),9_eco.odb,10_final.odb) flow/tcl/finish.tcl
 
 gds-$(1): final-$(1)
 	@$(STAGE) build/$(1)/10_final.gds build/$(1)/10_final.odb build/$(1)/10_final.def flow/$(1)/settings.tcl flow/tcl/gds.tcl -- \

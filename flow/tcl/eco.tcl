@@ -250,9 +250,14 @@ if {[sta::worst_slack_cmd min] < 0} {
 
 # GENERAL REPAIR
 # Needed when setup or hold still misses, when the swaps broke a hold path that held before, or for port buffers
-# that must grow. Everything it changes is routed again below.
+# that must grow, and where a full route takes the port paths (below). Everything it changes is routed again below.
+set port_share ""
+if {[info exists ::env(PORT_SHARE)] && $route_mode eq "full"} {
+  set port_share $::env(PORT_SHARE)
+}
 set general [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength $upsize]
-  || $slew_left || ([sta::worst_slack_cmd min] < 5 && [sta::worst_slack_cmd min] < $hold_before)}]
+  || $slew_left || ([sta::worst_slack_cmd min] < 5 && [sta::worst_slack_cmd min] < $hold_before)
+  || $port_share ne ""}]
 
 # ROUTER MARKERS
 # A signal net in a marker that the route stage's last iteration left is routed again as well.
@@ -339,6 +344,17 @@ if {$general} {
   }
   puts "ECO $added hold cells in front of pins that repair left short"
 
+  # PORT PATHS
+  # Last of the repairs, since it judges on the placement estimate (flow/tcl/port_paths.tcl). The session then
+  # goes back to the global route's estimate, which the repairs above read, and the second round reads the new
+  # wires' extraction.
+  set port_nets {}
+  if {$port_share ne ""} {
+    source flow/tcl/port_paths.tcl
+    set port_nets [port_paths $port_share]
+    estimate_parasitics -global_routing
+  }
+
   # Cells that the repair left as they were are locked while the new and resized ones are legalized, so that the
   # router gets back only their nets. In R43 the free legalization moved enough neighbours to send 1,409 nets back,
   # and the router's first pass over them left 11,623 violations.
@@ -382,7 +398,7 @@ if {$general} {
       dict set touched [$net getName] $net
     }
   }
-  set touched [dict merge $touched $marked]
+  set touched [dict merge $touched $marked $port_nets]
   puts "ECO [dict size $touched] nets to route again"
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
