@@ -130,15 +130,19 @@ signoff: signoff-palisade project-checks $(SIGNOFF_SPLIT_$(REVISION))
 
 # FINAL DROP
 # The final drop builds under build/split, in a tree whose entries link to this checkout's and whose build folder is
-# its own, so that every script's paths serve both revisions unchanged. Its banks link to the base's, since their RTL
-# and flow are the same in both revisions: make split-signoff signs off its grouper and top, after the base's banks.
+# its own, so that every script's paths serve both revisions unchanged. Its runs folder is runs/split, which holds
+# the final drop's own sign-off figures (signoff.csv), since sign-off keeps one set of figures for each level name.
+# Its banks link to the base's, since their RTL and flow are the same in both revisions: make split-signoff signs
+# off its grouper and top, after the base's banks.
 SPLIT_TREE := build/split
-SPLIT_ENTRIES := Makefile designs doc flow model rtl runs scripts signoff tb tests
+SPLIT_ENTRIES := Makefile designs doc flow model rtl scripts signoff tb tests
 
 .PHONY: split-tree
 split-tree:
 	@mkdir -p $(SPLIT_TREE)/build/signoff
 	@$(foreach entry,$(SPLIT_ENTRIES),ln -sfn $(CURDIR)/$(entry) $(SPLIT_TREE)/$(entry) &&) true
+	@mkdir -p $(CURDIR)/runs/split
+	@ln -sfn $(CURDIR)/runs/split $(SPLIT_TREE)/runs
 	@ln -sfn $(CURDIR)/build/match_bank $(SPLIT_TREE)/build/match_bank
 	@ln -sfn $(CURDIR)/build/signoff/match_bank $(SPLIT_TREE)/build/signoff/match_bank
 

@@ -97,8 +97,8 @@ loads (197.7 ps of slew) and then a ``BUFx3`` with ten loads 40 um off the path,
 buffer stands 80 um from the pin. The grouper's view gives the top a falling clock-to-output of 640.6 ps at the
 smallest load (base 466.7 ps).
 
-Commit cccdccb adds a stage after the ECO for a level that names the top's share of its budgets
-(``PORT_SHARE_grouper_split = 35`` in ``flow/backend.mk``; ``flow/tcl/ports.tcl``): where an output port's slack
+Commit cccdccb added a stage after the ECO for a level that names the top's share of its budgets
+(``PORT_SHARE_grouper_split = 35`` in ``flow/backend.mk``): where an output port's slack
 is under the share, each gate on its worst path that takes its input from a chain of buffers takes it from the
 chain's net that gives the port the most slack, while every other load of that net keeps its setup slack (or 3 ps)
 and the port its hold slack (or 5 ps). Only the changed nets are routed again. On R45's ECO database, with the
@@ -125,4 +125,59 @@ placement estimate:
      - unchanged
      - no buffer chain on their paths
 
-The base's levels do not run the stage; their final stages' commands are unchanged.
+The base's levels do not run the step.
+
+Run as that stage on R46's ECO database, the choices were the same, but the router's ECO mode, given the four
+changed nets, ended its first iteration with 584 markers (201 each of M1 and M2 spacing) and its second with 403,
+and then stopped on DRT-1231 at ``u_issue.g_bank[1].u_tokens.g_entry[5].stored[4]/D``, a pin of an untouched net
+that had stopped R44's ECO route too. The stage, 45 minutes in, was stopped. Commit d8857b4 moves the step into the
+ECO itself (``flow/tcl/port_paths.tcl``), last of the repairs inside its incremental global route and only where
+the ECO routes every net again from the guides, as the final drop's grouper does. Run on R43's routed grouper in
+a test session, it moved the same two inputs (``dr_ready`` from +3.56 ps on the extracted wires to +225.5 ps on
+the placement estimate) and the incremental global route ended without error.
+
+R46: the grouper's ECO with a slew margin
+-----------------------------------------
+
+``make split-gds-grouper`` at commit b09f85d reran the grouper's ECO from R43's routed database (2 h 41 min), with
+commit 3e8721f's slew margin before the full route: load pins over 95% of the 320 ps limit count as slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (flow extraction)
+     - R45
+     - R46
+   * - slow load pins' drivers to their fastest flavour
+     - 
+     - 16 (two logic gates, ten scan registers of ``u_link.link_word``, two inverters, two buffers)
+   * - drivers grown one size
+     - 1
+     - 3 (two ``BUFx2`` to ``BUFx4f``, ``u_link.link_word[396]`` from ``SDFHx1`` to ``SDFHx2``)
+   * - ``repair_design`` (5% slew margin in R46)
+     - 3 slew buffers
+     - 6 slew buffers
+   * - hold buffers from ``repair_timing``
+     - 5
+     - 5
+   * - threshold swaps, setup and hold, before the route
+     - 61 and 114
+     - 60 and 114
+   * - nets of changed cells
+     - 18
+     - 31
+   * - detailed route from the guides, markers per iteration
+     - 35,965 / 9,365 / 8,066 / 396 / 53 / 8 / 2 / 2 / 0
+     - 35,482 / 9,414 / 8,348 / 393 / 14 / 4 / 4 / 0 (2 h 24 min)
+   * - setup at SS on the new wires, then after the second round's swaps
+     - -5.83 ps, +2.13 ps (12 swaps)
+     - -3.67 ps, +3.05 ps (9 swaps)
+   * - hold at FF
+     - +4.05 ps
+     - +3.96 ps
+   * - load pins over the slew limit on the new wires
+     - 6
+     - 0
+
+The finished database (``10_final``, the finish stage's own extraction) gives +3.05 ps of setup at SS and
++3.96 ps of hold at FF.
