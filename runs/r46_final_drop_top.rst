@@ -181,3 +181,30 @@ commit 3e8721f's slew margin before the full route: load pins over 95% of the 32
 
 The finished database (``10_final``, the finish stage's own extraction) gives +3.05 ps of setup at SS and
 +3.96 ps of hold at FF.
+
+``signoff run signoff/grouper.toml -D revision=split -j 6 --out build/signoff/grouper_r46_eco`` in
+``build/split`` on that database (before the port paths) passed 26 checks, electrical among them, with func setup
+at SS +2.8 ps and hold at FF +4.1 ps (shift +2,493.8 and +4.1 ps), IR drop 0.37%, cell area 9,053.9 um2, wire
+length 480,546 um and power 18.32 mW. It failed record alone: ``runs/signoff.csv`` holds one set of figures for
+each level name, the base grouper's, and three of the final drop's bench figures are not in it. Commit 6910c48
+gives the final drop's tree its own ``runs/split/signoff.csv``, which its next sign-off with ``--record`` writes.
+So the final drop's grouper of R46 misses sign-off only on that file, and at the top on ``dr_ready``, for which the
+ECO was started again with the port paths (R46c, below).
+
+R46c: the ECO with the port paths
+---------------------------------
+
+``make split-gds-grouper`` at commit 6910c48, from R43's routed database as before, with the port paths step of
+commit d8857b4 ahead of the full route. A first start at commit d8857b4 was stopped by mistake 17 minutes in,
+together with the script that was to start its sign-off; the stage started again at 06:09.
+
+Noticed
+-------
+
+The grouper's Liberty view (``flow/views/timing_model.tcl``, one corner a session) gives ``dr_ready`` on R45's
+database a falling clock-to-output of 659.3 ps at 11.52 fF and declares 17.5 fF of pin capacitance, where
+``report_checks`` in the same session, on the same parasitics, gives 727.3 ps at the SDC's 10 fF port load: the
+view lumps the 80 um wire from the port buffer to the pin into the pin's capacitance and loses its resistance
+(42.4 ps at SS on the extracted wires). Sign-off at the top reads the views, so a view can read better than the
+layout where a port buffer stands far from its pin; the project's flat timing (``make flat-timing``) reads the
+netlists and parasitics and would show it. Nothing was changed for it.

@@ -442,6 +442,17 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0 after 9 iterations
      - 9,111 um2 finished, 80.3% of the frozen core
 
+   * - R46
+     - ``grouper`` final drop, R45 with the slew margin before the full route; the top's tree stage with commit b09f85d
+     - GDS; sign-off passes 26 checks, electrical among them, and fails record (the base's figures); ``dr_ready``
+       +2.1 ps against the top's 35 ps share
+     - -3.67 (new wires, flow extraction), +3.05 (after 9 swaps, finished), +2.8 (sign-off)
+     - 0
+     - +3.96 (FF, finished), +4.1 (sign-off)
+     -
+     - 0 after 8 iterations
+     - 9,053.9 um2 of cells (sign-off)
+
 Records
 -------
 
@@ -459,6 +470,7 @@ Records
 * ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, its area by item, and the hold repair that removed the congestion (R31 to R36, R40, R41).
 * ``r39_clean_signoff.rst``: the second clean ``make signoff``, on commit 79c4d5c (R39).
 * ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, its grouper's route in the frozen core, and the ECO's hold swaps and full route (R42 to R45).
+* ``r46_final_drop_top.rst``: the top's register-net rounds on the final drop, the grouper's ``dr_ready`` on its reset chain and the port paths step, and the grouper's ECO with a slew margin and its sign-off (R46).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only).

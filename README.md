@@ -8,7 +8,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take; at commit 684b7ad the bank rebuilds byte for byte as in R39.
 
-The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation). Its ECO mends setup and hold by threshold swaps (R44: +3.06 and +3.87 ps on the routed wires), but the router's ECO mode did not converge around the 18 nets that its slew repair changed, so the grouper's ECO now routes every net again from the guides (R45: no violation after nine iterations, setup +2.13 ps and hold +4.05 ps on the flow's extraction after a second round of swaps, clock skew 29.8 ps and insertion 276.5 ps, but six pins 7 to 9 ps over the 320 ps slew limit and 80.3% utilization). Its sign-off and top follow (runs/r42_final_drop_closure.rst).
+The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation). Its ECO mends setup and hold by threshold swaps and routes every net again from the guides (R45), and with a 5% slew margin before that route (R46) its sign-off passes 26 checks, electrical among them (setup +2.8 ps, hold +4.1 ps), and fails only the record check against the base grouper's figures, which commit 6910c48 separates. Its `dr_ready` path met the grouper's budget by 2.1 ps only, where the top needs 35 ps for its port buffer; the ECO now moves that path's reset input up the reset's buffer chain (commit d8857b4), and that ECO was running when this was written (R46c). The top's register tree now converges on the final drop's placement (commit b09f85d). Details in runs/r42_final_drop_closure.rst and runs/r46_final_drop_top.rst.
 
 ## Targets and results
 
@@ -76,12 +76,16 @@ Landed:
 - Where hold misses, the ECO first takes slower threshold flavours on the short paths while setup keeps its margin, which keeps the wires (R44: 114 swaps took the final drop's grouper from -2.90 to +3.87 ps at FF). A level can have its ECO route every net again from the guides, followed by a second round of swaps on the new wires (`ECO_ROUTE_grouper_split = full` in `flow/backend.mk`).
 - `make signoff` in the base tree also builds and signs off the final drop in its own tree (`signoff-split`), and `make handoff` writes both revisions' views. Neither has yet been run end to end with the final drop in it.
 - At commit 24bb118 the bank rebuilds byte for byte as in R39 and gives SIGNOFF PASS with the same figures.
+- The final drop's grouper ECO with a 5% slew margin before its full route (R46): no pin over the slew limit, and sign-off passes every check but record (runs/r46_final_drop_top.rst). The final drop's tree keeps its sign-off figures in `runs/split/signoff.csv`.
+- The top's register-net rounds stop once the nets lie within 30 ps and move a head up whole only once (commit b09f85d): on the final drop's placement the hit ports went from -23.6 to +4.9 ps at the tree stage, and the base's tree stage is unchanged.
+- Port paths (commit d8857b4): where the ECO routes in full and a level names the top's share of its port budgets, gates on output port paths short of that share take their input from higher up a buffer chain (`flow/tcl/port_paths.tcl`); on the final drop's grouper, `dr_ready` and `ray_q_valid` gain about 160 to 245 ps on the placement estimate.
 
 Open:
 
-- The final drop is not signed off. Its grouper's ECO with the full route (R45) left six pins over the slew limit, around one scan register's net (`u_link.link_word[395]`), which a new or larger cell must mend; its sign-off passes 25 checks, slack among them (setup +0.9 ps, hold +4.0 ps), and fails electrical on those pins alone (SIGNOFF FAIL). Commit 3e8721f makes the ECO repair slew with a 5% margin before a full route; it has not been run. The top, built to its tree stage on the finished grouper, misses setup by 23.7 ps there on its hit port registers, whose clock tree came out about 57 ps later than the base's. The top's route and sign-off, the revision comparison on the finished abstracts, the final drop's hand-off views and release 1.0 follow. The base revision's grouper and top have not been rebuilt since commit 79c4d5c (R39); their ECO now takes the branch that it took then (no hold miss, incremental route), as the bank's did at commit 684b7ad.
+- The final drop is not signed off. Its grouper's ECO with the port paths (R46c) was still running when this was written; its sign-off with `--record` (which writes `runs/split/signoff.csv`), its layout picture, the top's build and sign-off on its finished views, the project checks in build/split, the revision comparison on the finished abstracts, `make handoff-split` and release 1.0 follow. The base revision's grouper and top must be rebuilt at the newest commit before the release: the base grouper's route stage was started by mistake at commit b09f85d and stopped within a minute, which cleared its stored hash, its ECO now takes the branch it took in R39, and the top's tree stage made R39's choices again at commit b09f85d. A clean `make signoff` of both revisions has not been timed; the base alone took 5 h 14 min (R39) and the final drop's grouper ECO alone about 2 h 40 min.
 - `check-targets` fails utilization on the final drop's grouper: 80.3% of the frozen core (R45) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density; the final drop places at 0.72. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
+- A partition's Liberty view lumps the wire from an output's driver to its pin into the pin's capacitance: for `dr_ready` on R45's grouper the view gives a falling clock-to-output of 659.3 ps at 11.52 fF, where the same session's timing report gives 727.3 ps at the 10 fF port load (runs/r46_final_drop_top.rst). Sign-off at the top reads the views; the project's flat timing reads the netlists and parasitics.
 - The top's scan shift simulation took 4,692 s in R39 against its 5,400 s limit. The grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst).
 
 The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets. Before commit a5ab7a3 the comparison could not read the levels' sign-off configurations, whose include names the revision; on the partitions' current abstracts (the final drop's from its tree stage) it now finds the pins, outlines and budgets identical, and the bank's obstructions differ only because its final drop view was written from the tree stage.
