@@ -30,6 +30,7 @@ eco-$(1): route-$(1)
 	  flow/tcl/eco.tcl flow/tcl/markers.tcl flow/tcl/extract.tcl flow/tcl/port_paths.tcl -- \
 	  env STAGE_SPEF=build/$(1)/9_route.spef ECO_ROUTE=$$(or $$(ECO_ROUTE_$(1)_$$(REVISION)),incremental) \
 	  $$(if $$(PORT_SHARE_$(1)_$$(REVISION)),PORT_SHARE=$$(PORT_SHARE_$(1)_$$(REVISION))) \
+	  $$(if $$(ECO_ROUTE_THREADS_$(1)_$$(REVISION)),ECO_ROUTE_THREADS=$$(ECO_ROUTE_THREADS_$(1)_$$(REVISION))) \
 	  $$(call BACKEND_RUN_$(1),9_route.odb,9_eco.odb) flow/tcl/eco.tcl
 
 final-$(1): eco-$(1)
@@ -44,6 +45,7 @@ endef
 # The final drop's grouper: its routed database took 9 cells and 18 nets from the ECO, and the router's ECO mode
 # did not converge around them (runs/r42_final_drop_closure.rst, R44).
 ECO_ROUTE_grouper_split := full
+ECO_ROUTE_THREADS_grouper_split := 14
 
 # The final drop's grouper met dr_ready by 2.1 ps in R45, and the top's port buffer alone took 35.7 ps of its 35 ps
 # share (runs/r46_final_drop_top.rst). The base's levels keep their ports' paths as closed.

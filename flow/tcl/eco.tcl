@@ -345,14 +345,13 @@ if {$general} {
   puts "ECO $added hold cells in front of pins that repair left short"
 
   # PORT PATHS
-  # Last of the repairs, since it judges on the placement estimate (flow/tcl/port_paths.tcl). The session then
-  # goes back to the global route's estimate, which the repairs above read, and the second round reads the new
-  # wires' extraction.
+  # Last of the repairs, since it judges on the placement estimate (flow/tcl/port_paths.tcl), which then stays in
+  # force: nothing before the full route reads timing, and the second round reads the new wires' extraction. (The
+  # global route's estimate cannot be restored inside the incremental global route: EST-0005 in R46c's first run.)
   set port_nets {}
   if {$port_share ne ""} {
     source flow/tcl/port_paths.tcl
     set port_nets [port_paths $port_share]
-    estimate_parasitics -global_routing
   }
 
   # Cells that the repair left as they were are locked while the new and resized ones are legalized, so that the
@@ -422,6 +421,11 @@ if {$general} {
       }
     }
     puts "ECO every signal net routed again: $stripped nets lose their wires"
+    # The full route is the stage's one long step, about 2.5 hours at 8 threads on the final drop's grouper, and
+    # nothing else runs beside it: ECO_ROUTE_THREADS, where a level gives it, sets its threads.
+    if {[info exists ::env(ECO_ROUTE_THREADS)]} {
+      set_thread_count $::env(ECO_ROUTE_THREADS)
+    }
     detailed_route -output_drc $drc_report -verbose 1
   } elseif {[dict size $touched]} {
     # The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That net loses its
