@@ -504,7 +504,7 @@ The base revision ties ``ray_q_data[165:146]`` to zero inside the grouper, and i
 Its views therefore carry no timing arc on these bits.
 The final drop drives bits 155:146 and keeps the same 500 ps budget for them.
 The final drop's views will come from its routed grouper and top, which are not finished (*Runs*, R46).
-From commit d8857b4 the final drop's ECO has the grouper's ``dr_ready`` and ``ray_q_valid`` take the retimed reset from near the root of its buffer tree, so that their paths leave the top its share of their budgets; the first grouper built so (R46c) was not finished when this was written (*Runs*, R46).
+From commit d8857b4 the final drop's ECO has the grouper's ``dr_ready`` and ``ray_q_valid`` take the retimed reset from near the root of its buffer tree, so that their paths leave the top its share of their budgets; the first grouper built so (R46d) was not finished when this was written (*Runs*, R46).
 
 Hand-off views
 --------------

@@ -208,3 +208,9 @@ view lumps the 80 um wire from the port buffer to the pin into the pin's capacit
 (42.4 ps at SS on the extracted wires). Sign-off at the top reads the views, so a view can read better than the
 layout where a port buffer stands far from its pin; the project's flat timing (``make flat-timing``) reads the
 netlists and parasitics and would show it. Nothing was changed for it.
+
+It stopped 12 minutes in, right after the port paths had moved the same two inputs: the ECO then asked for the
+global route's estimate inside the incremental global route, which OpenROAD refuses (EST-0005). Commit 7511bb0
+leaves the placement estimate in force there, since nothing reads timing between the port paths and the second
+round, and runs the full route at 14 threads (``ECO_ROUTE_THREADS_grouper_split``), since it is the stage's one
+long step and nothing runs beside it. The ECO started again at 07:01 (R46d).

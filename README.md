@@ -8,7 +8,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take; at commit 684b7ad the bank rebuilds byte for byte as in R39.
 
-The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation). Its ECO mends setup and hold by threshold swaps and routes every net again from the guides (R45), and with a 5% slew margin before that route (R46) its sign-off passes 26 checks, electrical among them (setup +2.8 ps, hold +4.1 ps), and fails only the record check against the base grouper's figures, which commit 6910c48 separates. Its `dr_ready` path met the grouper's budget by 2.1 ps only, where the top needs 35 ps for its port buffer; the ECO now moves that path's reset input up the reset's buffer chain (commit d8857b4), and that ECO was running when this was written (R46c). The top's register tree now converges on the final drop's placement (commit b09f85d). Details in runs/r42_final_drop_closure.rst and runs/r46_final_drop_top.rst.
+The final drop (depth-split refinement) passes its bench, mutants and coverage but is not signed off yet. Its grouper is rebuilt in the base's frozen core (R43: the split decision's compare as one carry-save row, a clock buffer beside the clock pin, global route with no overflow and setup -3.4 ps after repair, detailed route with no violation). Its ECO mends setup and hold by threshold swaps and routes every net again from the guides (R45), and with a 5% slew margin before that route (R46) its sign-off passes 26 checks, electrical among them (setup +2.8 ps, hold +4.1 ps), and fails only the record check against the base grouper's figures, which commit 6910c48 separates. Its `dr_ready` path met the grouper's budget by 2.1 ps only, where the top needs 35 ps for its port buffer; the ECO now moves that path's reset input up the reset's buffer chain (commits d8857b4 and 7511bb0), and that ECO was running when this was written (R46d). The top's register tree now converges on the final drop's placement (commit b09f85d). Details in runs/r42_final_drop_closure.rst and runs/r46_final_drop_top.rst.
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ Landed:
 
 Open:
 
-- The final drop is not signed off. Its grouper's ECO with the port paths (R46c) was still running when this was written; its sign-off with `--record` (which writes `runs/split/signoff.csv`), its layout picture, the top's build and sign-off on its finished views, the project checks in build/split, the revision comparison on the finished abstracts, `make handoff-split` and release 1.0 follow. The base revision's grouper and top must be rebuilt at the newest commit before the release: the base grouper's route stage was started by mistake at commit b09f85d and stopped within a minute, which cleared its stored hash, its ECO now takes the branch it took in R39, and the top's tree stage made R39's choices again at commit b09f85d. A clean `make signoff` of both revisions has not been timed; the base alone took 5 h 14 min (R39) and the final drop's grouper ECO alone about 2 h 40 min.
+- The final drop is not signed off. Its grouper's ECO with the port paths (R46d, started at commit 7511bb0) was still running when this was written; its sign-off with `--record` (which writes `runs/split/signoff.csv`), its layout picture, the top's build and sign-off on its finished views, the project checks in build/split, the revision comparison on the finished abstracts, `make handoff-split` and release 1.0 follow. The base revision's grouper and top must be rebuilt at the newest commit before the release: the base grouper's route stage was started by mistake at commit b09f85d and stopped within a minute, which cleared its stored hash, its ECO now takes the branch it took in R39, and the top's tree stage made R39's choices again at commit b09f85d. A clean `make signoff` of both revisions has not been timed; the base alone took 5 h 14 min (R39) and the final drop's grouper ECO alone about 2 h 40 min.
 - `check-targets` fails utilization on the final drop's grouper: 80.3% of the frozen core (R45) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density; the final drop places at 0.72. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - A partition's Liberty view lumps the wire from an output's driver to its pin into the pin's capacitance: for `dr_ready` on R45's grouper the view gives a falling clock-to-output of 659.3 ps at 11.52 fF, where the same session's timing report gives 727.3 ps at the 10 fF port load (runs/r46_final_drop_top.rst). Sign-off at the top reads the views; the project's flat timing reads the netlists and parasitics.
