@@ -198,6 +198,33 @@ R46c: the ECO with the port paths
 commit d8857b4 ahead of the full route. A first start at commit d8857b4 was stopped by mistake 17 minutes in,
 together with the script that was to start its sign-off; the stage started again at 06:09.
 
+It stopped 12 minutes in, right after the port paths had moved the same two inputs: the ECO then asked for the
+global route's estimate inside the incremental global route, which OpenROAD refuses (EST-0005). Commit 7511bb0
+leaves the placement estimate in force there, since nothing reads timing between the port paths and the second
+round, and runs the full route at 14 threads (``ECO_ROUTE_THREADS_grouper_split``), since it is the stage's one
+long step and nothing runs beside it. The ECO started again at 07:01 (R46d).
+
+R46d: the finished grouper with the port paths
+----------------------------------------------
+
+``make split-gds-grouper`` at commit 7511bb0 (log ``build/split/build/grouper/logs/9_eco.log``): the ECO took
+8,823 s. The port paths moved the same two inputs as in the dry run (``_104443_/A`` to ``_013641_``, ``_104352_/B``
+to ``_000882_``); with the repairs of R46, 35 nets went to the full route, which ended with no marker after nine
+iterations (35,538 / 9,222 / 8,613 / 334 / 23 / 9 / 7 / 7 / 0) at 14 threads. On the flow's extraction of the new
+wires the second round made 15 threshold swaps for setup, and left +3.13 ps of setup at SS and +4.21 ps of hold at
+FF, with no load pin over the slew limit. The finish stage and GDS ran in the next session (``make
+split-gds-grouper``, only ``10_final`` and its GDS rebuilt).
+
+``signoff run signoff/grouper.toml -D revision=split -j 6 --record`` in ``build/split`` on that database (commit
+d72e8f7, 2,633 s): SIGNOFF PASS, 26 checks passed, with func setup at SS +3.1 ps and hold at FF +4.2 ps, cell
+area 9,053.9 um2, wire length 480,490 um, power 18.33 mW, bench ``quad_rate_pct`` 99.89 and
+``hit_to_word_cycles`` 7. It wrote the final drop's first ``runs/split/signoff.csv``. The summary lines are in
+``runs/excerpts/grouper_split_signoff_r46d.txt``; the layout picture is ``runs/grouper_split_final.png``.
+
+The grouper's SS view written from this database (``build/split/build/views/grouper_slow.lib``) gives
+``dr_ready`` a clock-to-output of 422.4 ps rising and 429.5 ps falling at 11.52 fF, against 659.3 ps falling in
+R45's view. The top built on these views is R47.
+
 Noticed
 -------
 
@@ -208,9 +235,3 @@ view lumps the 80 um wire from the port buffer to the pin into the pin's capacit
 (42.4 ps at SS on the extracted wires). Sign-off at the top reads the views, so a view can read better than the
 layout where a port buffer stands far from its pin; the project's flat timing (``make flat-timing``) reads the
 netlists and parasitics and would show it. Nothing was changed for it.
-
-It stopped 12 minutes in, right after the port paths had moved the same two inputs: the ECO then asked for the
-global route's estimate inside the incremental global route, which OpenROAD refuses (EST-0005). Commit 7511bb0
-leaves the placement estimate in force there, since nothing reads timing between the port paths and the second
-round, and runs the full route at 14 threads (``ECO_ROUTE_THREADS_grouper_split``), since it is the stage's one
-long step and nothing runs beside it. The ECO started again at 07:01 (R46d).

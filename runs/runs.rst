@@ -452,6 +452,16 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      - 0 after 8 iterations
      - 9,053.9 um2 of cells (sign-off)
+   * - R46d
+     - ``grouper`` final drop, R46 with the port paths (commit 7511bb0) before the full route
+     - GDS; SIGNOFF PASS (26 checks, ``runs/split/signoff.csv`` written); ``dr_ready`` clock-to-output 429.5 ps
+       falling at 11.52 fF in the SS view, against 659.3 ps in R45's view
+     - +3.13 (finished, flow extraction), +3.1 (sign-off)
+     - 0
+     - +4.21 (FF, finished), +4.2 (sign-off)
+     -
+     - 0 after 9 iterations
+     - 9,053.9 um2 of cells (sign-off)
 
 Records
 -------
@@ -470,7 +480,7 @@ Records
 * ``r31_final_drop.rst``: the final drop's grouper in the frozen core, its split decision from -595.8 to -7.5 ps at placement, its congestion at global route, its area by item, and the hold repair that removed the congestion (R31 to R36, R40, R41).
 * ``r39_clean_signoff.rst``: the second clean ``make signoff``, on commit 79c4d5c (R39).
 * ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, its grouper's route in the frozen core, and the ECO's hold swaps and full route (R42 to R45).
-* ``r46_final_drop_top.rst``: the top's register-net rounds on the final drop, the grouper's ``dr_ready`` on its reset chain and the port paths step, and the grouper's ECO with a slew margin and its sign-off (R46).
+* ``r46_final_drop_top.rst``: the top's register-net rounds on the final drop, the grouper's ``dr_ready`` on its reset chain and the port paths step, the grouper's ECO with a slew margin and its sign-off (R46), and the ECO with the port paths and its sign-off (R46d).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only).
