@@ -52,7 +52,7 @@ PALISADE_BACKEND_SETTINGS := flow/tcl/corners.tcl flow/tcl/hold.tcl flow/palisad
                              flow/sdc/palisade_func.sdc flow/sdc/palisade_$(REVISION).sdc $(VIEW_FILES)
 
 .PHONY: palisade palisade-synth palisade-floorplan palisade-pdn palisade-scan palisade-place palisade-report \
-        palisade-cts palisade-route palisade-eco palisade-final palisade-gds
+        palisade-cts palisade-route palisade-eco palisade-hold palisade-final palisade-gds
 palisade: palisade-gds
 
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4, which has no scan twin, is barred on the command line.
@@ -107,9 +107,22 @@ palisade-eco: palisade-route
 	  flow/tcl/markers.tcl $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_route.spef ECO_SETUP_MARGIN=30 \
 	  $(call PALISADE_BACKEND,5_route.odb,5_eco.odb) flow/tcl/eco.tcl
 
-palisade-final: palisade-eco
-	@$(STAGE) build/palisade/6_final.odb build/palisade/5_eco.odb flow/tcl/finish.tcl \
-	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,5_eco.odb,6_final.odb) flow/tcl/finish.tcl
+# Hold margin by threshold swaps on the repaired database (flow/palisade/hold_margin.tcl), where the revision names
+# one: the final drop's top of R47 held a port path by 2.86 ps in the flow, which sign-off read at -0.55 ps in func
+# and -3.1 ps in shift. The base's top held by 4.03 ps at sign-off (R39), and its database goes through unchanged.
+HOLD_MARGIN_palisade_split := 10
+
+palisade-hold: palisade-eco
+	@$(STAGE) build/palisade/5_eco.spef build/palisade/5_eco.odb flow/tcl/extract.tcl -- \
+	  $(call PALISADE_BACKEND,5_eco.odb,5_eco.spef) flow/tcl/extract.tcl
+	@$(STAGE) build/palisade/5_hold.odb build/palisade/5_eco.odb build/palisade/5_eco.spef flow/palisade/hold_margin.tcl \
+	  $(PALISADE_BACKEND_SETTINGS) -- env STAGE_SPEF=build/palisade/5_eco.spef SETUP_MARGIN=30 \
+	  $(if $(HOLD_MARGIN_palisade_$(REVISION)),HOLD_MARGIN=$(HOLD_MARGIN_palisade_$(REVISION))) \
+	  $(call PALISADE_BACKEND,5_eco.odb,5_hold.odb) flow/palisade/hold_margin.tcl
+
+palisade-final: palisade-hold
+	@$(STAGE) build/palisade/6_final.odb build/palisade/5_hold.odb flow/tcl/finish.tcl \
+	  $(PALISADE_BACKEND_SETTINGS) -- $(call PALISADE_BACKEND,5_hold.odb,6_final.odb) flow/tcl/finish.tcl
 
 palisade-gds: palisade-final gds-grouper gds-match_bank
 	@$(STAGE) build/palisade/6_final.gds build/palisade/6_final.odb build/palisade/6_final.def flow/tcl/gds.tcl \
