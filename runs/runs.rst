@@ -463,6 +463,26 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0 after 9 iterations
      - 9,053.9 um2 of cells (sign-off)
 
+   * - R47
+     - ``palisade`` final drop on R46d's views; base levels rebuilt at this session's commits
+     - GDS; SIGNOFF FAIL on slack alone: hold at FF -0.55 ps (func) and -3.1 ps (shift) from ``ray_hit1_data[8]``
+     - +12.94 (flow), +21.5 (sign-off)
+     - 0
+     - +2.86 (FF, flow), -3.1 (sign-off, shift)
+     - 0
+     - 0 after 10 iterations
+     - 10,308 cells
+   * - R47d
+     - ``palisade`` final drop, R47 with the hold-margin stage (10 ps, nine threshold swaps)
+     - GDS; SIGNOFF PASS (28 checks); flat timing passes; check-targets fails insertion (420.9 ps) and one unloaded
+       clock buffer
+     - +12.94 (flow), +21.49 (sign-off)
+     - 0
+     - +10.91 (FF, flow), +4.94 (sign-off, shift)
+     - 0
+     - 0
+     - 10,308 cells, 153.63 mW
+
 Records
 -------
 
@@ -481,6 +501,7 @@ Records
 * ``r39_clean_signoff.rst``: the second clean ``make signoff``, on commit 79c4d5c (R39).
 * ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, its grouper's route in the frozen core, and the ECO's hold swaps and full route (R42 to R45).
 * ``r46_final_drop_top.rst``: the top's register-net rounds on the final drop, the grouper's ``dr_ready`` on its reset chain and the port paths step, the grouper's ECO with a slew margin and its sign-off (R46), and the ECO with the port paths and its sign-off (R46d).
+* ``r47_final_drop_signoff.rst``: the final drop's top on the finished grouper, its hold miss at sign-off and its cause, the hold-margin stage, sign-off, the project's checks, the comparison, the hand-off views and the base's rebuild (R47, R47d).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only).
