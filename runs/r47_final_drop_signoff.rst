@@ -179,3 +179,9 @@ changed script and wrote the same ``10_final``. ``make palisade-gds`` at commit 
 stage: the tree (280 s) with 914 hold buffers, the route (3,738 s), and the ECO (1,528 s), which made R37's
 choices (``place1749`` and ``place1755`` to SLVT, ``place1755`` to BUFx4f, two nets routed again); the hold-margin
 stage has no margin for the base and passed the database on.
+
+The layout pictures drawn from the rebuilt base databases (``flow/palisade/picture.py`` on DEFs written from
+``10_final.odb`` and ``6_final.odb``) are byte for byte the committed ``runs/grouper_final.png``,
+``runs/match_bank_final.png`` and ``runs/palisade_final.png`` of R30. The final drop's are
+``runs/grouper_split_final.png`` (R46d) and ``runs/palisade_split_final.png`` (R47; the hold-margin stage swapped
+flavours only, which the picture does not show).
