@@ -185,3 +185,9 @@ The layout pictures drawn from the rebuilt base databases (``flow/palisade/pictu
 ``runs/match_bank_final.png`` and ``runs/palisade_final.png`` of R30. The final drop's are
 ``runs/grouper_split_final.png`` (R46d) and ``runs/palisade_split_final.png`` (R47; the hold-margin stage swapped
 flavours only, which the picture does not show).
+
+Sign-off of the rebuilt base partitions at commit 2aafa70 (``runs/excerpts/partitions_signoff_r47.txt``):
+``signoff run signoff/match_bank.toml -j 4 --record`` gave SIGNOFF PASS (28 checks; setup +3.07 ps, hold
++9.19 ps) and ``signoff run signoff/grouper.toml -D revision=base -j 4 --record`` SIGNOFF PASS (27 checks; setup
++16.67 ps, hold +0.86 ps), each with R39's figures, so ``runs/signoff.csv`` did not change. The base top's
+sign-off was started at 15:26.
