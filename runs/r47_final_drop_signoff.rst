@@ -191,3 +191,9 @@ Sign-off of the rebuilt base partitions at commit 2aafa70 (``runs/excerpts/parti
 +9.19 ps) and ``signoff run signoff/grouper.toml -D revision=base -j 4 --record`` SIGNOFF PASS (27 checks; setup
 +16.67 ps, hold +0.86 ps), each with R39's figures, so ``runs/signoff.csv`` did not change. The base top's
 sign-off was started at 15:26.
+
+On the rebuilt base (commit 2aafa70): ``make check-targets`` passes at every level (top skew 54.1 ps against 60,
+insertion 383.7 ps against 400; R39 read 53.9 and 383.7 ps), and ``make flat-timing`` passes in both modes at SS
+and FF (func SS +3.12 ps, func FF hold +9.19 ps, as in R39). The top's final netlist is byte for byte that of R39's
+hand-off (``build/handoff/base/palisade/palisade.v``), whose scan shift passed in R39, so the scan shift was not run
+again; its SPEF and GDS differ, since the route wrote different wires.
