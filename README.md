@@ -103,7 +103,7 @@ Landed:
 - `make handoff-split` built every view of the final drop's three levels; `make compare-revisions` on the finished abstracts finds the pins, outlines, obstructions and port budgets of the two revisions identical.
 Open:
 - Release 1.0 is not made. It asks for one `make signoff` from a clean checkout building both revisions, then `signoff run --release` on every level of each; the final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), the base about 5 h 14 min (R39), and the two grouper routes side by side would need about 44 GB of the machine's 47. It has not been run.
-- The base revision was rebuilt at this session's commits (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again. Its sign-off runs at commit 2aafa70 are recorded in runs/r47_final_drop_signoff.rst.
+- The base revision was rebuilt at commits 7b1ca64 and 2aafa70 (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again, with R39's netlist byte for byte and new wires. The rebuilt bank and grouper give SIGNOFF PASS with R39's figures, and `check-targets` and `flat-timing` pass on the rebuilt base; the top's sign-off was running when this was written (runs/r47_final_drop_signoff.rst).
 - `check-targets` fails on the final drop: the grouper's utilization, 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density; the top's clock insertion, 420.9 ps at `u_bank1` against the specification's 400 ps, since the final drop's grouper has 231.6 ps of its own tree (the base's 201.0) and the top balances every partition's registers to its own registers' mean, 428.7 ps at the tree stage (the base's 393.6); and one clock buffer of the top's register tree, `clkbuf_3_3_0_clk_root_regs`, which the tree stage's register-net rounds left with no load, so that its net has no wire and no parasitics. Sign-off passes with both, since the buffer drives nothing. The cure for the buffer is a step in `flow/palisade/cts.tcl` that removes such buffers; it was not made, since it reruns both revisions' tops from the tree stage. The base's top has no such buffer.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its 5,400 s limit on the final drop, on a machine loaded with sign-off runs and routes; it took 4,692 s in R39. It ran again with `SCAN_SHIFT_SECONDS=9000` (see runs/r47_final_drop_signoff.rst for its outcome).
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
