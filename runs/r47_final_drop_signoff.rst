@@ -138,8 +138,9 @@ them (commit 2aafa70):
    * - ``make split-scan-shift``
      - grouper 8,897 flops on 3 chains (1,764 s) and bank 3,152 flops on 1 chain (1,015 s) pass; the top's run,
        started at 12:58 with every other run of this record beside it, stopped at its 5,400 s limit, which the
-       script counts as a failure to run; it took 4,692 s in R39. It was started again at 14:31 with
-       ``SCAN_SHIFT_SECONDS=9000``.
+       script counts as a failure to run; it took 4,692 s in R39. Started again at 14:31 with
+       ``SCAN_SHIFT_SECONDS=9000``, it passed: 22,540 flops on 8 chains, all 22,540 SDFH cells of the netlists,
+       in 4,900 s.
    * - ``make split-check-targets``
      - fails at two levels. Grouper: utilization 80.3% against 46.5% to 62.0% (listed since R45); SLVT 19.1%,
        skew 29.9 ps and insertion 276.4 ps pass. Top: clock insertion 420.9 ps at ``u_bank1`` against 400 ps, and

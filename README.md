@@ -8,7 +8,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take; at commit 684b7ad the bank rebuilds byte for byte as in R39.
 
-The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R47d: setup +21.49 ps, hold +4.94 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, four-state passes at every level and scan shift on the grouper and the bank; `check-targets` fails on the grouper's utilization (80.3%, listed before) and on two new misses at the top (clock insertion 420.9 ps against 400, and one clock buffer left without loads by the tree stage). Details in runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
+The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R47d: setup +21.49 ps, hold +4.94 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, flat timing passes in both modes at SS and FF, four-state at every level, and scan shift at every level (the top's in 4,900 s); `check-targets` fails on the grouper's utilization (80.3%, listed before) and on two new misses at the top (clock insertion 420.9 ps against 400, and one clock buffer left without loads by the tree stage). Details in runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ The final drop, against the same targets. Its banks are the base's; its grouper 
 | main clock at SS, 0.63 V, 100 C | 909 ps | grouper +3.13 ps, top +21.49 ps (banks as the base) | R46d, R47d |
 | hold | 8 ps uncertainty, all corners | grouper +4.21 ps, top +4.94 ps (shift, FF) | R46d, R47d |
 | flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, FF hold +4.21 ps | `make split-flat-timing` on R47d |
-| scan shift clock | 10 ns, asynchronous | shift mode passes at both levels; `make scan-shift` passes on the grouper's and the bank's final netlists; the top's run stopped at its 5,400 s limit under load and ran again with a longer limit (see Open) | R47d |
+| scan shift clock | 10 ns, asynchronous | shift mode passes at both levels; `make scan-shift` passes on every level's final netlist (the top: 22,540 flops on 8 chains in 4,900 s, in a second run with `SCAN_SHIFT_SECONDS=9000` after the first stopped at 5,400 s under load) | R47d |
 | I/O budgets | as the base | identical to the base's (`make compare-revisions`); sign-off's `sdc` and `constrained` pass | R47d |
 | SLVT cells | at most 35% | grouper 19.1%, top 27.6% | `make split-check-targets` on R47d |
 | outlines, pins, macros, keep-out, grid | the base's | identical abstracts and budgets (`make compare-revisions`); keep-out 0 instances and 0 shapes below M5 | R47d |
@@ -105,7 +105,7 @@ Open:
 - Release 1.0 is not made. It asks for one `make signoff` from a clean checkout building both revisions, then `signoff run --release` on every level of each; the final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), the base about 5 h 14 min (R39), and the two grouper routes side by side would need about 44 GB of the machine's 47. It has not been run.
 - The base revision was rebuilt at commits 7b1ca64 and 2aafa70 (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again, with R39's netlist byte for byte and new wires. The rebuilt bank and grouper give SIGNOFF PASS with R39's figures, and `check-targets` and `flat-timing` pass on the rebuilt base; the top's sign-off was running when this was written (runs/r47_final_drop_signoff.rst).
 - `check-targets` fails on the final drop: the grouper's utilization, 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density; the top's clock insertion, 420.9 ps at `u_bank1` against the specification's 400 ps, since the final drop's grouper has 231.6 ps of its own tree (the base's 201.0) and the top balances every partition's registers to its own registers' mean, 428.7 ps at the tree stage (the base's 393.6); and one clock buffer of the top's register tree, `clkbuf_3_3_0_clk_root_regs`, which the tree stage's register-net rounds left with no load, so that its net has no wire and no parasitics. Sign-off passes with both, since the buffer drives nothing. The cure for the buffer is a step in `flow/palisade/cts.tcl` that removes such buffers; it was not made, since it reruns both revisions' tops from the tree stage. The base's top has no such buffer.
-- The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its 5,400 s limit on the final drop, on a machine loaded with sign-off runs and routes; it took 4,692 s in R39. It ran again with `SCAN_SHIFT_SECONDS=9000` (see runs/r47_final_drop_signoff.rst for its outcome).
+- The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). The limit leaves little room under load.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - A partition's Liberty view lumps the wire from an output's driver to its pin into the pin's capacitance: for `dr_ready` on R45's grouper the view gives a falling clock-to-output of 659.3 ps at 11.52 fF, where the same session's timing report gives 727.3 ps at the 10 fF port load (runs/r46_final_drop_top.rst). Sign-off at the top reads the views; the project's flat timing reads the netlists and parasitics.
 - The ECO's hold swaps (`flow/tcl/eco.tcl`) read the worst setup slack from `sta::worst_slack_cmd`, which read -1,104.9 ps after a swap on the final drop's top where the paths read +12.94 ps, so they can refuse every swap. The top's hold-margin stage reads the paths; `eco.tcl` keeps its reading, since any change to it reruns every level's ECO, the final drop's grouper's full route among them.
