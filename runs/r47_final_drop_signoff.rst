@@ -190,8 +190,12 @@ flavours only, which the picture does not show).
 Sign-off of the rebuilt base partitions at commit 2aafa70 (``runs/excerpts/partitions_signoff_r47.txt``):
 ``signoff run signoff/match_bank.toml -j 4 --record`` gave SIGNOFF PASS (28 checks; setup +3.07 ps, hold
 +9.19 ps) and ``signoff run signoff/grouper.toml -D revision=base -j 4 --record`` SIGNOFF PASS (27 checks; setup
-+16.67 ps, hold +0.86 ps), each with R39's figures, so ``runs/signoff.csv`` did not change. The base top's
-sign-off was started at 15:26.
++16.67 ps, hold +0.86 ps), each with R39's figures, so their rows in ``runs/signoff.csv`` did not change.
+``signoff run signoff/palisade.toml -D revision=base -j 8 --record`` on the rebuilt top (commit 2aafa70, started at
+15:26): SIGNOFF PASS, 29 checks passed, with setup +28.97 ps and hold +5.20 ps (R39: +29.17 and +4.03 ps on
+R37's wires), power 148.07 mW and 106,870 um of wire; its figures replace R37's in ``runs/signoff.csv``
+(``runs/excerpts/palisade_signoff_r47.txt``). Every level of both revisions has now given SIGNOFF PASS on the
+databases built from this stop's commits, each in its own run; not in one ``make signoff``.
 
 On the rebuilt base (commit 2aafa70): ``make check-targets`` passes at every level (top skew 54.1 ps against 60,
 insertion 383.7 ps against 400; R39 read 53.9 and 383.7 ps), and ``make flat-timing`` passes in both modes at SS

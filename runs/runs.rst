@@ -474,8 +474,8 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 10,308 cells
    * - R47d
      - ``palisade`` final drop, R47 with the hold-margin stage (10 ps, nine threshold swaps)
-     - GDS; SIGNOFF PASS (28 checks); flat timing passes; check-targets fails insertion (420.9 ps) and one unloaded
-       clock buffer
+     - GDS; SIGNOFF PASS (28 checks); flat timing, four-state and scan shift pass; check-targets fails insertion
+       (420.9 ps) and one unloaded clock buffer; the base rebuilt, its top SIGNOFF PASS at +28.97 / +5.20 ps
      - +12.94 (flow), +21.49 (sign-off)
      - 0
      - +10.91 (FF, flow), +4.94 (sign-off, shift)

@@ -16,8 +16,8 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +29.17 ps | R39 |
-| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +4.03 ps | R39 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +28.97 ps (R39: +29.17 ps) | R39, top rebuilt in R47 |
+| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +5.20 ps (R39: +4.03 ps) | R39, top rebuilt in R47 |
 | flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R39 |
 | scan shift clock | 10 ns, asynchronous | shift mode passes at every level; `make scan-shift` passes on every level's final netlist | R39 |
 | I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; sign-off's `sdc` and `constrained` pass | R39 |
@@ -103,7 +103,7 @@ Landed:
 - `make handoff-split` built every view of the final drop's three levels; `make compare-revisions` on the finished abstracts finds the pins, outlines, obstructions and port budgets of the two revisions identical.
 Open:
 - Release 1.0 is not made. It asks for one `make signoff` from a clean checkout building both revisions, then `signoff run --release` on every level of each; the final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), the base about 5 h 14 min (R39), and the two grouper routes side by side would need about 44 GB of the machine's 47. It has not been run.
-- The base revision was rebuilt at commits 7b1ca64 and 2aafa70 (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again, with R39's netlist byte for byte and new wires. The rebuilt bank and grouper give SIGNOFF PASS with R39's figures, and `check-targets` and `flat-timing` pass on the rebuilt base; the top's sign-off was running when this was written (runs/r47_final_drop_signoff.rst).
+- The base revision was rebuilt at commits 7b1ca64 and 2aafa70 (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again, with R39's netlist byte for byte and new wires. The rebuilt bank and grouper give SIGNOFF PASS with R39's figures, and `check-targets` and `flat-timing` pass on the rebuilt base; the rebuilt top gives SIGNOFF PASS (setup +28.97 ps, hold +5.20 ps; runs/r47_final_drop_signoff.rst). Each level of both revisions has so given SIGNOFF PASS at this stop's commits, in runs of its own, not in one `make signoff`.
 - `check-targets` fails on the final drop: the grouper's utilization, 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density; the top's clock insertion, 420.9 ps at `u_bank1` against the specification's 400 ps, since the final drop's grouper has 231.6 ps of its own tree (the base's 201.0) and the top balances every partition's registers to its own registers' mean, 428.7 ps at the tree stage (the base's 393.6); and one clock buffer of the top's register tree, `clkbuf_3_3_0_clk_root_regs`, which the tree stage's register-net rounds left with no load, so that its net has no wire and no parasitics. Sign-off passes with both, since the buffer drives nothing. The cure for the buffer is a step in `flow/palisade/cts.tcl` that removes such buffers; it was not made, since it reruns both revisions' tops from the tree stage. The base's top has no such buffer.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). The limit leaves little room under load.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
