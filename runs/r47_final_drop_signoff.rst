@@ -202,3 +202,6 @@ insertion 383.7 ps against 400; R39 read 53.9 and 383.7 ps), and ``make flat-tim
 and FF (func SS +3.12 ps, func FF hold +9.19 ps, as in R39). The top's final netlist is byte for byte that of R39's
 hand-off (``build/handoff/base/palisade/palisade.v``), whose scan shift passed in R39, so the scan shift was not run
 again; its SPEF and GDS differ, since the route wrote different wires.
+
+``make handoff-base`` at commit ee12228 on the rebuilt base (5 min 30 s) rebuilt 11 files: the grouper's GDS, SPEF
+and three Liberty views, and the top's GDS, SPEF, LEF and three Liberty views; the rest were up to date (508 MB).
