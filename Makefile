@@ -14,6 +14,10 @@ STAGE := flow/stage.sh
 RTL_WRAPPERS_grouper := rtl/reset_retime.v rtl/clock_gate.v
 RTL_WRAPPERS_match_bank := rtl/record_ram.v rtl/visibility_ram.v rtl/reset_retime.v rtl/clock_gate.v
 COMMON := flow/tcl/open.tcl
+# Only the grouper reads the revision include (flow/grouper/config.mk). The bank's synthesis leaves it out of its
+# hash, since both revisions share the bank's one build folder: with it, each revision's make took the other's bank
+# for changed and synthesised it again, and two makes could do so in that folder at once.
+REVISION_INCLUDE_grouper := rtl/revision_$(REVISION).vh
 
 .PHONY: all model bench signoff check-floorplan check-floorplan-fails \
         $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pins-$(level) macros-$(level) pdn-$(level) scan-$(level) place-$(level) report-$(level) early-$(level))
@@ -26,7 +30,7 @@ define partition
 ORFS_$(1) := make -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   DONT_USE_CELLS="$(DONT_USE)"
-RTL_$(1) := $$(sort $$(wildcard rtl/$(1)*.v rtl/revision_$(REVISION).vh)) $$(RTL_WRAPPERS_$(1)) rtl/palisade_defs.vh
+RTL_$(1) := $$(sort $$(wildcard rtl/$(1)*.v) $$(REVISION_INCLUDE_$(1))) $$(RTL_WRAPPERS_$(1)) rtl/palisade_defs.vh
 SETTINGS_$(1) := $(COMMON) flow/$(1)/settings.tcl flow/$(1)/flow.sdc flow/sdc/$(1)_func.sdc
 RUN_$(1) = env LEVEL=$(1) MODE=flow STAGE_IN=build/$(1)/$$(1) STAGE_OUT=build/$(1)/$$(2) $(OPENROAD)
 
@@ -106,9 +110,13 @@ PROJECT_CHECKS := scan-shift four-state check-targets flat-timing
 signoff-match_bank signoff-grouper: palisade-gds
 signoff-palisade: $(patsubst %,signoff-%,$(filter-out palisade,$(SIGNOFF_LEVELS)))
 
+# A release run (make signoff RELEASE=1) judges every level at the release bars, with nothing open, in place of
+# recording its figures; the record check then holds the figures to runs/signoff.csv.
+SIGNOFF_RUN_MODE := $(if $(RELEASE),--release,--record)
+
 $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)):
 	@mkdir -p $(VERDICTS)
-	@signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_VARS_$(@:signoff-%=%)) -j 8 --record; \
+	@signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_VARS_$(@:signoff-%=%)) -j 8 $(SIGNOFF_RUN_MODE); \
 	  echo $$? > $(VERDICTS)/$(@:signoff-%=%)
 
 project-checks: palisade-gds
@@ -149,10 +157,14 @@ split-tree:
 split-%: split-tree
 	$(MAKE) -C $(SPLIT_TREE) REVISION=split $*
 
-# The final drop's grouper and top are built beside the base's levels once the shared banks have their GDS, and its
-# sign-off runs start once the banks' sign-off, whose reports its top reads, has passed.
-.PHONY: build-split signoff-split
-build-split: gds-match_bank split-tree
+# The final drop's grouper, the longest build of all, starts at once beside the base's levels; its top is built once
+# the shared banks have their GDS, and its sign-off runs start once the banks' sign-off, whose reports its top reads,
+# has passed.
+.PHONY: build-split-grouper build-split signoff-split
+build-split-grouper: split-tree
+	$(MAKE) -C $(SPLIT_TREE) REVISION=split gds-grouper
+
+build-split: gds-match_bank build-split-grouper
 	$(MAKE) -C $(SPLIT_TREE) REVISION=split palisade-gds
 
 signoff-split: signoff-match_bank build-split

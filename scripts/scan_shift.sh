@@ -32,7 +32,9 @@ case $level in
     netlist=${override:-build/palisade/6_final.v}
     netlists=("$netlist" build/grouper/10_final.v build/match_bank/10_final.v)
     define=LEVEL_PALISADE
-    time_limit=5400
+    # The limit stops a run that hangs. The top's run took 4,692 s (R39) and 4,900 s (R47d) on a machine that was
+    # running other jobs, and stopped once at the former 5,400 s beside sign-off runs and routes (R47d).
+    time_limit=9000
     ;;
   *)
     fail_to_run "usage: scripts/scan_shift.sh grouper|match_bank|palisade [NETLIST]"

@@ -228,6 +228,39 @@ for {set round 0} {$round < 4} {incr round} {
   lassign [register_nets] nets arrivals
 }
 
+# UNLOADED CLOCK BUFFERS
+# A round that moves every load of a branch buffer up a level leaves that buffer driving nothing: in the final
+# drop's R47 tree, clkbuf_3_3_0_clk_root_regs, whose net then got no wire and no parasitics. Such buffers and their
+# nets go, repeated while a removal leaves another buffer without loads.
+proc remove_unloaded_clock_buffers {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$::block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getBTerms]]} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} continue
+      puts "CTS [$inst getName] drives nothing and goes with its net [$net getName]"
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
+  }
+}
+remove_unloaded_clock_buffers
+
 # CLOCK SLEW AT THE REGISTERS
 # A register that the tree builder left on a repeater's long net saw 119.9 ps of clock slew at TT in R28 (limit
 # 60). Registers whose clock slew at SS exceeds 45 ps get a buffer at their centre.
@@ -400,6 +433,21 @@ reroute
 # Each partition's registers should see the top registers' mean arrival. A partition that arrives late, since its
 # own tree is deep, takes its clock from the root through a buffer of its own. One that arrives early gets buffers
 # in front of its clock pin, each about 20 ps at SS.
+#
+# In the final drop that buffer drives the partition's clock pin itself, in place of the pin's own buffer. The final
+# drop's grouper has 231.6 ps of tree inside (the base's 201.0), so the top's balance point, which follows the latest
+# partition, rose to 428.7 ps at the tree stage (the base's 393.6), and the latest register arrival at sign-off's
+# extraction to 420.9 ps, over the specification's 400 ps. The grouper is the late partition, and its feed ran
+# through two buffers in series, 30.8 ps and 23.7 ps at SS, with a short wire between them (6.0 ps). The feed's own
+# buffer drives the same 7.1 fF without the pin's buffer, so its edge at the pin stays sharp. The base revision keeps
+# the tree with which it was signed off.
+#
+# The base's tree also holds a fault that the final drop mends. After a late partition took its own feed, timing
+# was not brought up to date before its pin's arrival was read, so rise_arrival returned nothing and the comparison
+# below took the empty string as text, as less than the target: the partition, the grouper in both revisions, took
+# one delay buffer (21.1 ps at SS in R47) that its arrival did not ask for, and the top's balance point rose with
+# it. The final drop updates timing first and stops where a pin has no arrival.
+set direct_feed [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "split"}]
 set mean [top_mean]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
@@ -407,17 +455,40 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set target [expr {$mean - [view_insertion [[$inst getMaster] getName]]}]
   if {[rise_arrival $name/clk] > $target + 10} {
-    set clock_pin [[driver_of [[$inst findITerm clk] getNet]] findITerm A]
-    $clock_pin disconnect
-    set net [odb::dbNet_create $block clknet_partition_$name]
-    $net setSigType CLOCK
+    set pin_buffer [driver_of [[$inst findITerm clk] getNet]]
+    set clock_pin [$pin_buffer findITerm A]
+    if {$direct_feed} {
+      set net [[$pin_buffer findITerm Y] getNet]
+      foreach iterm [$pin_buffer getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $pin_buffer
+      puts "CTS $name takes its clock from the root through one buffer"
+    } else {
+      $clock_pin disconnect
+      set net [odb::dbNet_create $block clknet_partition_$name]
+      $net setSigType CLOCK
+    }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_$name]
     [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    if {!$direct_feed} {
+      $clock_pin connect $net
+    }
     $buffer setLocation {*}[$driver_inst getLocation]
     $buffer setPlacementStatus PLACED
+    if {$direct_feed} {
+      remove_unloaded_clock_buffers
+    }
     reroute
+  }
+  if {$direct_feed} {
+    sta::worst_slack_cmd max
+    set arrival [rise_arrival $name/clk]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at $name/clk"
+    }
+    puts [format "BALANCE %s pin %.1f ps against a target of %.1f ps" $name $arrival $target]
   }
   for {set count 0} {$count < 8 && [rise_arrival $name/clk] < $target - 10} {incr count} {
     # Each buffer stands beside the pin's driver, so the long wire stays behind the last buffer.
