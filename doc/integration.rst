@@ -506,12 +506,12 @@ The final drop drives bits 155:146 and keeps the same 500 ps budget for them.
 The final drop's ECO has the grouper's ``dr_ready`` and ``ray_q_valid`` take the retimed reset from near the root of its buffer tree, so that their paths leave the top its share of their budgets (commit d8857b4, *Runs*, R46d).
 In the final drop's views ``dr_ready`` leaves the grouper 400.0, 312.2 and 263.8 ps after the clock at SS, TT and FF at the smallest load, and ``ray_q_valid`` 356.5, 277.7 and 234.9 ps.
 
-The final drop's grouper has 231.6 ps of its own clock tree, against the base's 201.0 ps.
-The top balances every partition's registers to its own registers' mean, which the final drop's top puts at 428.7 ps at the tree stage (the base's 393.6 ps), so its longest tree path, to ``u_bank1``'s registers, is 420.9 ps: over the specification's 400 ps for the top (*Palisade-SVM design specification*, section Clock trees), and listed as a miss in the README.
-The final drop's top also carries one buffer of its register tree without a load (``clkbuf_3_3_0_clk_root_regs``), which the tree stage left behind; it draws its input pin's load and drives nothing.
+The final drop's grouper has 231.6 ps of its own clock tree, against the base's 201.0 ps, so it is the partition that sets the top's balance point.
+In the final drop its feed buffer from the root drives its clock pin directly (*Palisade-SVM design specification*, section Clock trees), and the top's latest arrival is 375.0 ps at SS, at the grouper's clock pin plus its longest tree path, with 46.8 ps of skew (*Runs*, R48; R47d read 420.9 ps and 53.9 ps).
+The base's top carries one delay buffer on the grouper's feed that its balancing step added by a fault (*Runs*, R48); its insertion of 383.7 ps meets the limit with it, and the base keeps the tree with which it was signed off.
 
 The top's port budgets count from the register nearest the mean clock arrival, which the flow and sign-off may pick differently: on the final drop's top they were 3.4 ps apart at FF.
-The final drop's top therefore repairs hold to 10 ps in the flow after its ECO (``flow/palisade/hold_margin.tcl``), and sign-off reads +4.94 ps on the tightest port path, from ``ray_hit1_data[8]`` in shift.
+The final drop's top therefore repairs hold to 10 ps in the flow after its ECO (``flow/palisade/hold_margin.tcl``), and sign-off reads +5.92 ps on the tightest hold path, in shift at FF (R48).
 
 Hand-off views
 --------------
@@ -579,7 +579,7 @@ The delivered databases are these.
 These are the base revision's databases from one ``make -j4 signoff`` on a clean checkout of commit 79c4d5c (R39, ``runs/r39_clean_signoff.rst``), whose finished databases are byte for byte those of R30 (partitions) and R37 (top).
 At commit 2aafa70 the partitions rebuilt byte for byte and signed off with the same figures, and the top rebuilt with R39's netlist and new wires (R47, ``runs/r47_final_drop_signoff.rst``).
 
-The final drop's databases are these, signed off in its own tree, ``build/split`` (R46d and R47d, ``runs/r46_final_drop_top.rst`` and ``runs/r47_final_drop_signoff.rst``). Its banks are the base's.
+The final drop's databases are these, signed off in its own tree, ``build/split`` (R46d and R48, ``runs/r46_final_drop_top.rst`` and ``runs/r48_release.rst``). Its banks are the base's.
 
 .. list-table::
    :header-rows: 1
@@ -593,13 +593,13 @@ The final drop's databases are these, signed off in its own tree, ``build/split`
      - SIGNOFF PASS
      - +3.13 ps, +4.21 ps
    * - ``palisade``
-     - R47d (commit 2aafa70)
+     - R48 (tree of commit 80e4444)
      - SIGNOFF PASS
-     - +21.49 ps, +4.94 ps
+     - +22.26 ps, +5.92 ps
 
 ``make handoff-base`` was run on these databases at commit 2a273b4 and built every file of the three levels (508 MB with the GDS); run again at commit ee12228 on the rebuilt databases, it rewrote the grouper's GDS, SPEF and Liberty (its GDS and SPEF carry their writing date) and the top's GDS, SPEF, LEF and Liberty.
 In the grouper's views, ``ray_q_valid`` at the smallest load leaves 471.5, 388.3 and 342.3 ps after the clock at SS, TT and FF, so each corner's view carries its own clock-to-output.
-``make handoff-split`` was run on the final drop's databases at commit 2aafa70 and built every file of its three levels (606 MB with the GDS).
+``make handoff-split`` was run on the final drop's databases at commit 2aafa70 and built every file of its three levels (606 MB with the GDS); R48's top has not been handed off yet.
 
 Run records
 -----------

@@ -988,6 +988,9 @@ The top's own registers lie in a band across the middle of the die and a column 
 Each branch buffer of the register tree is therefore moved to the centre of its loads, and a register net that still arrives more than 20 ps from the median is mended: a late one takes its clock one tree level higher, an early one gets a buffer of its own.
 Each partition's Liberty view gives its own insertion delay as the clock pin's clock tree path.
 After the tree is built, each partition gets its own feed from the root or delay buffers, so that its registers meet the mean arrival of the top's own.
+In the final drop a late partition's feed buffer drives its clock pin itself, without the pin's own buffer, since the final drop's grouper has 231.6 ps of tree inside (the base's 201.0 ps) and sets the balance point (run R48).
+Buffers that the register-net rounds leave without loads are removed.
+The base revision keeps the tree with which it was signed off, in which the grouper carries one delay buffer that a fault of the balancing step gave it (*Runs*, R48).
 The balancing reads every wire at M7's resistance and capacitance, because the platform's estimate put the grouper's registers 31 ps early against extraction, while M7's figures came within 7 ps at every partition.
 Each view is written from the routed partition in a session for its corner only.
 

@@ -482,6 +482,16 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 10,308 cells, 153.63 mW
+   * - R48
+     - ``palisade`` final drop, the top's tree with the grouper fed through one buffer and no spurious delay buffer
+     - GDS; SIGNOFF PASS (28 checks); check-targets passes at the top (insertion 375.0 ps, skew 46.8 ps); release
+       run started (``runs/r48_release.rst``)
+     - +12.25 (flow), +22.26 (sign-off)
+     - 0
+     - +10.54 (FF, flow), +5.92 (sign-off, shift)
+     - 0
+     - 0
+     - 10,301 cells, 153.47 mW
 
 Records
 -------
@@ -502,8 +512,9 @@ Records
 * ``r42_final_drop_closure.rst``: the final drop's split decision compare, clock port buffer and hold cells from the ECO, its grouper's route in the frozen core, and the ECO's hold swaps and full route (R42 to R45).
 * ``r46_final_drop_top.rst``: the top's register-net rounds on the final drop, the grouper's ``dr_ready`` on its reset chain and the port paths step, the grouper's ECO with a slew margin and its sign-off (R46), and the ECO with the port paths and its sign-off (R46d).
 * ``r47_final_drop_signoff.rst``: the final drop's top on the finished grouper, its hold miss at sign-off and its cause, the hold-margin stage, sign-off, the project's checks, the comparison, the hand-off views and the base's rebuild (R47, R47d).
+* ``r48_release.rst``: the final drop's top tree brought under the insertion limit, the fault that gave the grouper a delay buffer in both revisions, and the release run (R48).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
-Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only).
+Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).
 Worst paths of R11, R12, R13, R16, R24 and R28 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

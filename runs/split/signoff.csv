@@ -17,16 +17,16 @@ grouper,timed_endpoints,36194
 grouper,wire_length_um,480485
 palisade,bench_hit_to_word_cycles,7
 palisade,bench_quad_rate_pct,99.89
-palisade,cell_area_um2,1297.58
+palisade,cell_area_um2,1293.73
 palisade,core_area_um2,78545.7
 palisade,die_area_um2,79152.2
 palisade,excepted_endpoints,12
 palisade,exceptions,10
-palisade,hold_slack_ns,0.004943
+palisade,hold_slack_ns,0.005922
 palisade,max_delays_ns,10.909
 palisade,period_ns,0.909
-palisade,power_mw,153.632
-palisade,setup_slack_ns,0.02149
+palisade,power_mw,153.472
+palisade,setup_slack_ns,0.022261
 palisade,synth_cells,9704
 palisade,timed_endpoints,6611
-palisade,wire_length_um,106599
+palisade,wire_length_um,106616

@@ -8,7 +8,9 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take; at commit 684b7ad the bank rebuilds byte for byte as in R39.
 
-The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R47d: setup +21.49 ps, hold +4.94 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, flat timing passes in both modes at SS and FF, four-state at every level, and scan shift at every level (the top's in 4,900 s); `check-targets` fails on the grouper's utilization (80.3%, listed before) and on two new misses at the top (clock insertion 420.9 ps against 400, and one clock buffer left without loads by the tree stage). Details in runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
+The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R48: setup +22.26 ps, hold +5.92 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, four-state passes at every level and scan shift at every level (on R47d's netlists, the top's in 4,900 s); flat timing passes in both modes at SS and FF on R48; `check-targets` passes at the top since R48 (insertion 375.0 ps against 400, skew 46.8 ps against 60) and fails on the grouper's utilization (80.3%). Details in runs/r48_release.rst, runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
+
+Release 1.0 is under way and not made: one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444 with an empty build folder, started at 17:53 UTC on 2026-12-26 (runs/r48_release.rst).
 
 ## Targets and results
 
@@ -35,24 +37,24 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
 | size | grouper 22,000, bank 18,500, top 10,000 cells (first estimate; planned size now about 128,400 at synthesis, doc/spec.rst) | 38,264, 22,097, 9,704 at synthesis (45,981, 23,365 and 10,880 when finished) | R39 |
 
-The final drop, against the same targets. Its banks are the base's; its grouper and top are R46d and R47d (commits 7b1ca64 and 2aafa70, sign-off in `build/split`), and the project's checks ran in `build/split` on those databases (R47d).
+The final drop, against the same targets. Its banks are the base's; its grouper and top are R46d and R48 (the grouper at commit 7b1ca64, the top's tree at commit 80e4444, sign-off in `build/split`). The project's checks named R47d ran in `build/split` on R47d's top, whose tree R48 replaced; R48's netlist differs from it in clock buffers only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | grouper +3.13 ps, top +21.49 ps (banks as the base) | R46d, R47d |
-| hold | 8 ps uncertainty, all corners | grouper +4.21 ps, top +4.94 ps (shift, FF) | R46d, R47d |
-| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, FF hold +4.21 ps | `make split-flat-timing` on R47d |
+| main clock at SS, 0.63 V, 100 C | 909 ps | grouper +3.13 ps, top +22.26 ps (banks as the base) | R46d, R48 |
+| hold | 8 ps uncertainty, all corners | grouper +4.21 ps, top +5.92 ps (shift, FF) | R46d, R48 |
+| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, FF hold +4.21 ps | `make split-flat-timing` on R48 (and R47d) |
 | scan shift clock | 10 ns, asynchronous | shift mode passes at both levels; `make scan-shift` passes on every level's final netlist (the top: 22,540 flops on 8 chains in 4,900 s, in a second run with `SCAN_SHIFT_SECONDS=9000` after the first stopped at 5,400 s under load) | R47d |
 | I/O budgets | as the base | identical to the base's (`make compare-revisions`); sign-off's `sdc` and `constrained` pass | R47d |
 | SLVT cells | at most 35% | grouper 19.1%, top 27.6% | `make split-check-targets` on R47d |
 | outlines, pins, macros, keep-out, grid | the base's | identical abstracts and budgets (`make compare-revisions`); keep-out 0 instances and 0 shapes below M5 | R47d |
 | starting utilization | grouper about 53%, bank 54% (the base's cores) | grouper 68.7% at synthesis (7,798 um2 in the frozen core of 11,349 um2) and 80.3% when finished, over the check's range of 46.5% to 62.0%; bank as the base (54.6%) | R43 synthesis, `make split-check-targets` on R46d |
-| static IR drop | 1.5% per rail and level | grouper 0.37%, top 1.20% | R46d, R47d |
-| clock skew | partitions 40 ps, top 60 ps | grouper 29.9 ps, top 53.9 ps | `make split-check-targets` on R47d |
-| clock insertion | partitions 300 ps, top 400 ps | grouper 276.4 ps; **top 420.9 ps, over its limit** | `make split-check-targets` on R47d |
+| static IR drop | 1.5% per rail and level | grouper 0.37%, top 1.20% | R46d, R48 |
+| clock skew | partitions 40 ps, top 60 ps | grouper 29.9 ps, top 46.8 ps | `make split-check-targets` on R46d and R48 |
+| clock insertion | partitions 300 ps, top 400 ps | grouper 276.4 ps, top 375.0 ps (R47d: 420.9 ps) | `make split-check-targets` on R46d and R48 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | R47d sign-off bench |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | R47d sign-off bench |
-| size | as the base | grouper 57,964 and top 9,704 cells at synthesis (62,427 and 10,308 when finished) | R46d, R47d |
+| size | as the base | grouper 57,964 and top 9,704 cells at synthesis (62,427 and 10,301 when finished) | R46d, R48 |
 
 ## Test command
 
@@ -63,7 +65,7 @@ make ci
 `.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of the base revision and on the final drop's `grouper` and `palisade` (`-D revision=split`; the bank is the same in both), the flow of `grouper` and `match_bank` through detailed placement with `scripts/flow_checks.tcl` (unmatched constraints, unconstrained endpoints, illegal macros, floating supplies), the floorplan and scan check `scripts/check_floorplan.tcl`, each check once more on a deliberately bad input, the top's synthesis on the partitions' placed views, the two revisions' port budgets compared by `scripts/compare_revisions.py` with `make compare-revisions-fails`, and `signoff run --early` on every level.
 It ends with a line `ci: N passed, N failed`.
 
-`make -j4 signoff` rebuilds every level of both revisions from a clean checkout to GDS (partitions, their views, then the top, and the final drop's grouper and top in `build/split` once the shared banks are done), runs `signoff run` on each level and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
+`make -j4 signoff` rebuilds every level of both revisions from a clean checkout to GDS (partitions, their views, then the top; the final drop's grouper in `build/split` from the start, and its top once the shared banks are done), runs `signoff run --record` on each level (`--release` with `RELEASE=1`) and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
 
 | target | check |
 |---|---|
@@ -93,7 +95,7 @@ Landed:
 - The final drop's scan links are repaired for hold to 5 ps with the kit's hold buffers (`flow/tcl/hold.tcl`), which took its hold cells from 446 to 233 um2 and its global route from 4,024 overflows to none (R40). The hits' anchors of its leaving groups are registered in the step's cycle (R41).
 - The final drop's split decision compares with one carry-save row and a carry, and the clock pin of its grouper has a buffer beside it (R42, R43). Its grouper then routes with no overflow and no detailed-route violation in the frozen core, at -3.4 ps after repair at global route (runs/r42_final_drop_closure.rst). The ECO gives a hold cell to any pin that hold repair leaves short.
 - Where hold misses, the ECO first takes slower threshold flavours on the short paths while setup keeps its margin, which keeps the wires (R44: 114 swaps took the final drop's grouper from -2.90 to +3.87 ps at FF). A level can have its ECO route every net again from the guides, followed by a second round of swaps on the new wires (`ECO_ROUTE_grouper_split = full` in `flow/backend.mk`).
-- `make signoff` in the base tree also builds and signs off the final drop in its own tree (`signoff-split`), and `make handoff` writes both revisions' views. `make handoff` has been run for each revision (`make handoff-base` at commit 2a273b4, `make handoff-split` at commit 2aafa70); `make signoff` has not yet been run end to end with the final drop in it.
+- `make signoff` in the base tree also builds and signs off the final drop in its own tree (`signoff-split`), and `make handoff` writes both revisions' views. `make handoff` has been run for each revision (`make handoff-base` at commit 2a273b4, `make handoff-split` at commit 2aafa70); `make signoff` with the final drop in it first ran as the release run of R48, which is still under way.
 - At commit 24bb118 the bank rebuilds byte for byte as in R39 and gives SIGNOFF PASS with the same figures.
 - The final drop's grouper ECO with a 5% slew margin before its full route (R46): no pin over the slew limit, and sign-off passes every check but record (runs/r46_final_drop_top.rst). The final drop's tree keeps its sign-off figures in `runs/split/signoff.csv`.
 - The top's register-net rounds stop once the nets lie within 30 ps and move a head up whole only once (commit b09f85d): on the final drop's placement the hit ports went from -23.6 to +4.9 ps at the tree stage, and the base's tree stage is unchanged.
@@ -101,15 +103,17 @@ Landed:
 
 - The final drop's grouper with the port paths (R46d) gives SIGNOFF PASS (setup +3.1 ps, hold +4.2 ps), and `dr_ready` leaves its view 429.5 ps after the clock at SS, against 659.3 ps before. Its top on those views (R47) passed every sign-off check but slack, two port paths from the ray unit missing hold at FF by 0.55 ps (func) and 3.1 ps (shift); the hold-margin stage after the top's ECO (commit 2aafa70, `flow/palisade/hold_margin.tcl`, 10 ps for the final drop) made nine threshold swaps, and the top then gives SIGNOFF PASS (R47d: setup +21.49 ps, hold +4.94 ps), with flat timing passing in both modes at SS and FF (runs/r47_final_drop_signoff.rst).
 - `make handoff-split` built every view of the final drop's three levels; `make compare-revisions` on the finished abstracts finds the pins, outlines, obstructions and port budgets of the two revisions identical.
+- R48: the final drop's top tree (commit 80e4444). The grouper, which sets the top's balance point, takes its clock from the root through one buffer in place of two, and a fault that gave it a delay buffer it did not need (an empty arrival compared as text, in both revisions' trees) is mended for the final drop; a branch buffer left without loads is removed. The final drop's top then balances 41 ps lower, passes `check-targets` (insertion 375.0 ps, skew 46.8 ps) and gives SIGNOFF PASS (setup +22.26 ps, hold +5.92 ps). The base's tree stage writes the same database byte for byte (runs/r48_release.rst).
 Open:
-- Release 1.0 is not made. It asks for one `make signoff` from a clean checkout building both revisions, then `signoff run --release` on every level of each; the final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), the base about 5 h 14 min (R39), and the two grouper routes side by side would need about 44 GB of the machine's 47. It has not been run.
+- Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444 with an empty build folder, started at 17:53 UTC on 2026-12-26 and had not ended when this was written; its state is in runs/r48_release.rst. The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so the run takes longer than one stop on this machine.
 - The base revision was rebuilt at commits 7b1ca64 and 2aafa70 (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again, with R39's netlist byte for byte and new wires. The rebuilt bank and grouper give SIGNOFF PASS with R39's figures, and `check-targets` and `flat-timing` pass on the rebuilt base; the rebuilt top gives SIGNOFF PASS (setup +28.97 ps, hold +5.20 ps; runs/r47_final_drop_signoff.rst). Each level of both revisions has so given SIGNOFF PASS at this stop's commits, in runs of its own, not in one `make signoff`.
-- `check-targets` fails on the final drop: the grouper's utilization, 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density; the top's clock insertion, 420.9 ps at `u_bank1` against the specification's 400 ps, since the final drop's grouper has 231.6 ps of its own tree (the base's 201.0) and the top balances every partition's registers to its own registers' mean, 428.7 ps at the tree stage (the base's 393.6); and one clock buffer of the top's register tree, `clkbuf_3_3_0_clk_root_regs`, which the tree stage's register-net rounds left with no load, so that its net has no wire and no parasitics. Sign-off passes with both, since the buffer drives nothing. The cure for the buffer is a step in `flow/palisade/cts.tcl` that removes such buffers; it was not made, since it reruns both revisions' tops from the tree stage. The base's top has no such buffer.
-- The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). The limit leaves little room under load.
+- `check-targets` fails on the final drop's grouper: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
+- The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - A partition's Liberty view lumps the wire from an output's driver to its pin into the pin's capacitance: for `dr_ready` on R45's grouper the view gives a falling clock-to-output of 659.3 ps at 11.52 fF, where the same session's timing report gives 727.3 ps at the 10 fF port load (runs/r46_final_drop_top.rst). Sign-off at the top reads the views; the project's flat timing reads the netlists and parasitics.
 - The ECO's hold swaps (`flow/tcl/eco.tcl`) read the worst setup slack from `sta::worst_slack_cmd`, which read -1,104.9 ps after a swap on the final drop's top where the paths read +12.94 ps, so they can refuse every swap. The top's hold-margin stage reads the paths; `eco.tcl` keeps its reading, since any change to it reruns every level's ECO, the final drop's grouper's full route among them.
 - The port budgets count from the register nearest the mean clock arrival, which the flow and sign-off can pick differently (3.4 ps apart at FF on the final drop's top); the top's hold-margin stage covers it for the final drop, and the base's top held by 4.03 ps at sign-off.
-- The top's scan shift simulation is near its time limit; the base grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst). Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
+- The base's top carries the delay buffer on the grouper's feed that the balancing step's fault gave it (`clkbuf_delay_u_grouper_02991`, about 21 ps), since the base stays as it was signed off; its insertion, 383.7 ps, meets the limit with it.
+- The base grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst). Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 
 The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets. On the finished abstracts of both revisions (base R47 rebuild, final drop R46d and the shared banks) it finds the pins, outlines, obstructions and budgets identical (runs/excerpts/compare_revisions_r47.txt).
