@@ -599,7 +599,7 @@ The final drop's databases are these, signed off in its own tree, ``build/split`
 
 ``make handoff-base`` was run on these databases at commit 2a273b4 and built every file of the three levels (508 MB with the GDS); run again at commit ee12228 on the rebuilt databases, it rewrote the grouper's GDS, SPEF and Liberty (its GDS and SPEF carry their writing date) and the top's GDS, SPEF, LEF and Liberty.
 In the grouper's views, ``ray_q_valid`` at the smallest load leaves 471.5, 388.3 and 342.3 ps after the clock at SS, TT and FF, so each corner's view carries its own clock-to-output.
-``make handoff-split`` was run on the final drop's databases at commit 2aafa70 and built every file of its three levels (606 MB with the GDS); R48's top has not been handed off yet.
+``make handoff-split`` was run on the final drop's databases at commit 2aafa70 and built every file of its three levels (606 MB with the GDS); run again at commit 3f0b2f8 on R48's top, it rewrote the top's GDS, netlist, SPEF, LEF and three Liberty views and left the rest as they were.
 
 Run records
 -----------

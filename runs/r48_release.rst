@@ -159,5 +159,10 @@ The final drop's grouper still has its ECO with a full route ahead (2 h 27 min a
 run does not end within this stop. The same command in the same clone carries it on: every stage that has finished
 keeps its hash and is not run again.
 
+Before the run reached any sign-off, ``signoff run signoff/match_bank.toml -j 4 --release`` on the base tree's
+finished bank (the same database as R39's and R47's) tried the release bars: SIGNOFF PASS, 29 checks passed, the lock
+compared and the record check holding 16 figures to ``runs/signoff.csv``, in 2,914 s
+(``runs/excerpts/match_bank_release_bars_r48.txt``).
+
 ``make ci`` on a fresh clone of commit 80e4444 with an empty home folder, at ``nice`` 19 beside the runs: 18
 passed, 0 failed, in 2,909 s.
