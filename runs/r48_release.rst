@@ -137,7 +137,7 @@ The run started at 17:53:45 UTC. A 24 GB swap file was added to the machine befo
 routes and the top's runs need more than its 47 GB together. From 19:55 the base's stages ran at ``nice`` 10, so that
 the final drop's grouper route, the longest path of the run, had the cores first.
 
-State of the run at 21:40 UTC (stage times from its log; all ran beside R48's top, sign-off and checks in
+State of the run at 22:50 UTC (stage times from its log; until 21:40 it ran beside R48's top, sign-off and checks in
 ``build/split`` and a CI run on a fresh clone of the same commit):
 
 .. list-table::
@@ -148,15 +148,23 @@ State of the run at 21:40 UTC (stage times from its log; all ran beside R48's to
    * - ``match_bank``
      - GDS and views at 19:35 (detailed route 5,166 s, against 28 min in R39 on a quieter machine)
    * - ``grouper``, base
-     - detailed route from 18:11, in its third iteration (17,275 and 3,188 violations after the first two, as in
-       R39)
+     - GDS and views at 22:36 (route stage 15,428 s; detailed-route violations 17,275 / 3,188 / 2,783 / 112 / 20 / 4
+       / 0, as in R39; ECO 128 s)
    * - ``grouper``, final drop
-     - detailed route from 18:17, in its third iteration (35,698 and 9,153 violations, as in R43)
-   * - tops, sign-off, project checks
-     - waiting on the grouper routes
+     - route stage 15,848 s to 22:43 (35,698 / 9,153 / 8,671 / 417 / 34 / 4 / 4 / 0, as in R43); its ECO with the
+       full route started at 22:44
+   * - ``palisade``, base
+     - placement at 22:44, tree stage running
+   * - sign-off, project checks, the final drop's top
+     - waiting
 
-The final drop's grouper still has its ECO with a full route ahead (2 h 27 min alone in R46d), then its top, so the
-run does not end within this stop. The same command in the same clone carries it on: every stage that has finished
+The bank's and the base grouper's finished databases, both revisions' grouper routes, the views and the base top's
+placement are byte for byte those in the working checkout's build folder, built from the same scripts (``cmp``); the
+top's synthesized netlist differs only in the source paths that Yosys writes into its attributes.
+From 22:46 every stage of the base ran at ``nice`` 19, so that the final drop's grouper ECO (14 threads) had the cores.
+
+The final drop's grouper ECO takes about 2 h 27 min alone (R46d), and its top, the tops' sign-off and the project
+checks follow, so the run does not end within this stop. The same command in the same clone carries it on: every stage that has finished
 keeps its hash and is not run again.
 
 Before the run reached any sign-off, ``signoff run signoff/match_bank.toml -j 4 --release`` on the base tree's
