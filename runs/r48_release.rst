@@ -161,6 +161,13 @@ State of the run at 22:50 UTC (stage times from its log; until 21:40 it ran besi
 The bank's and the base grouper's finished databases, both revisions' grouper routes, the views and the base top's
 placement are byte for byte those in the working checkout's build folder, built from the same scripts (``cmp``); the
 top's synthesized netlist differs only in the source paths that Yosys writes into its attributes.
+The base top's tree stage (259 s) is the first database that differs: its DEF differs from the working build's in
+one line, the order of the pins on ``clknet_late_27``. The register-net rounds in ``flow/palisade/cts.tcl`` sort the
+loads that move to a copy of a head with ``lsort -unique`` on their database handles, whose text follows memory
+addresses, so the order in which they are connected can change from one checkout to another. The connections are
+the same; the router may then lay different wires, which may be why R47's route of R39's netlist wrote new wires.
+The script is left as it is while the release run uses it, and the weakness is listed in the README.
+
 From 22:46 every stage of the base ran at ``nice`` 19, so that the final drop's grouper ECO (14 threads) had the cores.
 
 The final drop's grouper ECO takes about 2 h 27 min alone (R46d), and its top, the tops' sign-off and the project
