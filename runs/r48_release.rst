@@ -137,7 +137,7 @@ The run started at 17:53:45 UTC. A 24 GB swap file was added to the machine befo
 routes and the top's runs need more than its 47 GB together. From 19:55 the base's stages ran at ``nice`` 10, so that
 the final drop's grouper route, the longest path of the run, had the cores first.
 
-State of the run at 22:50 UTC (stage times from its log; until 21:40 it ran beside R48's top, sign-off and checks in
+State of the run at 22:47 UTC (stage times from its log; until 21:40 it ran beside R48's top, sign-off and checks in
 ``build/split`` and a CI run on a fresh clone of the same commit):
 
 .. list-table::
@@ -170,7 +170,9 @@ The script is left as it is while the release run uses it, and the weakness is l
 
 From 22:46 every stage of the base ran at ``nice`` 19, so that the final drop's grouper ECO (14 threads) had the cores.
 
-The final drop's grouper ECO takes about 2 h 27 min alone (R46d), and its top, the tops' sign-off and the project
+At 00:38 UTC the final drop's grouper ECO was in the fourth iteration of its full route (35,538 / 9,222 / 8,613
+violations after the first three, against R45's 35,698 / 9,153 / 8,671 on the same kind of route; 23.6 GB), and the
+base top's route was running at ``nice`` 19 behind it. The final drop's top, both tops' sign-off and the project
 checks follow, so the run does not end within this stop. The same command in the same clone carries it on: every stage that has finished
 keeps its hash and is not run again.
 
