@@ -172,8 +172,9 @@ From 22:46 every stage of the base ran at ``nice`` 19, so that the final drop's 
 
 At 00:38 UTC the final drop's grouper ECO was in the fourth iteration of its full route (35,538 / 9,222 / 8,613
 violations after the first three, against R45's 35,698 / 9,153 / 8,671 on the same kind of route; 23.6 GB), and the
-base top's route was running at ``nice`` 19 behind it. The final drop's top, both tops' sign-off and the project
-checks follow, so the run does not end within this stop. The same command in the same clone carries it on: every stage that has finished
+base top's route was running at ``nice`` 19 behind it. By 01:10 the ECO had finished (7,982 s; nine iterations to no violation), and the final drop's grouper had its GDS and
+views, its ``10_final.odb`` byte for byte R46d's; the base top's route had finished too (7,360 s). The final drop's
+top, both tops' ECO and sign-off and the project checks follow, so the run does not end within this stop. The same command in the same clone carries it on: every stage that has finished
 keeps its hash and is not run again.
 
 Before the run reached any sign-off, ``signoff run signoff/match_bank.toml -j 4 --release`` on the base tree's
