@@ -41,12 +41,12 @@ handoff-$(1)-$(2): $(foreach partition,$(HANDOFF_PARTITIONS_$(2)),handoff-$(1)-$
 	@$$(foreach mode,$$(HANDOFF_MODES),$$(STAGE) $(3)/$(2)_$$(mode).sdc $$(call handoff_sdc,$(1),$(2),$$(mode)) -- \
 	  sh -c 'cat $$(call handoff_sdc,$(1),$(2),$$(mode)) > $(3)/$(2)_$$(mode).sdc' &&) true
 	@$$(STAGE) $(3)/$(2).lef $(4).odb flow/views/abstract.tcl -- \
-	  env VIEW_DESIGN=$(2) VIEW_ODB=$(4).odb VIEW_DIR=$(3) $$(OPENROAD_PINNED) flow/views/abstract.tcl
+	  env VIEW_DESIGN=$(2) VIEW_ODB=$(4).odb VIEW_DIR=$(3) $$(PALISADE_OPENROAD) flow/views/abstract.tcl
 	@$$(foreach corner,$$(VIEW_CORNERS),$$(STAGE) $(3)/$(2)_$$(corner).lib $(4).odb $(4).spef $(3)/$(2)_func.sdc \
 	  $$(call handoff_liberty,$(1),$(2),$$(corner)) flow/views/timing_model.tcl -- \
 	  env VIEW_DESIGN=$(2) VIEW_CORNER=$$(corner) VIEW_ODB=$(4).odb VIEW_SPEF=$(4).spef VIEW_SDC=$(3)/$(2)_func.sdc \
 	  VIEW_LIBERTY="$$(call handoff_liberty,$(1),$(2),$$(corner))" VIEW_DIR=$(3) PLATFORM_DIR=$$(PLATFORM_DIR) \
-	  $$(OPENROAD_PINNED) flow/views/timing_model.tcl &&) true
+	  $$(PALISADE_OPENROAD) flow/views/timing_model.tcl &&) true
 endef
 
 # $(1) revision, $(2) level

@@ -1,8 +1,11 @@
 ORFS_FLOW ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(ORFS_FLOW)/platforms/asap7
-PALISADE_CPUS ?= 11-14
 PYTHON_EXE ?= python3
-OPENROAD_PINNED = taskset -c $(PALISADE_CPUS) openroad -threads 4 -no_init -exit
+# The views' and the top's OpenROAD runs keep 4 threads, so that they repeat exactly. PALISADE_CPUS (a taskset CPU
+# list, for example 0-3) pins them and the top's synthesis to those CPUs; unset, nothing is pinned.
+PALISADE_CPUS ?=
+PALISADE_TASKSET = $(if $(PALISADE_CPUS),taskset -c $(PALISADE_CPUS))
+PALISADE_OPENROAD = $(strip $(PALISADE_TASKSET) openroad -threads 4 -no_init -exit)
 PARTITIONS := grouper match_bank
 VIEW_CORNERS := slow typical fast
 
@@ -25,12 +28,12 @@ views-$(1): $(VIEW_GOAL_$(VIEW_STAGE))-$(1)
 	@mkdir -p $(VIEWS_DIR)
 	@$(STAGE) $(VIEWS_DIR)/$(1).lef build/$(1)/$(VIEW_STAGE).odb flow/views/abstract.tcl -- \
 	  env VIEW_DESIGN=$(1) VIEW_ODB=build/$(1)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEWS_DIR) \
-	  $(OPENROAD_PINNED) flow/views/abstract.tcl
+	  $(PALISADE_OPENROAD) flow/views/abstract.tcl
 	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) $(VIEWS_DIR)/$(1)_$(corner).lib build/$(1)/$(VIEW_STAGE).odb \
 	  $(wildcard build/$(1)/$(VIEW_STAGE).spef) flow/views/timing_model.tcl flow/sdc/$(1)_func.sdc -- \
 	  env VIEW_DESIGN=$(1) VIEW_CORNER=$(corner) VIEW_ODB=build/$(1)/$(VIEW_STAGE).odb VIEW_SDC=flow/sdc/$(1)_func.sdc \
 	  VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(if $(filter 10_final,$(VIEW_STAGE)),build/$(1)/10_final.spef) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_PINNED) flow/views/timing_model.tcl &&) true
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PALISADE_OPENROAD) flow/views/timing_model.tcl &&) true
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
@@ -44,7 +47,7 @@ PALISADE_ORFS = $(abspath build/palisade/orfs)
 PALISADE_ORFS_RESULTS = $(PALISADE_ORFS)/results/asap7/palisade/base
 PALISADE_RTL := $(addprefix rtl/,palisade.v scan_clock_mux.v reset_sync.v reset_retime.v config_regs.v hit_ports.v \
                   retire_seq.v palisade_defs.vh)
-PALISADE_STAGE = env VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_PINNED)
+PALISADE_STAGE = env VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PALISADE_OPENROAD)
 PALISADE_COMMON := flow/palisade/libraries.tcl flow/palisade/partitions.tcl flow/palisade/settings.tcl \
                    flow/palisade/flow.sdc flow/sdc/palisade_func.sdc flow/sdc/palisade_$(REVISION).sdc $(VIEW_FILES)
 PALISADE_BACKEND = env LEVEL=palisade STAGE_IN=build/palisade/$(1) STAGE_OUT=build/palisade/$(2) $(BACKEND_OPENROAD)
@@ -59,7 +62,7 @@ palisade: palisade-gds
 palisade-synth: views
 	@mkdir -p build/palisade
 	@$(STAGE) build/palisade/1_synth.v $(PALISADE_RTL) flow/palisade/config.mk $(PALISADE_COMMON) -- \
-	  sh -c 'rm -rf $(PALISADE_ORFS) && taskset -c $(PALISADE_CPUS) $(MAKE) -C $(ORFS_FLOW) \
+	  sh -c 'rm -rf $(PALISADE_ORFS) && $(PALISADE_TASKSET) $(MAKE) -C $(ORFS_FLOW) \
 	    DESIGN_CONFIG=$(abspath flow/palisade/config.mk) WORK_HOME=$(PALISADE_ORFS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(PALISADE_ORFS_RESULTS)/1_2_yosys.v && \
 	    cp $(PALISADE_ORFS_RESULTS)/1_2_yosys.v build/palisade/1_synth.v'
@@ -76,7 +79,7 @@ palisade-pdn: palisade-floorplan
 palisade-scan: palisade-pdn
 	@$(STAGE) build/palisade/3_1_scan.odb build/palisade/2_2_pdn.odb flow/tcl/scan.tcl flow/tcl/open.tcl \
 	  $(PALISADE_COMMON) -- env LEVEL=palisade MODE=flow STAGE_IN=build/palisade/2_2_pdn.odb \
-	  STAGE_OUT=build/palisade/3_1_scan.odb $(OPENROAD_PINNED) flow/tcl/scan.tcl
+	  STAGE_OUT=build/palisade/3_1_scan.odb $(PALISADE_OPENROAD) flow/tcl/scan.tcl
 
 palisade-place: palisade-scan
 	@$(STAGE) build/palisade/3_2_place.odb build/palisade/3_1_scan.odb flow/palisade/place.tcl flow/tcl/stitch.tcl \
