@@ -27,7 +27,7 @@ The outcomes are listed in *Palisade-SVM interface*, section Tiles.
 Quads
 ~~~~~
 
-* Each pixel of a tile is sent at most once. A pixel sent twice is not an error, but the order in which its hits land is then free, and a block with more than 31 groups in flight gets an undefined retire word.
+* Each pixel of a tile is sent at most once. A pixel sent twice is not an error, but the order in which its hits land is then free, and the hit bits of the retire word of a block with more than 31 groups in flight are undefined.
 * The quads of a tile should come in Morton order, as defined in *Palisade-SVM design specification*, section Morton quad order. The four quads of a block are then consecutive.
 * Any order gives correct words. Raster order roughly doubles the query rate, because the two quad rows of a block arrive 32 quads apart and its groups are evicted in between.
 * Background samples are sent with ``live`` at 0, and reserved bits are sent as 0.
@@ -37,7 +37,7 @@ Configuration writes
 
 The configuration is written in band, as link words between other words.
 A write takes effect exactly at its place in the sequence.
-It costs 5 cycles of link throughput, so writes are best placed between tiles, although any place is correct.
+It costs 3 cycles of link throughput, so writes are best placed between tiles, although any place is correct.
 
 Throughput
 ~~~~~~~~~~
@@ -61,6 +61,7 @@ Queries leave on ``ray_q_*`` under a credit link with no ready.
 
 * The block holds 32 credits after reset. The ray unit must be able to take 32 queries that it has not yet returned credits for.
 * The ray unit returns one credit, as one ``ray_credit`` pulse, for each query that it takes on. It sends no credit pulses after reset to announce its empty buffer.
+* A credit pulse may come as early as the cycle after the query.
 * For one query a cycle the ray unit must return each credit within 28 cycles of receiving the query. The loop is derived in *Palisade-SVM design specification*, section Ray credits.
 
 Hits

@@ -5,6 +5,7 @@ Palisade-SVM is seen from outside through three valid/ready or credit links and 
 Everything here is at the ports of the top level, ``palisade``, unless a partition is named.
 All functional signals are synchronous to the rising edge of ``clk``.
 A transfer takes place on a rising edge at which both valid and ready are high.
+A sender may withdraw or change a word that has not been taken.
 
 Top-level ports
 ---------------
@@ -570,7 +571,7 @@ Ordering and collisions
    * - two hits for one bank in one cycle
      - both are queued, port 0 first; the bank looks up one hit a cycle
    * - record write and hit lookup for one bank in one cycle
-     - the record write takes the record table; the hit waits one cycle
+     - the record write takes the record table; the hit waits for the bank's next cycle without a record write
    * - hit for a record whose write has not landed
      - cannot happen; a record write reaches its bank at least two cycles before a hit for it can reach the record table
    * - retire read and hit write on one slot
@@ -586,11 +587,11 @@ Ordering and collisions
    * - configuration write to an unknown address
      - accepted and dropped
    * - stray hit (record holds no group when the hit is looked up)
-     - accepted and dropped; a stray hit that waits in a bank while its record is given out and written again takes that record's group, so the block's retire word is undefined (the ray unit is reset with the block, so a correct ray unit sends no stray hit)
+     - accepted and dropped; a stray hit that waits in a bank while its record is given out and written again takes that record's group, so the hit bits of its block's retire word are undefined (the ray unit is reset with the block, so a correct ray unit sends no stray hit)
    * - one pixel sent twice in a tile
      - if both samples end in one group, coverage is ORed and the lower rank is kept; if they end in two groups of the block, the pixel takes the bits of whichever hit is written last, and the order is free
    * - more than 31 queries of one block in flight
-     - possible only when pixels of the block are sent repeatedly, since every query covers at least one pixel that no other query of the block covers; the bank counts 31 queries of a block in flight and marks the record of every further query as over the count, and the hit of a marked record frees its record and is otherwise dropped. Nothing hangs, the block retires once its counted hits have landed, and its retire word is undefined. The words of every other block, and of the next tile that uses the block's slot, are exactly as stated
+     - possible only when pixels of the block are sent repeatedly, since every query covers at least one pixel that no other query of the block covers; the bank counts 31 queries of a block in flight and marks the record of every further query as over the count, and the hit of a marked record frees its record and is otherwise dropped. Nothing hangs, the block retires once its counted hits have landed, and the hit bits of its retire word are undefined. The words of every other block, and of the next tile that uses the block's slot, are exactly as stated
    * - ``ray_credit`` pulse with 32 credits held
      - ignored
    * - the two hits of a split group, in either order or in one cycle on both ports

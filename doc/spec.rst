@@ -96,7 +96,7 @@ A smaller table stays correct and only issues more queries, because a group evic
      - value
      - where it is derived
    * - ``OPEN_GROUPS``
-     - 12 (8 to 16)
+     - 8 (12 planned, 8 to 16 accepted)
      - this section
    * - ``RAY_CREDITS``
      - 32
@@ -365,7 +365,7 @@ Each tile slot has a closed bit.
 
 A block cannot have more than 16 queries in flight while each pixel is sent at most once, because every group covers at least one pixel of its own.
 The count holds up to 31, which also covers the final drop (see `Final drop`_).
-A record write that finds its slot's count at 31 does not raise it, so a block whose pixels are sent repeatedly cannot hang the bank. The record is marked as over the count instead, in a flag beside the group map. Its retire word is then undefined, as *Palisade-SVM interface* states under Ordering and collisions.
+A record write that finds its slot's count at 31 does not raise it, so a block whose pixels are sent repeatedly cannot hang the bank. The record is marked as over the count instead, in a flag beside the group map. The hit bits of its retire word are then undefined, as *Palisade-SVM interface* states under Ordering and collisions.
 
 A count that only saturated would reach zero after 31 hits, and the block could retire while more of its hits were in flight.
 Such a late hit would write the released slot and clear its fresh bit, and the next tile in that slot would retire the old bits instead of zeros (*Palisade-SVM design review*, B1).
@@ -447,7 +447,7 @@ Ray credits
    * - 1
      - query taken by the ray unit
    * - 1 + T
-     - ray unit pulses ``ray_credit`` after holding the query for T cycles (T at least 1)
+     - ray unit pulses ``ray_credit`` after holding the query for T cycles (T at least 0)
    * - 2 + T
      - grouper's ``ray_credit`` input register
    * - 3 + T
@@ -457,7 +457,7 @@ Ray credits
 
 A credit comes back after 4 + T cycles.
 With ``RAY_CREDITS`` = 32 the grouper can issue one query every cycle while the ray unit returns each credit within T = 28 cycles.
-The shortest loop (T = 1) needs only 5 credits, so the rest is the ray unit's room to hold queries before it takes them on.
+The shortest loop (T = 0) needs only 4 credits, so the rest is the ray unit's room to hold queries before it takes them on.
 
 Record tokens
 ~~~~~~~~~~~~~
@@ -483,6 +483,7 @@ Record tokens
      - a query to this bank can issue on that token
 
 One query a cycle to a single bank needs 6 tokens in flight.
+It lasts while the bank has free records, because its record writes hold off its hit lookups. After that one bank takes about one query every two cycles.
 We hold 8 for each bank, which leaves two cycles of margin and keeps the count a 4-bit value.
 The grouper's token queue has 8 entries and cannot overflow, because the bank counts every granted token until its record write arrives.
 
@@ -1048,7 +1049,7 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
    * - ``+test=raster``
      - raster quad order, same words, more queries
    * - ``+test=workload``
-     - ``FIGURE quad_rate_pct``, at least 99, and the activity for power
+     - ``FIGURE quad_rate_pct``, the link words accepted a cycle in percent, from the first accepted word to the last with the depth resolve always offering, at least 99, and the activity for power
    * - ``+test=crowd``
      - record exhaustion and return at each bank (more than 256 groups with hits held), more than 31 groups in flight for one block, and 17 groups in flight in every tile slot of every bank
    * - ``+test=saturate_reuse``
@@ -1168,7 +1169,7 @@ Each query of a split group has its own record and tag, and the bank counts, wri
 * The first of the two hits to land on a fresh slot writes all 64 bits, with zeros on the other part's pixels. The second writes its own part under its coverage mask. Either order gives the same word.
 * The two hits can come in one cycle on both return ports. The hit queue takes them port 0 first, as for any two hits to one bank.
 * The two parts are disjoint and non-empty, so every query covers at least one pixel that no other query of the block covers. While each pixel is sent once, a block has at most 16 queries in flight, and the 5-bit count with its saturation at 31 stays as in `Counts and closed bits`_.
-* A block whose pixels are sent repeatedly can now reach the saturation with half as many groups. Its word is undefined, as before.
+* A block whose pixels are sent repeatedly can now reach the saturation with half as many groups. The hit bits of its retire word are undefined, as before.
 
 The record's refinement byte (record bits 31:24, ``bk_data[39:32]`` at the grouper) stays zero in the final drop, because the bank needs nothing to tell a part from a whole group.
 The query's fields 155:146 are driven in the final drop and 165:156 stay zero in both revisions.
