@@ -184,3 +184,7 @@ compared and the record check holding 16 figures to ``runs/signoff.csv``, in 2,9
 
 ``make ci`` on a fresh clone of commit 80e4444 with an empty home folder, at ``nice`` 19 beside the runs: 18
 passed, 0 failed, in 2,909 s.
+
+The run ended there, unfinished. At the start of the next stop (2026-12-27, 08:05 UTC) the machine was a new one,
+and ``/var/cache`` held neither the run's clone nor its build folder, so none of its databases, logs or times is
+left. Release 1.0 is not made; the rebuild that follows the next flow change is R49 (``runs/r49_unpinned.rst``).

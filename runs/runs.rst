@@ -492,6 +492,16 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 10,301 cells, 153.47 mW
+   * - R49
+     - views, the top's synthesis and front stages unpinned (commit 0c1e812), and a rebuild of both revisions
+     - views and the top to placement the same byte for byte pinned and unpinned (``runs/r49_unpinned.rst``);
+       CI 18 passed, 0 failed; rebuild under way
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -513,6 +523,7 @@ Records
 * ``r46_final_drop_top.rst``: the top's register-net rounds on the final drop, the grouper's ``dr_ready`` on its reset chain and the port paths step, the grouper's ECO with a slew margin and its sign-off (R46), and the ECO with the port paths and its sign-off (R46d).
 * ``r47_final_drop_signoff.rst``: the final drop's top on the finished grouper, its hold miss at sign-off and its cause, the hold-margin stage, sign-off, the project's checks, the comparison, the hand-off views and the base's rebuild (R47, R47d).
 * ``r48_release.rst``: the final drop's top tree brought under the insertion limit, the fault that gave the grouper a delay buffer in both revisions, and the release run (R48).
+* ``r49_unpinned.rst``: the views and the top's stages without a fixed CPU list, pinned and unpinned builds compared, and the rebuild at that commit (R49).
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).

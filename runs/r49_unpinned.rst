@@ -1,0 +1,71 @@
+R49: the views and the top's stages without a fixed CPU list
+=============================================================
+
+Up to commit 80e4444 the partitions' views, the top's front stages (floorplan, grid, scan, placement and its
+report), the top's synthesis and the hand-off LEF and Liberty ran under ``taskset -c 11-14``, from a default
+``PALISADE_CPUS ?= 11-14`` in ``flow/palisade/palisade.mk``. On a host without CPUs 11 to 14 ``taskset`` stops
+before OpenROAD starts, so ``make views``, every top stage after it, ``make signoff`` and ``make handoff-*`` fail
+there, and so does CI's views step with the top's synthesis and early sign-off behind it.
+
+Commit 0c1e812 pins nothing by default: ``taskset`` runs only when ``PALISADE_CPUS`` is set, and OpenROAD keeps 4
+threads in those stages (``PALISADE_OPENROAD``). The partitions' stages and the top's back end (tree, route, ECO,
+hold margin, finish) never ran under ``taskset`` and do not change.
+
+The stage hash (``flow/stage.sh``) holds each stage's command, so at 0c1e812 the views and every top stage from
+synthesis on build again; the top's back-end stages then see the same input databases and the same commands as
+before, and follow only if those databases change.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 0c1e812 (``env -i`` with an empty home folder, beside the rebuild below):
+18 passed, 0 failed, in 1,511 s. This machine has CPUs 0 to 14, so that run does not show the mend on a host
+without CPUs 11 to 14; the next CI run on such a host shows it.
+
+Pinned and unpinned
+-------------------
+
+In a copy of that CI clone, ``make palisade-place VIEW_STAGE=7_place`` built the views from the placed partitions,
+the top's synthesis on them and the top's stages to placement, unpinned; ``make palisade-place VIEW_STAGE=7_place
+PALISADE_CPUS=11-14`` then built the same stages again under ``taskset -c 11-14`` (the processes' affinity read
+11-14 with ``taskset -cp``). Every file came out the same, byte for byte (``cmp``; the first 16 hex digits of each
+sha256 below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, both runs
+   * - ``views/grouper.lef``
+     - 63c48700d65be316
+   * - ``views/grouper_slow.lib``
+     - d46f4f72a7fb717f
+   * - ``views/grouper_typical.lib``
+     - c0631538b07476ed
+   * - ``views/grouper_fast.lib``
+     - 6dc0ecd3cc7b3ba8
+   * - ``views/match_bank.lef``
+     - 245fc1ed7ebabdbf
+   * - ``views/match_bank_slow.lib``
+     - b8551dcb53430ad4
+   * - ``views/match_bank_typical.lib``
+     - 67c1091456e2c65d
+   * - ``views/match_bank_fast.lib``
+     - c81513cc9de8ea41
+   * - ``palisade/1_synth.v``
+     - 457e63b2c22d8485
+   * - ``palisade/2_1_floorplan.odb``
+     - b2371af82bf4ed30
+   * - ``palisade/2_2_pdn.odb``
+     - f480b837847d463f
+   * - ``palisade/3_1_scan.odb``
+     - 2b7fa325af90072f
+   * - ``palisade/3_2_place.odb``
+     - 9f28c366b3d4769d
+
+The rebuild
+-----------
+
+One ``make -j4 signoff`` (the ``--record`` runs) from a fresh clone of commit 0c1e812, with an empty build folder
+and ``nice`` 5, started at 08:07:14 UTC on 2026-12-27, to build and sign off every level of both revisions again at
+that commit. State at 08:45: the bank routed (detailed route 1,914 s), both groupers in their route stage.

@@ -10,7 +10,9 @@ The base revision is **signed off**: one `make -j4 signoff` from a clean checkou
 
 The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R48: setup +22.26 ps, hold +5.92 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, four-state passes at every level and scan shift at every level (on R47d's netlists, the top's in 4,900 s); flat timing passes in both modes at SS and FF on R48; `check-targets` passes at the top since R48 (insertion 375.0 ps against 400, skew 46.8 ps against 60) and fails on the grouper's utilization (80.3%). Details in runs/r48_release.rst, runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
 
-Release 1.0 is under way and not made: one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444 with an empty build folder, started at 17:53 UTC on 2026-12-26 (runs/r48_release.rst).
+Release 1.0 is not made. Its run from a clean checkout of commit 80e4444 ended unfinished, its build folder lost with its machine (runs/r48_release.rst).
+
+The signed-off runs above built the views, the top's synthesis and its front stages under `taskset -c 11-14`; since commit 0c1e812 nothing is pinned unless `PALISADE_CPUS` is set. Built both ways from the same placed partitions, the views, the top's netlist and its databases to placement are the same byte for byte (R49, runs/r49_unpinned.rst); the top's back end never ran pinned. One `make -j4 signoff` from a clean checkout of commit 0c1e812 with an empty build folder started at 08:07 UTC on 2026-12-27 to sign every level off again at that commit; its state is in runs/r49_unpinned.rst.
 
 ## Targets and results
 
@@ -74,7 +76,8 @@ It ends with a line `ci: N passed, N failed`.
 | `make check-targets` | SLVT share, utilization, channels, keep-out, pin sides, supply layers, clock skew and insertion |
 | `make flat-timing` | sta on the top and partition netlists with each instance's SPEF, func and shift at SS and FF |
 
-Each has a `-fails` target that shows it failing on a bad input kept in `tests/cases/`. Other targets: `make gds-grouper`, `make gds-match_bank`, `make palisade-gds` and the stages before them, `make views`, `make model` (the two Murphi models) and `make bench`.
+Each has a `-fails` target that shows it failing on a bad input kept in `tests/cases/`.
+OpenROAD runs at a fixed thread count in every stage, so that runs repeat exactly. `PALISADE_CPUS=LIST` (a `taskset` CPU list) pins the views, the top's synthesis and its front stages to those CPUs; by default nothing is pinned. Other targets: `make gds-grouper`, `make gds-match_bank`, `make palisade-gds` and the stages before them, `make views`, `make model` (the two Murphi models) and `make bench`.
 
 ## Required tools
 
@@ -105,7 +108,7 @@ Landed:
 - `make handoff-split` built every view of the final drop's three levels; `make compare-revisions` on the finished abstracts finds the pins, outlines, obstructions and port budgets of the two revisions identical.
 - R48: the final drop's top tree (commit 80e4444). The grouper, which sets the top's balance point, takes its clock from the root through one buffer in place of two, and a fault that gave it a delay buffer it did not need (an empty arrival compared as text, in both revisions' trees) is mended for the final drop; a branch buffer left without loads is removed. The final drop's top then balances 41 ps lower, passes `check-targets` (insertion 375.0 ps, skew 46.8 ps) and gives SIGNOFF PASS (setup +22.26 ps, hold +5.92 ps). The base's tree stage writes the same database byte for byte (runs/r48_release.rst).
 Open:
-- Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444 with an empty build folder, started at 17:53 UTC on 2026-12-26 and had not ended when this was written; its state is in runs/r48_release.rst. The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so the run takes longer than one stop on this machine.
+- Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
 - The base revision was rebuilt at commits 7b1ca64 and 2aafa70 (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again, with R39's netlist byte for byte and new wires. The rebuilt bank and grouper give SIGNOFF PASS with R39's figures, and `check-targets` and `flat-timing` pass on the rebuilt base; the rebuilt top gives SIGNOFF PASS (setup +28.97 ps, hold +5.20 ps; runs/r47_final_drop_signoff.rst). Each level of both revisions has so given SIGNOFF PASS at this stop's commits, in runs of its own, not in one `make signoff`.
 - `check-targets` fails on the final drop's grouper: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
