@@ -63,6 +63,51 @@ sha256 below).
    * - ``palisade/3_2_place.odb``
      - 9f28c366b3d4769d
 
+The same comparison on the finished partitions of the rebuild below (the base's bank and grouper, ``10_final``,
+copied with their stage hashes into a fresh clone of 0c1e812): ``make palisade-place`` built the views with their
+parasitics, the top's synthesis and its stages to placement unpinned, and ``make palisade-place
+PALISADE_CPUS=11-14`` built them again pinned. Again every file is the same byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, both runs
+   * - ``views/grouper.lef``
+     - 63c48700d65be316
+   * - ``views/grouper_slow.lib``
+     - 65ba7477368311ec
+   * - ``views/grouper_typical.lib``
+     - a2f2065735589e56
+   * - ``views/grouper_fast.lib``
+     - 8739d27eb2c9ddd2
+   * - ``views/match_bank.lef``
+     - ce4c44630e5c2ae5
+   * - ``views/match_bank_slow.lib``
+     - 0e3bf846f24f96df
+   * - ``views/match_bank_typical.lib``
+     - 29d89e28ff135988
+   * - ``views/match_bank_fast.lib``
+     - 587635beaf0339d4
+   * - ``palisade/1_synth.v``
+     - 0c9a4bfbe3e1de9a
+   * - ``palisade/2_1_floorplan.odb``
+     - e882880e7b37c594
+   * - ``palisade/2_2_pdn.odb``
+     - 885aaa27a17fc23c
+   * - ``palisade/3_1_scan.odb``
+     - 138dc6d5b3f6ab81
+   * - ``palisade/3_2_place.odb``
+     - bfe2eea3de2e7755
+
+The views and the top's databases to placement are also the rebuild's own, byte for byte; its top netlist differs
+from this one only in the source paths that Yosys writes into attributes (1,046 lines, each a ``src`` attribute).
+
+The copy built each partition's Liberty views again although their inputs had not changed: a view's stage lists
+the partition's SPEF through ``$(wildcard ...)``, which make reads when it starts, so in a make begun before the SPEF
+exists the view's hash leaves the SPEF out, and the next make builds the view again. The view reads the SPEF either
+way (``VIEW_SPEF``), and the views built again are the same byte for byte. Left as it is.
+
 The rebuild
 -----------
 

@@ -494,8 +494,8 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 10,301 cells, 153.47 mW
    * - R49
      - views, the top's synthesis and front stages unpinned (commit 0c1e812), and a rebuild of both revisions
-     - views and the top to placement the same byte for byte pinned and unpinned (``runs/r49_unpinned.rst``);
-       CI 18 passed, 0 failed; rebuild under way
+     - views and the top to placement the same byte for byte pinned and unpinned, on placed and on finished
+       partitions (``runs/r49_unpinned.rst``); CI 18 passed, 0 failed; rebuild under way
      -
      -
      -

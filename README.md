@@ -12,7 +12,7 @@ The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own le
 
 Release 1.0 is not made. Its run from a clean checkout of commit 80e4444 ended unfinished, its build folder lost with its machine (runs/r48_release.rst).
 
-The signed-off runs above built the views, the top's synthesis and its front stages under `taskset -c 11-14`; since commit 0c1e812 nothing is pinned unless `PALISADE_CPUS` is set. Built both ways from the same placed partitions, the views, the top's netlist and its databases to placement are the same byte for byte (R49, runs/r49_unpinned.rst); the top's back end never ran pinned. One `make -j4 signoff` from a clean checkout of commit 0c1e812 with an empty build folder started at 08:07 UTC on 2026-12-27 to sign every level off again at that commit; its state is in runs/r49_unpinned.rst.
+The signed-off runs above built the views, the top's synthesis and its front stages under `taskset -c 11-14`; since commit 0c1e812 nothing is pinned unless `PALISADE_CPUS` is set. Built both ways, from the placed partitions and again from the finished base partitions, the views, the top's netlist and its databases to placement are the same byte for byte (R49, runs/r49_unpinned.rst); the top's back end never ran pinned. One `make -j4 signoff` from a clean checkout of commit 0c1e812 with an empty build folder started at 08:07 UTC on 2026-12-27 to sign every level off again at that commit; its state is in runs/r49_unpinned.rst.
 
 ## Targets and results
 
