@@ -113,4 +113,50 @@ The rebuild
 
 One ``make -j4 signoff`` (the ``--record`` runs) from a fresh clone of commit 0c1e812, with an empty build folder
 and ``nice`` 5, started at 08:07:14 UTC on 2026-12-27, to build and sign off every level of both revisions again at
-that commit. State at 08:45: the bank routed (detailed route 1,914 s), both groupers in their route stage.
+that commit.
+
+The base revision, stage times on this machine beside the final drop's grouper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - route
+     - state
+   * - ``match_bank``
+     - 1,914 s
+     - GDS and views
+   * - ``grouper``
+     - 4,218 s (detailed-route violations 17,275 / 3,188 / 2,783 / 112 / 20 / 4 / 0, as in R39 and R48)
+     - GDS and views; ECO 76 s
+   * - ``palisade``
+     - 1,907 s (4,734 / 1,401 / 1,132 / 79 / 23 / 22 / 22 / 2 / 2 / 1 ... / 0 in 17 iterations)
+     - GDS at 10:26 UTC; ECO 795 s (23 violations after the repair, 0 after the fourth iteration)
+
+Sign-off (``signoff run --record``), from the log of the make:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS grouper: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS palisade: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... wire_length_um=1.0688e+05 power_mw=148.07 period_ns=0.909 setup_slack_ns=0.029169
+            hold_slack_ns=0.004028 timed_endpoints=6527 exceptions=10 excepted_endpoints=12 max_delays_ns=10.909
+
+The record runs wrote ``runs/signoff.csv`` again. The bank's and the grouper's figures are the ones recorded before,
+digit for digit. The top's differ from R47's in three figures: setup +29.169 ps (R47 +28.969), hold +4.028 ps
+(+5.203) and wire 106,876 um (106,873). Every figure of the top is the one recorded for R39 (commit 12bb98e), digit
+for digit. R47's top had rebuilt R39's netlist with new wires, and the tree stage's pin order follows memory
+addresses (``runs/r48_release.rst``), so the route can lay other wires from one build to the next.
+
+The project's checks on the rebuilt base: ``make check-targets`` passes at every level (the top's skew 53.9 ps,
+insertion 383.7 ps; the grouper's 36.3 and 276.5 ps, the bank's 28.1 and 180.5 ps, as in R39), ``make
+flat-timing`` passes in all four (func SS setup +3.12 ps, FF hold +9.19 ps), ``make four-state`` passes at every
+level, and ``make scan-shift`` passes on the grouper (7,102 flops on 3 chains, 1,346 s) and the bank (3,152 flops,
+518 s) and on the top (20,745 flops on 8 chains, 5,617 s, under its 9,000 s limit). The base's verdicts were all
+0 by 12:26 UTC: every base level is signed off again at commit 0c1e812, in one make from a clean checkout.
+
+The final drop: its grouper's route stage took 6,823 s (35,698 / 9,153 / 8,671 / 417 / 34 / 4 / 4 / 0, as in R43
+and R48) and its ECO with the full route 6,559 s; its top had its tree stage at 12:25 UTC, with its route, ECO,
+sign-off and project checks to follow (about three and a half hours on this machine), so the make had not ended
+when this was written.

@@ -495,13 +495,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
    * - R49
      - views, the top's synthesis and front stages unpinned (commit 0c1e812), and a rebuild of both revisions
      - views and the top to placement the same byte for byte pinned and unpinned, on placed and on finished
-       partitions (``runs/r49_unpinned.rst``); CI 18 passed, 0 failed; rebuild under way
-     -
-     -
-     -
-     -
-     -
-     -
+       partitions (``runs/r49_unpinned.rst``); CI 18 passed, 0 failed; one ``make -j4 signoff`` from a clean
+       checkout: SIGNOFF PASS at every base level with R39's recorded figures, every project check passes; the
+       final drop's part under way
+     - +29.17 (top, sign-off)
+     - 0
+     - +4.03 (top, sign-off)
+     - 0
+     - 0
+     - 9,704 cells at synthesis, 148.07 mW
 
 Records
 -------
@@ -527,5 +529,6 @@ Records
 
 ``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).
+The sign-off and project-check lines of R49's make are in ``excerpts/palisade_signoff_r49.txt``.
 Worst paths of R11, R12, R13, R16, R24 and R28 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

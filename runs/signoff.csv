@@ -33,11 +33,11 @@ palisade,core_area_um2,78545.7
 palisade,die_area_um2,79152.2
 palisade,excepted_endpoints,12
 palisade,exceptions,10
-palisade,hold_slack_ns,0.005203
+palisade,hold_slack_ns,0.004028
 palisade,max_delays_ns,10.909
 palisade,period_ns,0.909
 palisade,power_mw,148.073
-palisade,setup_slack_ns,0.028969
+palisade,setup_slack_ns,0.029169
 palisade,synth_cells,9704
 palisade,timed_endpoints,6527
-palisade,wire_length_um,106873
+palisade,wire_length_um,106876

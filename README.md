@@ -6,13 +6,13 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R30)](runs/palisade_final.png)
 
-The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take; at commit 684b7ad the bank rebuilds byte for byte as in R39.
+The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take. At commit 0c1e812 one `make -j4 signoff` from a clean checkout with an empty build folder (R49) gives SIGNOFF PASS at all three base levels again, with the figures recorded for R39 digit for digit, and every project check passes at every level (runs/r49_unpinned.rst).
 
 The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R48: setup +22.26 ps, hold +5.92 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, four-state passes at every level and scan shift at every level (on R47d's netlists, the top's in 4,900 s); flat timing passes in both modes at SS and FF on R48; `check-targets` passes at the top since R48 (insertion 375.0 ps against 400, skew 46.8 ps against 60) and fails on the grouper's utilization (80.3%). Details in runs/r48_release.rst, runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
 
 Release 1.0 is not made. Its run from a clean checkout of commit 80e4444 ended unfinished, its build folder lost with its machine (runs/r48_release.rst).
 
-The signed-off runs above built the views, the top's synthesis and its front stages under `taskset -c 11-14`; since commit 0c1e812 nothing is pinned unless `PALISADE_CPUS` is set. Built both ways, from the placed partitions and again from the finished base partitions, the views, the top's netlist and its databases to placement are the same byte for byte (R49, runs/r49_unpinned.rst); the top's back end never ran pinned. One `make -j4 signoff` from a clean checkout of commit 0c1e812 with an empty build folder started at 08:07 UTC on 2026-12-27 to sign every level off again at that commit; its state is in runs/r49_unpinned.rst.
+The signed-off runs above built the views, the top's synthesis and its front stages under `taskset -c 11-14`; since commit 0c1e812 nothing is pinned unless `PALISADE_CPUS` is set. Built both ways, from the placed partitions and again from the finished base partitions, the views, the top's netlist and its databases to placement are the same byte for byte (R49, runs/r49_unpinned.rst); the top's back end never ran pinned. The final drop's part of that make (R49) had its grouper finished and its top in the tree stage when this was written; its state is in runs/r49_unpinned.rst.
 
 ## Targets and results
 
@@ -20,8 +20,8 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +28.97 ps (R39: +29.17 ps) | R39, top rebuilt in R47 |
-| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +5.20 ps (R39: +4.03 ps) | R39, top rebuilt in R47 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +29.17 ps (R47's rebuild of the top: +28.97 ps) | R39, and R49 at commit 0c1e812 |
+| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +4.03 ps (R47's rebuild of the top: +5.20 ps) | R39, and R49 at commit 0c1e812 |
 | flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R39 |
 | scan shift clock | 10 ns, asynchronous | shift mode passes at every level; `make scan-shift` passes on every level's final netlist | R39 |
 | I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; sign-off's `sdc` and `constrained` pass | R39 |
@@ -98,7 +98,7 @@ Landed:
 - The final drop's scan links are repaired for hold to 5 ps with the kit's hold buffers (`flow/tcl/hold.tcl`), which took its hold cells from 446 to 233 um2 and its global route from 4,024 overflows to none (R40). The hits' anchors of its leaving groups are registered in the step's cycle (R41).
 - The final drop's split decision compares with one carry-save row and a carry, and the clock pin of its grouper has a buffer beside it (R42, R43). Its grouper then routes with no overflow and no detailed-route violation in the frozen core, at -3.4 ps after repair at global route (runs/r42_final_drop_closure.rst). The ECO gives a hold cell to any pin that hold repair leaves short.
 - Where hold misses, the ECO first takes slower threshold flavours on the short paths while setup keeps its margin, which keeps the wires (R44: 114 swaps took the final drop's grouper from -2.90 to +3.87 ps at FF). A level can have its ECO route every net again from the guides, followed by a second round of swaps on the new wires (`ECO_ROUTE_grouper_split = full` in `flow/backend.mk`).
-- `make signoff` in the base tree also builds and signs off the final drop in its own tree (`signoff-split`), and `make handoff` writes both revisions' views. `make handoff` has been run for each revision (`make handoff-base` at commit 2a273b4, `make handoff-split` at commit 2aafa70); `make signoff` with the final drop in it first ran as the release run of R48, which is still under way.
+- `make signoff` in the base tree also builds and signs off the final drop in its own tree (`signoff-split`), and `make handoff` writes both revisions' views. `make handoff` has been run for each revision (`make handoff-base` at commit 2a273b4, `make handoff-split` at commit 2aafa70); `make signoff` with the final drop in it first ran as the release run of R48, which ended unfinished, and again in R49.
 - At commit 24bb118 the bank rebuilds byte for byte as in R39 and gives SIGNOFF PASS with the same figures.
 - The final drop's grouper ECO with a 5% slew margin before its full route (R46): no pin over the slew limit, and sign-off passes every check but record (runs/r46_final_drop_top.rst). The final drop's tree keeps its sign-off figures in `runs/split/signoff.csv`.
 - The top's register-net rounds stop once the nets lie within 30 ps and move a head up whole only once (commit b09f85d): on the final drop's placement the hit ports went from -23.6 to +4.9 ps at the tree stage, and the base's tree stage is unchanged.
@@ -107,9 +107,10 @@ Landed:
 - The final drop's grouper with the port paths (R46d) gives SIGNOFF PASS (setup +3.1 ps, hold +4.2 ps), and `dr_ready` leaves its view 429.5 ps after the clock at SS, against 659.3 ps before. Its top on those views (R47) passed every sign-off check but slack, two port paths from the ray unit missing hold at FF by 0.55 ps (func) and 3.1 ps (shift); the hold-margin stage after the top's ECO (commit 2aafa70, `flow/palisade/hold_margin.tcl`, 10 ps for the final drop) made nine threshold swaps, and the top then gives SIGNOFF PASS (R47d: setup +21.49 ps, hold +4.94 ps), with flat timing passing in both modes at SS and FF (runs/r47_final_drop_signoff.rst).
 - `make handoff-split` built every view of the final drop's three levels; `make compare-revisions` on the finished abstracts finds the pins, outlines, obstructions and port budgets of the two revisions identical.
 - R48: the final drop's top tree (commit 80e4444). The grouper, which sets the top's balance point, takes its clock from the root through one buffer in place of two, and a fault that gave it a delay buffer it did not need (an empty arrival compared as text, in both revisions' trees) is mended for the final drop; a branch buffer left without loads is removed. The final drop's top then balances 41 ps lower, passes `check-targets` (insertion 375.0 ps, skew 46.8 ps) and gives SIGNOFF PASS (setup +22.26 ps, hold +5.92 ps). The base's tree stage writes the same database byte for byte (runs/r48_release.rst).
+- R49 (commit 0c1e812): the views, the top's synthesis and its front stages pin no CPU unless `PALISADE_CPUS` is set, and give the same files byte for byte pinned and unpinned. One `make -j4 signoff` from a clean checkout of 0c1e812 signs off every base level again, with R39's recorded figures, and every project check passes at every base level (runs/r49_unpinned.rst).
 Open:
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
-- The base revision was rebuilt at commits 7b1ca64 and 2aafa70 (R47): its grouper's route and ECO gave the same views byte for byte, its bank the same database, and its top's tree, route and ECO made R37's choices again, with R39's netlist byte for byte and new wires. The rebuilt bank and grouper give SIGNOFF PASS with R39's figures, and `check-targets` and `flat-timing` pass on the rebuilt base; the rebuilt top gives SIGNOFF PASS (setup +28.97 ps, hold +5.20 ps; runs/r47_final_drop_signoff.rst). Each level of both revisions has so given SIGNOFF PASS at this stop's commits, in runs of its own, not in one `make signoff`.
+- The final drop's levels have each given SIGNOFF PASS in runs of their own (its grouper R46d, its top R48), not yet in one `make signoff`; the make of R49 at commit 0c1e812 had its grouper finished and its top in the tree stage when this was written (runs/r49_unpinned.rst).
 - `check-targets` fails on the final drop's grouper: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
@@ -117,6 +118,7 @@ Open:
 - The ECO's hold swaps (`flow/tcl/eco.tcl`) read the worst setup slack from `sta::worst_slack_cmd`, which read -1,104.9 ps after a swap on the final drop's top where the paths read +12.94 ps, so they can refuse every swap. The top's hold-margin stage reads the paths; `eco.tcl` keeps its reading, since any change to it reruns every level's ECO, the final drop's grouper's full route among them.
 - The port budgets count from the register nearest the mean clock arrival, which the flow and sign-off can pick differently (3.4 ps apart at FF on the final drop's top); the top's hold-margin stage covers it for the final drop, and the base's top held by 4.03 ps at sign-off.
 - The top's register-net rounds (`flow/palisade/cts.tcl`) sort the loads that move to a copy of a head by their database handles, whose text follows memory addresses, so the order of one net's pins in the tree stage's database changed between checkouts (R48); the connections are the same, but the route that follows may lay different wires.
+- A partition view's stage lists the partition's SPEF through `$(wildcard ...)`, which make reads when it starts, so in a make begun before the SPEF exists the view's hash leaves the SPEF out and the next make writes the Liberty views again; the views read the SPEF either way and came out the same byte for byte (R49).
 - The base's top carries the delay buffer on the grouper's feed that the balancing step's fault gave it (`clkbuf_delay_u_grouper_02991`, about 21 ps), since the base stays as it was signed off; its insertion, 383.7 ps, meets the limit with it.
 - The base grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst). Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 
