@@ -19,7 +19,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 0c1e812 (``env -i`` with an empty home folder, beside the rebuild below):
-18 passed, 0 failed, in 1,511 s. This machine has CPUs 0 to 14, so that run does not show the mend on a host
+18 passed, 0 failed, in 1,511 s; on a fresh clone of commit a11421f, whose later commits change documents and
+records only, 18 passed, 0 failed, in 1,541 s. This machine has CPUs 0 to 14, so that run does not show the mend on a host
 without CPUs 11 to 14; the next CI run on such a host shows it.
 
 Pinned and unpinned
@@ -157,6 +158,7 @@ level, and ``make scan-shift`` passes on the grouper (7,102 flops on 3 chains, 1
 0 by 12:26 UTC: every base level is signed off again at commit 0c1e812, in one make from a clean checkout.
 
 The final drop: its grouper's route stage took 6,823 s (35,698 / 9,153 / 8,671 / 417 / 34 / 4 / 4 / 0, as in R43
-and R48) and its ECO with the full route 6,559 s; its top had its tree stage at 12:25 UTC, with its route, ECO,
-sign-off and project checks to follow (about three and a half hours on this machine), so the make had not ended
-when this was written.
+and R48) and its ECO with the full route 6,559 s; its top's route stage took 2,263 s (27 iterations, as in R48),
+its ECO 25 s, and it had its GDS at about 13:00 UTC. ``make check-targets`` passes at its top (insertion 375.0 ps,
+skew 46.8 ps, as in R48) and fails on its grouper's utilization, 80.3% against 46.5% to 62.0%, as listed in the
+README. Its sign-off runs and its other project checks were running when this was written.
