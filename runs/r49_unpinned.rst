@@ -161,4 +161,12 @@ The final drop: its grouper's route stage took 6,823 s (35,698 / 9,153 / 8,671 /
 and R48) and its ECO with the full route 6,559 s; its top's route stage took 2,263 s (27 iterations, as in R48),
 its ECO 25 s, and it had its GDS at about 13:00 UTC. ``make check-targets`` passes at its top (insertion 375.0 ps,
 skew 46.8 ps, as in R48) and fails on its grouper's utilization, 80.3% against 46.5% to 62.0%, as listed in the
-README. Its sign-off runs and its other project checks were running when this was written.
+README. Its sign-off runs then gave SIGNOFF PASS at both its levels (grouper 26 checks, top 28), and the record
+runs left ``runs/split/signoff.csv`` unchanged: the grouper's figures are R46d's and the top's R48's, digit for
+digit (setup +22.261 ps, hold +5.922 ps, 153.47 mW). Its flat timing passes in all four (func SS setup +3.12 ps,
+FF hold +4.21 ps), four-state at every level, and scan shift on its grouper (8,897 flops, 1,311 s), the bank and
+its top (22,540 flops on 8 chains, 4,878 s).
+
+The make ended at 14:15:49 UTC, after 6 h 9 min, with status 2: every level of both revisions gives SIGNOFF PASS
+and every project check passes except the final drop's ``check-targets`` on its grouper's utilization, so the final
+drop's project checks, and with them ``make signoff``, fail, as the README lists.

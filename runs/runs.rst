@@ -496,8 +496,8 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - views, the top's synthesis and front stages unpinned (commit 0c1e812), and a rebuild of both revisions
      - views and the top to placement the same byte for byte pinned and unpinned, on placed and on finished
        partitions (``runs/r49_unpinned.rst``); CI 18 passed, 0 failed; one ``make -j4 signoff`` from a clean
-       checkout: SIGNOFF PASS at every base level with R39's recorded figures, every project check passes; the
-       final drop's part under way
+       checkout: SIGNOFF PASS at every level of both revisions with the recorded figures (R39, R46d, R48); every
+       project check passes but the final drop's check-targets (grouper utilization 80.3%)
      - +29.17 (top, sign-off)
      - 0
      - +4.03 (top, sign-off)

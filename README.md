@@ -12,7 +12,7 @@ The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own le
 
 Release 1.0 is not made. Its run from a clean checkout of commit 80e4444 ended unfinished, its build folder lost with its machine (runs/r48_release.rst).
 
-The signed-off runs above built the views, the top's synthesis and its front stages under `taskset -c 11-14`; since commit 0c1e812 nothing is pinned unless `PALISADE_CPUS` is set. Built both ways, from the placed partitions and again from the finished base partitions, the views, the top's netlist and its databases to placement are the same byte for byte (R49, runs/r49_unpinned.rst); the top's back end never ran pinned. The final drop's part of that make (R49) had both its levels at GDS, with its sign-off runs under way, when this was written; its state is in runs/r49_unpinned.rst.
+The signed-off runs above built the views, the top's synthesis and its front stages under `taskset -c 11-14`; since commit 0c1e812 nothing is pinned unless `PALISADE_CPUS` is set. Built both ways, from the placed partitions and again from the finished base partitions, the views, the top's netlist and its databases to placement are the same byte for byte (R49, runs/r49_unpinned.rst); the top's back end never ran pinned. The same make (R49) gives SIGNOFF PASS at both of the final drop's levels with R46d's and R48's recorded figures, and every project check passes but the final drop's `check-targets` on its grouper's utilization, so the make ends with a failure (runs/r49_unpinned.rst).
 
 ## Targets and results
 
@@ -107,10 +107,9 @@ Landed:
 - The final drop's grouper with the port paths (R46d) gives SIGNOFF PASS (setup +3.1 ps, hold +4.2 ps), and `dr_ready` leaves its view 429.5 ps after the clock at SS, against 659.3 ps before. Its top on those views (R47) passed every sign-off check but slack, two port paths from the ray unit missing hold at FF by 0.55 ps (func) and 3.1 ps (shift); the hold-margin stage after the top's ECO (commit 2aafa70, `flow/palisade/hold_margin.tcl`, 10 ps for the final drop) made nine threshold swaps, and the top then gives SIGNOFF PASS (R47d: setup +21.49 ps, hold +4.94 ps), with flat timing passing in both modes at SS and FF (runs/r47_final_drop_signoff.rst).
 - `make handoff-split` built every view of the final drop's three levels; `make compare-revisions` on the finished abstracts finds the pins, outlines, obstructions and port budgets of the two revisions identical.
 - R48: the final drop's top tree (commit 80e4444). The grouper, which sets the top's balance point, takes its clock from the root through one buffer in place of two, and a fault that gave it a delay buffer it did not need (an empty arrival compared as text, in both revisions' trees) is mended for the final drop; a branch buffer left without loads is removed. The final drop's top then balances 41 ps lower, passes `check-targets` (insertion 375.0 ps, skew 46.8 ps) and gives SIGNOFF PASS (setup +22.26 ps, hold +5.92 ps). The base's tree stage writes the same database byte for byte (runs/r48_release.rst).
-- R49 (commit 0c1e812): the views, the top's synthesis and its front stages pin no CPU unless `PALISADE_CPUS` is set, and give the same files byte for byte pinned and unpinned. One `make -j4 signoff` from a clean checkout of 0c1e812 signs off every base level again, with R39's recorded figures, and every project check passes at every base level (runs/r49_unpinned.rst).
+- R49 (commit 0c1e812): the views, the top's synthesis and its front stages pin no CPU unless `PALISADE_CPUS` is set, and give the same files byte for byte pinned and unpinned. One `make -j4 signoff` from a clean checkout of 0c1e812 signs off every base level again, with R39's recorded figures, and every project check passes at every base level; the same make signs off the final drop's grouper and top with their recorded figures (runs/r49_unpinned.rst).
 Open:
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
-- The final drop's levels have each given SIGNOFF PASS in runs of their own (its grouper R46d, its top R48), not yet in one `make signoff`; the make of R49 at commit 0c1e812 had both at GDS, with their sign-off runs under way, when this was written (runs/r49_unpinned.rst).
 - `check-targets` fails on the final drop's grouper: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
