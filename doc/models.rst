@@ -310,7 +310,7 @@ With ``STRAY_REISSUE`` set to true the bank pipeline model fails with ``stray hi
 The bank cannot tell a stray hit from a genuine one, because both carry the same 10-bit tag.
 We keep the design as it is, because stray hits come only from queries issued before a reset, and the integration rule that the ray unit is reset with the block removes them.
 The intended model therefore gives no record out again while a stray hit to it is queued (``STRAY_REISSUE`` false).
-The specification must state that a stray hit is dropped if its record holds no group when it is looked up. If the record has been given out again, the hit is taken as that record's hit and the block's retire word is undefined.
+The specification must state that a stray hit is dropped if its record holds no group when it is looked up. If the record has been given out again, the hit is taken as that record's hit and the hit bits of the block's retire word are undefined.
 
 Bench test. After reset, one stray hit to an idle bank with no record write for 16 cycles, then a full tile, checking every word and that all 256 records still circulate.
 
