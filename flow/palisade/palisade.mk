@@ -22,7 +22,10 @@ VIEWS_DIR := build/views
 views: $(foreach partition,$(PARTITIONS),views-$(partition))
 
 # $(1) partition. Each corner's Liberty is written in a session of its own, since with several corners loaded the
-# fast view takes the slow clock-to-output.
+# fast view takes the slow clock-to-output. The routed partition's SPEF is named outright, not found by wildcard, so
+# that its hash holds the SPEF even in a make begun before the router wrote it.
+view_spef = $(if $(filter 10_final,$(VIEW_STAGE)),build/$(1)/10_final.spef)
+
 define partition_views
 views-$(1): $(VIEW_GOAL_$(VIEW_STAGE))-$(1)
 	@mkdir -p $(VIEWS_DIR)
@@ -30,9 +33,9 @@ views-$(1): $(VIEW_GOAL_$(VIEW_STAGE))-$(1)
 	  env VIEW_DESIGN=$(1) VIEW_ODB=build/$(1)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEWS_DIR) \
 	  $(PALISADE_OPENROAD) flow/views/abstract.tcl
 	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) $(VIEWS_DIR)/$(1)_$(corner).lib build/$(1)/$(VIEW_STAGE).odb \
-	  $(wildcard build/$(1)/$(VIEW_STAGE).spef) flow/views/timing_model.tcl flow/sdc/$(1)_func.sdc -- \
+	  $(call view_spef,$(1)) flow/views/timing_model.tcl flow/sdc/$(1)_func.sdc -- \
 	  env VIEW_DESIGN=$(1) VIEW_CORNER=$(corner) VIEW_ODB=build/$(1)/$(VIEW_STAGE).odb VIEW_SDC=flow/sdc/$(1)_func.sdc \
-	  VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(if $(filter 10_final,$(VIEW_STAGE)),build/$(1)/10_final.spef) \
+	  VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(call view_spef,$(1)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PALISADE_OPENROAD) flow/views/timing_model.tcl &&) true
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))

@@ -108,16 +108,17 @@ Landed:
 - `make handoff-split` built every view of the final drop's three levels; `make compare-revisions` on the finished abstracts finds the pins, outlines, obstructions and port budgets of the two revisions identical.
 - R48: the final drop's top tree (commit 80e4444). The grouper, which sets the top's balance point, takes its clock from the root through one buffer in place of two, and a fault that gave it a delay buffer it did not need (an empty arrival compared as text, in both revisions' trees) is mended for the final drop; a branch buffer left without loads is removed. The final drop's top then balances 41 ps lower, passes `check-targets` (insertion 375.0 ps, skew 46.8 ps) and gives SIGNOFF PASS (setup +22.26 ps, hold +5.92 ps). The base's tree stage writes the same database byte for byte (runs/r48_release.rst).
 - R49 (commit 0c1e812): the views, the top's synthesis and its front stages pin no CPU unless `PALISADE_CPUS` is set, and give the same files byte for byte pinned and unpinned. One `make -j4 signoff` from a clean checkout of 0c1e812 signs off every base level again, with R39's recorded figures, and every project check passes at every base level; the same make signs off the final drop's grouper and top with their recorded figures (runs/r49_unpinned.rst).
+- A partition view's stage names the routed partition's SPEF among its inputs (`flow/palisade/palisade.mk`). Before, make found it by wildcard when it started, so a make from an empty build folder hashed the views without it and the next make wrote them again. On R49's finished build the six Liberty views were written once more, the same bytes as those R49's sign-off read, and a second `make views` found them up to date.
 Open:
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
-- `check-targets` fails on the final drop's grouper: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
+- `check-targets` fails on the final drop's grouper, listed in `signoff/pending` as `utilization_grouper_split`: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
 - On R33's RTL the final drop's grouper mutant 26 survived; its flip lay in the copy of the split decision for group 3, which no input reaches while candidate 1 hits it, and `+test=threshold` catches the same flip in groups 0 to 2. On R42's RTL 27 of 30 are caught, with 100% line and branch coverage. The new survivor 28 is group 3's copy of one compare, which no input reaches for the same reason, and the bench now catches the same flip in every copy for groups 0 to 2 (runs/r42_final_drop_closure.rst).
 - A partition's Liberty view lumps the wire from an output's driver to its pin into the pin's capacitance: for `dr_ready` on R45's grouper the view gives a falling clock-to-output of 659.3 ps at 11.52 fF, where the same session's timing report gives 727.3 ps at the 10 fF port load (runs/r46_final_drop_top.rst). Sign-off at the top reads the views; the project's flat timing reads the netlists and parasitics.
 - The ECO's hold swaps (`flow/tcl/eco.tcl`) read the worst setup slack from `sta::worst_slack_cmd`, which read -1,104.9 ps after a swap on the final drop's top where the paths read +12.94 ps, so they can refuse every swap. The top's hold-margin stage reads the paths; `eco.tcl` keeps its reading, since any change to it reruns every level's ECO, the final drop's grouper's full route among them.
 - The port budgets count from the register nearest the mean clock arrival, which the flow and sign-off can pick differently (3.4 ps apart at FF on the final drop's top); the top's hold-margin stage covers it for the final drop, and the base's top held by 4.03 ps at sign-off.
 - The top's register-net rounds (`flow/palisade/cts.tcl`) sort the loads that move to a copy of a head by their database handles, whose text follows memory addresses, so the order of one net's pins in the tree stage's database changed between checkouts (R48); the connections are the same, but the route that follows may lay different wires.
-- A partition view's stage lists the partition's SPEF through `$(wildcard ...)`, which make reads when it starts, so in a make begun before the SPEF exists the view's hash leaves the SPEF out and the next make writes the Liberty views again; the views read the SPEF either way and came out the same byte for byte (R49).
+- The banks' stages are shared by both trees, and the synthesis stage's command holds the tree's absolute path, so a make in the other tree builds `build/match_bank/1_synth.odb` again (about a minute, the same bytes, and nothing after it is rebuilt).
 - The base's top carries the delay buffer on the grouper's feed that the balancing step's fault gave it (`clkbuf_delay_u_grouper_02991`, about 21 ps), since the base stays as it was signed off; its insertion, 383.7 ps, meets the limit with it.
 - The base grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS, and its LEF obstruction covers the keep-out (doc/integration.rst). Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 
