@@ -553,7 +553,8 @@ The kit's SRAM macros have no layout, so they are empty cells in the GDS.
 The top's SDC of each mode is its mode file followed by the revision's own file, in the order in which sign-off reads them.
 
 The abstract blocks every layer that the level uses over its whole outline.
-For the top that includes the keep-out, so the thermal sensor's cells and its wires below M5 need the keep-out taken out of the abstract's obstructions, at the place given in *Palisade-SVM design specification*, section Placement.
+The top's abstract leaves the keep-out open on the implant layers and on M1 to M4, where the thermal sensor's cells and wires go, and blocks it from M5 up.
+Its box is read from the top's database, where it stands as the only hard placement blockage.
 
 The delivered databases are these.
 

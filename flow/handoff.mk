@@ -19,6 +19,9 @@ HANDOFF_STEM_match_bank := 10_final
 HANDOFF_STEM_palisade := 6_final
 HANDOFF_PARTITIONS_palisade := grouper match_bank
 
+# The top's abstract is opened over the thermal sensor's keep-out below M5.
+HANDOFF_ABSTRACT_palisade := flow/views/abstract_top.tcl
+
 # $(1) revision, $(2) level, $(3) mode
 handoff_sdc = flow/sdc/$(2)_$(3).sdc $(if $(filter palisade,$(2)),$(HANDOFF_TOP_SDC_$(1)))
 
@@ -40,8 +43,9 @@ handoff-$(1)-$(2): $(foreach partition,$(HANDOFF_PARTITIONS_$(2)),handoff-$(1)-$
 	@$$(STAGE) $(3)/$(2).spef $(4).spef -- cp $(4).spef $(3)/$(2).spef
 	@$$(foreach mode,$$(HANDOFF_MODES),$$(STAGE) $(3)/$(2)_$$(mode).sdc $$(call handoff_sdc,$(1),$(2),$$(mode)) -- \
 	  sh -c 'cat $$(call handoff_sdc,$(1),$(2),$$(mode)) > $(3)/$(2)_$$(mode).sdc' &&) true
-	@$$(STAGE) $(3)/$(2).lef $(4).odb flow/views/abstract.tcl -- \
-	  env VIEW_DESIGN=$(2) VIEW_ODB=$(4).odb VIEW_DIR=$(3) $$(PALISADE_OPENROAD) flow/views/abstract.tcl
+	@$$(STAGE) $(3)/$(2).lef $(4).odb flow/views/abstract.tcl $(HANDOFF_ABSTRACT_$(2)) -- \
+	  env VIEW_DESIGN=$(2) VIEW_ODB=$(4).odb VIEW_DIR=$(3) $$(PALISADE_OPENROAD) \
+	  $(or $(HANDOFF_ABSTRACT_$(2)),flow/views/abstract.tcl)
 	@$$(foreach corner,$$(VIEW_CORNERS),$$(STAGE) $(3)/$(2)_$$(corner).lib $(4).odb $(4).spef $(3)/$(2)_func.sdc \
 	  $$(call handoff_liberty,$(1),$(2),$$(corner)) flow/views/timing_model.tcl -- \
 	  env VIEW_DESIGN=$(2) VIEW_CORNER=$$(corner) VIEW_ODB=$(4).odb VIEW_SPEF=$(4).spef VIEW_SDC=$(3)/$(2)_func.sdc \
