@@ -434,7 +434,39 @@ The top's skew runs from ``u_config.cfg_split_threshold[19]`` at 329.0 ps to the
 Each Liberty view gives its level's insertion on ``clk`` as two timing arcs, ``min_clock_tree_path`` for the earliest register and ``max_clock_tree_path`` for the latest.
 The views are written with an ideal clock pin, without the SDC's driving cells and with a source latency of 0, so the chip's own source latency and the driver of ``clk`` come on top.
 The top reads its partitions' insertion from these arcs when it balances its tree (*Palisade-SVM design specification*, section Clock trees).
-The figures in the table above come from the routed databases, not from the views.
+At the top, OpenROAD's ``write_timing_model`` picks the latest register with the grouper's own tree counted but writes only the latency up to the grouper's clock pin.
+The hand-off script (``flow/views/timing_model_top.tcl``) checks that the arc holds that latency and adds the grouper's ``max_clock_tree_path`` to it.
+
+.. list-table:: The top's clock tree paths in its hand-off views (rise, R49's databases)
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+     - as written by OpenROAD
+   * - base
+     - SS
+     - 294.8 ps
+     - 367.2 ps
+     - 145.6 ps
+   * - base
+     - FF
+     - 197.5 ps
+     - 246.5 ps
+     - 93.5 ps
+   * - final drop
+     - SS
+     - 294.7 ps
+     - 360.3 ps
+     - 111.3 ps
+   * - final drop
+     - FF
+     - 195.9 ps
+     - 245.2 ps
+     - 73.2 ps
+
+The figures in the insertion table above come from the routed databases, not from the views.
 
 Power and IR drop
 -----------------

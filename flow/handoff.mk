@@ -19,8 +19,10 @@ HANDOFF_STEM_match_bank := 10_final
 HANDOFF_STEM_palisade := 6_final
 HANDOFF_PARTITIONS_palisade := grouper match_bank
 
-# The top's abstract is opened over the thermal sensor's keep-out below M5.
+# The top's abstract is opened over the thermal sensor's keep-out below M5, and its Liberty's clock tree paths count
+# the partitions' own trees.
 HANDOFF_ABSTRACT_palisade := flow/views/abstract_top.tcl
+HANDOFF_TIMING_MODEL_palisade := flow/views/timing_model_top.tcl
 
 # $(1) revision, $(2) level, $(3) mode
 handoff_sdc = flow/sdc/$(2)_$(3).sdc $(if $(filter palisade,$(2)),$(HANDOFF_TOP_SDC_$(1)))
@@ -47,10 +49,10 @@ handoff-$(1)-$(2): $(foreach partition,$(HANDOFF_PARTITIONS_$(2)),handoff-$(1)-$
 	  env VIEW_DESIGN=$(2) VIEW_ODB=$(4).odb VIEW_DIR=$(3) $$(PALISADE_OPENROAD) \
 	  $(or $(HANDOFF_ABSTRACT_$(2)),flow/views/abstract.tcl)
 	@$$(foreach corner,$$(VIEW_CORNERS),$$(STAGE) $(3)/$(2)_$$(corner).lib $(4).odb $(4).spef $(3)/$(2)_func.sdc \
-	  $$(call handoff_liberty,$(1),$(2),$$(corner)) flow/views/timing_model.tcl -- \
+	  $$(call handoff_liberty,$(1),$(2),$$(corner)) flow/views/timing_model.tcl $(HANDOFF_TIMING_MODEL_$(2)) -- \
 	  env VIEW_DESIGN=$(2) VIEW_CORNER=$$(corner) VIEW_ODB=$(4).odb VIEW_SPEF=$(4).spef VIEW_SDC=$(3)/$(2)_func.sdc \
 	  VIEW_LIBERTY="$$(call handoff_liberty,$(1),$(2),$$(corner))" VIEW_DIR=$(3) PLATFORM_DIR=$$(PLATFORM_DIR) \
-	  $$(PALISADE_OPENROAD) flow/views/timing_model.tcl &&) true
+	  $$(PALISADE_OPENROAD) $(or $(HANDOFF_TIMING_MODEL_$(2)),flow/views/timing_model.tcl) &&) true
 endef
 
 # $(1) revision, $(2) level

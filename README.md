@@ -110,6 +110,7 @@ Landed:
 - R49 (commit 0c1e812): the views, the top's synthesis and its front stages pin no CPU unless `PALISADE_CPUS` is set, and give the same files byte for byte pinned and unpinned. One `make -j4 signoff` from a clean checkout of 0c1e812 signs off every base level again, with R39's recorded figures, and every project check passes at every base level; the same make signs off the final drop's grouper and top with their recorded figures (runs/r49_unpinned.rst).
 - A partition view's stage names the routed partition's SPEF among its inputs (`flow/palisade/palisade.mk`). Before, make found it by wildcard when it started, so a make from an empty build folder hashed the views without it and the next make wrote them again. On R49's finished build the six Liberty views were written once more, the same bytes as those R49's sign-off read, and a second `make views` found them up to date.
 - The top's hand-off abstract leaves the thermal sensor's keep-out open below M5 (`flow/views/abstract_top.tcl`): on the implant layers and M1 to M4 its obstruction is cut into four rectangles around the box of the top's hard placement blockage, and M5 to M9 stay whole. `make handoff` on R49's finished build wrote the two revisions' top abstracts the same byte for byte, OpenROAD read one back with 45 obstructions and 947 pins, and the script stops with an error on the grouper's database, which has no such blockage.
+- The top's hand-off Liberty counts the grouper's own tree in `max_clock_tree_path` (`flow/views/timing_model_top.tcl`). OpenROAD's `write_timing_model` wrote only the latency up to the grouper's clock pin there, below `min_clock_tree_path` at every corner (base at SS: 145.6 ps against 294.8 ps). The script checks that each arc holds the network latency of its sink, adds a partition's own clock tree path where the sink is a partition, and stops when a partition's view lacks the arcs (seen on a copy of the grouper's view with the arc renamed). On R49's databases the base's top now gives 294.8 ps to 367.2 ps at SS and the final drop's 294.7 ps to 360.3 ps (doc/integration.rst).
 Open:
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
 - `check-targets` fails on the final drop's grouper, listed in `signoff/pending` as `utilization_grouper_split`: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
@@ -121,6 +122,6 @@ Open:
 - The top's register-net rounds (`flow/palisade/cts.tcl`) sort the loads that move to a copy of a head by their database handles, whose text follows memory addresses, so the order of one net's pins in the tree stage's database changed between checkouts (R48); the connections are the same, but the route that follows may lay different wires.
 - The banks' stages are shared by both trees, and the synthesis stage's command holds the tree's absolute path, so a make in the other tree builds `build/match_bank/1_synth.odb` again (about a minute, the same bytes, and nothing after it is rebuilt).
 - The base's top carries the delay buffer on the grouper's feed that the balancing step's fault gave it (`clkbuf_delay_u_grouper_02991`, about 21 ps), since the base stays as it was signed off; its insertion, 383.7 ps, meets the limit with it.
-- The base grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. The top's Liberty view gives a `max_clock_tree_path` below its `min_clock_tree_path` at SS (doc/integration.rst). Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
+- The base grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 
 The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets. On the finished abstracts of both revisions (base R47 rebuild, final drop R46d and the shared banks) it finds the pins, outlines, obstructions and budgets identical (runs/excerpts/compare_revisions_r47.txt).
