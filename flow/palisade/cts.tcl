@@ -188,7 +188,12 @@ for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
   # A head that also serves nets on time keeps them, and a copy of it one level higher takes the late ones.
   dict for {head_name head} $heads {
-    set below [lsort -unique [dict get $below_heads $head_name]]
+    # Loads are taken in the order of their database ids, since a handle's text follows memory addresses.
+    set unique {}
+    foreach iterm [dict get $below_heads $head_name] {
+      dict set unique [$iterm getId] $iterm
+    }
+    set below [lmap id [lsort -integer [dict keys $unique]] {dict get $unique $id}]
     set branch [driver_of [[$head findITerm A] getNet]]
     set upper [[$branch findITerm A] getNet]
     set loads [lmap iterm [[[$head findITerm Y] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
