@@ -606,12 +606,13 @@ The delivered databases are these.
      - SIGNOFF PASS
      - +3.07 ps, +9.19 ps
    * - ``palisade``
-     - R39; rebuilt in R47
+     - R50 (commit 106c3bd)
      - SIGNOFF PASS
-     - +29.17 ps, +4.03 ps; R47 +28.97 ps, +5.20 ps
+     - +28.98 ps, +4.03 ps
 
 These are the base revision's databases from one ``make -j4 signoff`` on a clean checkout of commit 79c4d5c (R39, ``runs/r39_clean_signoff.rst``), whose finished databases are byte for byte those of R30 (partitions) and R37 (top).
 At commit 2aafa70 the partitions rebuilt byte for byte and signed off with the same figures, and the top rebuilt with R39's netlist and new wires (R47, ``runs/r47_final_drop_signoff.rst``).
+The top delivered from commit 106c3bd on is R50's, whose tree stage takes one net's loads in another order (``runs/r50_handoff_tree_order.rst``).
 
 The final drop's databases are these, signed off in its own tree, ``build/split`` (R46d and R48, ``runs/r46_final_drop_top.rst`` and ``runs/r48_release.rst``). Its banks are the base's.
 

@@ -504,6 +504,17 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 9,704 cells at synthesis, 148.07 mW
+   * - R50
+     - both tops from the tree stage with loads in database id order (commit 106c3bd), on R49's build folder
+     - the final drop's tree stage the same byte for byte, its later stages reused; the base's top routed again (0
+       violations); SIGNOFF PASS at both tops; flat timing, scan shift and the top's check-targets pass; the final
+       drop's check-targets fails on the grouper's utilization as before (``runs/r50_handoff_tree_order.rst``)
+     - +28.98 (base top, sign-off), +22.26 (final drop's top)
+     - 0
+     - +4.03 (base top, sign-off), +5.92 (final drop's top)
+     - 0
+     - 0
+     - 10,880 cells, 148.07 mW
 
 Records
 -------
@@ -526,9 +537,11 @@ Records
 * ``r47_final_drop_signoff.rst``: the final drop's top on the finished grouper, its hold miss at sign-off and its cause, the hold-margin stage, sign-off, the project's checks, the comparison, the hand-off views and the base's rebuild (R47, R47d).
 * ``r48_release.rst``: the final drop's top tree brought under the insertion limit, the fault that gave the grouper a delay buffer in both revisions, and the release run (R48).
 * ``r49_unpinned.rst``: the views and the top's stages without a fixed CPU list, pinned and unpinned builds compared, and the rebuild at that commit (R49).
+* ``r50_handoff_tree_order.rst``: the top's hand-off abstract opened over the keep-out, its Liberty's clock tree paths, the views' SPEF input, and the top's tree stage in database id order with both tops signed off again (R50).
 
-``signoff.csv`` holds the main figures of each run with ``--record``, the last ones from R30 (partitions) and R37 (top).
+``signoff.csv`` holds the main figures written by the last run of each level with ``--record``, R49 for the partitions and R50 for the top; ``split/signoff.csv`` holds the final drop's.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).
 The sign-off and project-check lines of R49's make are in ``excerpts/palisade_signoff_r49.txt``.
+Those of R50 are in ``excerpts/palisade_signoff_r50.txt``.
 Worst paths of R11, R12, R13, R16, R24 and R28 (flat), and the sign-off summaries of R10, R14, R15, R16, R18, R19, R24 and R27 are in ``excerpts/``.
 In R12 the worst path is ``hit_room`` through its new output buffer against the 636 ps output budget.

@@ -37,7 +37,7 @@ palisade,hold_slack_ns,0.004028
 palisade,max_delays_ns,10.909
 palisade,period_ns,0.909
 palisade,power_mw,148.073
-palisade,setup_slack_ns,0.029169
+palisade,setup_slack_ns,0.028976
 palisade,synth_cells,9704
 palisade,timed_endpoints,6527
-palisade,wire_length_um,106876
+palisade,wire_length_um,106874

@@ -6,7 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R30)](runs/palisade_final.png)
 
-The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take. At commit 0c1e812 one `make -j4 signoff` from a clean checkout with an empty build folder (R49) gives SIGNOFF PASS at all three base levels again, with the figures recorded for R39 digit for digit, and every project check passes at every level (runs/r49_unpinned.rst).
+The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take. At commit 0c1e812 one `make -j4 signoff` from a clean checkout with an empty build folder (R49) gives SIGNOFF PASS at all three base levels again, with the figures recorded for R39 digit for digit, and every project check passes at every level (runs/r49_unpinned.rst). Commit 106c3bd fixes the order in which the top's tree stage moves clock loads; on R49's build folder the base's top, routed again, gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps) and passes the top's project checks, and the final drop's top is unchanged (R50, runs/r50_handoff_tree_order.rst). No `make signoff` from an empty build folder has run at that commit.
 
 The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R48: setup +22.26 ps, hold +5.92 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, four-state passes at every level and scan shift at every level (on R47d's netlists, the top's in 4,900 s); flat timing passes in both modes at SS and FF on R48; `check-targets` passes at the top since R48 (insertion 375.0 ps against 400, skew 46.8 ps against 60) and fails on the grouper's utilization (80.3%). Details in runs/r48_release.rst, runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
 
@@ -20,9 +20,9 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +29.17 ps (R47's rebuild of the top: +28.97 ps) | R39, and R49 at commit 0c1e812 |
-| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +4.03 ps (R47's rebuild of the top: +5.20 ps) | R39, and R49 at commit 0c1e812 |
-| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R39 |
+| main clock at SS, 0.63 V, 100 C | 909 ps | bank +3.07 ps, grouper +16.67 ps, top +28.98 ps (R39 and R49: +29.17 ps) | R39 and R49; the top R50 at commit 106c3bd |
+| hold | 8 ps uncertainty, all corners | bank +9.19 ps, grouper +0.86 ps, top +4.03 ps | R39 and R49; the top R50 at commit 106c3bd |
+| flat timing across the hierarchy | func and shift, SS and FF | all four pass; func SS +3.12 ps, func FF hold +9.19 ps | `make flat-timing` on R39 and R50 |
 | scan shift clock | 10 ns, asynchronous | shift mode passes at every level; `make scan-shift` passes on every level's final netlist | R39 |
 | I/O budgets | depth resolve 365 ps, ray unit 500 ps, shading 410 ps | in the top SDC; sign-off's `sdc` and `constrained` pass | R39 |
 | SLVT cells | at most 35% | grouper 13.7%, bank 20.4%, top 26.0% | `make check-targets` on R39 |
@@ -33,7 +33,7 @@ Figures come from the runs named, listed in runs/runs.rst. Timing is from `signo
 | pin sides | depth resolve west, ray unit north, shading east | `make check-targets` passes at every level | R39 |
 | keep-out | 30 x 30 um, no cells, no routing below M5 | 0 instances and 0 shapes below M5 | `make check-targets` on R39 |
 | static IR drop | 1.5% per rail and level | grouper 0.27%, bank 0.76%, top 1.20% | R39 |
-| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps, bank 28.1 ps and top 53.9 ps pass | `make check-targets` on R39 |
+| clock skew | project limits: partitions 40 ps, top 60 ps | grouper 36.3 ps, bank 28.1 ps and top 54.1 ps pass (R39: top 53.9 ps) | `make check-targets` on R39 and R50 |
 | clock insertion | project limits: partitions 300 ps, top 400 ps | grouper 276.5 ps, bank 180.5 ps and top 383.7 ps pass | `make check-targets` on R39 |
 | link rate | `quad_rate_pct` at least 99 | 99.89 | bench `+test=workload` |
 | hit to shading | `hit_to_word_cycles` at most 9 | 7 | bench `+test=latency` |
@@ -111,6 +111,7 @@ Landed:
 - A partition view's stage names the routed partition's SPEF among its inputs (`flow/palisade/palisade.mk`). Before, make found it by wildcard when it started, so a make from an empty build folder hashed the views without it and the next make wrote them again. On R49's finished build the six Liberty views were written once more, the same bytes as those R49's sign-off read, and a second `make views` found them up to date.
 - The top's hand-off abstract leaves the thermal sensor's keep-out open below M5 (`flow/views/abstract_top.tcl`): on the implant layers and M1 to M4 its obstruction is cut into four rectangles around the box of the top's hard placement blockage, and M5 to M9 stay whole. `make handoff` on R49's finished build wrote the two revisions' top abstracts the same byte for byte, OpenROAD read one back with 45 obstructions and 947 pins, and the script stops with an error on the grouper's database, which has no such blockage.
 - The top's hand-off Liberty counts the grouper's own tree in `max_clock_tree_path` (`flow/views/timing_model_top.tcl`). OpenROAD's `write_timing_model` wrote only the latency up to the grouper's clock pin there, below `min_clock_tree_path` at every corner (base at SS: 145.6 ps against 294.8 ps). The script checks that each arc holds the network latency of its sink, adds a partition's own clock tree path where the sink is a partition, and stops when a partition's view lacks the arcs (seen on a copy of the grouper's view with the arc renamed). On R49's databases the base's top now gives 294.8 ps to 367.2 ps at SS and the final drop's 294.7 ps to 360.3 ps (doc/integration.rst).
+- R50 (commit 106c3bd): the top's register-net rounds take the loads that move to a copy of a head in database id order, where they had sorted them by handle text, which follows memory addresses (R48 had seen one net's pin order change between checkouts). The final drop's tree stage wrote its database byte for byte as before; the base's top was routed again, with one net's pins in another order, and gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps), and its flat timing, scan shift and check-targets pass. The final drop's top gives SIGNOFF PASS with R48's figures (runs/r50_handoff_tree_order.rst).
 Open:
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
 - `check-targets` fails on the final drop's grouper, listed in `signoff/pending` as `utilization_grouper_split`: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
@@ -119,9 +120,8 @@ Open:
 - A partition's Liberty view lumps the wire from an output's driver to its pin into the pin's capacitance: for `dr_ready` on R45's grouper the view gives a falling clock-to-output of 659.3 ps at 11.52 fF, where the same session's timing report gives 727.3 ps at the 10 fF port load (runs/r46_final_drop_top.rst). Sign-off at the top reads the views; the project's flat timing reads the netlists and parasitics.
 - The ECO's hold swaps (`flow/tcl/eco.tcl`) read the worst setup slack from `sta::worst_slack_cmd`, which read -1,104.9 ps after a swap on the final drop's top where the paths read +12.94 ps, so they can refuse every swap. The top's hold-margin stage reads the paths; `eco.tcl` keeps its reading, since any change to it reruns every level's ECO, the final drop's grouper's full route among them.
 - The port budgets count from the register nearest the mean clock arrival, which the flow and sign-off can pick differently (3.4 ps apart at FF on the final drop's top); the top's hold-margin stage covers it for the final drop, and the base's top held by 4.03 ps at sign-off.
-- The top's register-net rounds (`flow/palisade/cts.tcl`) sort the loads that move to a copy of a head by their database handles, whose text follows memory addresses, so the order of one net's pins in the tree stage's database changed between checkouts (R48); the connections are the same, but the route that follows may lay different wires.
 - The banks' stages are shared by both trees, and the synthesis stage's command holds the tree's absolute path, so a make in the other tree builds `build/match_bank/1_synth.odb` again (about a minute, the same bytes, and nothing after it is rebuilt).
 - The base's top carries the delay buffer on the grouper's feed that the balancing step's fault gave it (`clkbuf_delay_u_grouper_02991`, about 21 ps), since the base stays as it was signed off; its insertion, 383.7 ps, meets the limit with it.
-- The base grouper's hold at FF is +0.86 ps and the top's skew margin 6.1 ps. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
+- The base grouper's hold at FF is +0.86 ps and the top's skew margin 5.9 ps. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
 
 The final drop builds in `build/split` with `make split-TARGET` (for example `make split-place-grouper`), and `make compare-revisions` compares the two revisions' pins and port budgets. On the finished abstracts of both revisions (base R47 rebuild, final drop R46d and the shared banks) it finds the pins, outlines, obstructions and budgets identical (runs/excerpts/compare_revisions_r47.txt).
