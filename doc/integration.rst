@@ -437,7 +437,7 @@ The top reads its partitions' insertion from these arcs when it balances its tre
 At the top, OpenROAD's ``write_timing_model`` picks the latest register with the grouper's own tree counted but writes only the latency up to the grouper's clock pin.
 The hand-off script (``flow/views/timing_model_top.tcl``) checks that the arc holds that latency and adds the grouper's ``max_clock_tree_path`` to it.
 
-.. list-table:: The top's clock tree paths in its hand-off views (rise, R49's databases)
+.. list-table:: The top's clock tree paths in its hand-off views (rise; the base's top from R50, the final drop's from R48)
    :header-rows: 1
 
    * - revision
@@ -447,7 +447,7 @@ The hand-off script (``flow/views/timing_model_top.tcl``) checks that the arc ho
      - as written by OpenROAD
    * - base
      - SS
-     - 294.8 ps
+     - 294.6 ps
      - 367.2 ps
      - 145.6 ps
    * - base

@@ -119,6 +119,9 @@ signed off with ``--record``, and the top's project checks were run in both tree
      - pass, 5,617 s
      - pass, 3,242 s
 
+``make handoff`` on R50's base top wrote the views again with the same clock tree path fix; the top's
+``min_clock_tree_path`` at SS went from 294.77 ps to 294.57 ps and its max stayed at 367.25 ps.
+
 The final drop's top gives SIGNOFF PASS with R48's figures (+22.261 ps, +5.922 ps, 153.47 mW). Its flat timing
 passes, its scan shift passes (22,540 flops, 3,610 s), and ``make split-check-targets`` fails only on the grouper's
 utilization (80.3%), as before. The lines are in ``excerpts/palisade_signoff_r50.txt``.

@@ -110,7 +110,7 @@ Landed:
 - R49 (commit 0c1e812): the views, the top's synthesis and its front stages pin no CPU unless `PALISADE_CPUS` is set, and give the same files byte for byte pinned and unpinned. One `make -j4 signoff` from a clean checkout of 0c1e812 signs off every base level again, with R39's recorded figures, and every project check passes at every base level; the same make signs off the final drop's grouper and top with their recorded figures (runs/r49_unpinned.rst).
 - A partition view's stage names the routed partition's SPEF among its inputs (`flow/palisade/palisade.mk`). Before, make found it by wildcard when it started, so a make from an empty build folder hashed the views without it and the next make wrote them again. On R49's finished build the six Liberty views were written once more, the same bytes as those R49's sign-off read, and a second `make views` found them up to date.
 - The top's hand-off abstract leaves the thermal sensor's keep-out open below M5 (`flow/views/abstract_top.tcl`): on the implant layers and M1 to M4 its obstruction is cut into four rectangles around the box of the top's hard placement blockage, and M5 to M9 stay whole. `make handoff` on R49's finished build wrote the two revisions' top abstracts the same byte for byte, OpenROAD read one back with 45 obstructions and 947 pins, and the script stops with an error on the grouper's database, which has no such blockage.
-- The top's hand-off Liberty counts the grouper's own tree in `max_clock_tree_path` (`flow/views/timing_model_top.tcl`). OpenROAD's `write_timing_model` wrote only the latency up to the grouper's clock pin there, below `min_clock_tree_path` at every corner (base at SS: 145.6 ps against 294.8 ps). The script checks that each arc holds the network latency of its sink, adds a partition's own clock tree path where the sink is a partition, and stops when a partition's view lacks the arcs (seen on a copy of the grouper's view with the arc renamed). On R49's databases the base's top now gives 294.8 ps to 367.2 ps at SS and the final drop's 294.7 ps to 360.3 ps (doc/integration.rst).
+- The top's hand-off Liberty counts the grouper's own tree in `max_clock_tree_path` (`flow/views/timing_model_top.tcl`). OpenROAD's `write_timing_model` wrote only the latency up to the grouper's clock pin there, below `min_clock_tree_path` at every corner (base at SS: 145.6 ps against 294.8 ps). The script checks that each arc holds the network latency of its sink, adds a partition's own clock tree path where the sink is a partition, and stops when a partition's view lacks the arcs (seen on a copy of the grouper's view with the arc renamed). At SS the base's top (R50) now gives 294.6 ps to 367.2 ps and the final drop's (R48) 294.7 ps to 360.3 ps (doc/integration.rst).
 - R50 (commit 106c3bd): the top's register-net rounds take the loads that move to a copy of a head in database id order, where they had sorted them by handle text, which follows memory addresses (R48 had seen one net's pin order change between checkouts). The final drop's tree stage wrote its database byte for byte as before; the base's top was routed again, with one net's pins in another order, and gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps), and its flat timing, scan shift and check-targets pass. The final drop's top gives SIGNOFF PASS with R48's figures (runs/r50_handoff_tree_order.rst).
 Open:
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
