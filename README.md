@@ -112,7 +112,9 @@ Landed:
 - The top's hand-off abstract leaves the thermal sensor's keep-out open below M5 (`flow/views/abstract_top.tcl`): on the implant layers and M1 to M4 its obstruction is cut into four rectangles around the box of the top's hard placement blockage, and M5 to M9 stay whole. `make handoff` on R49's finished build wrote the two revisions' top abstracts the same byte for byte, OpenROAD read one back with 45 obstructions and 947 pins, and the script stops with an error on the grouper's database, which has no such blockage.
 - The top's hand-off Liberty counts the grouper's own tree in `max_clock_tree_path` (`flow/views/timing_model_top.tcl`). OpenROAD's `write_timing_model` wrote only the latency up to the grouper's clock pin there, below `min_clock_tree_path` at every corner (base at SS: 145.6 ps against 294.8 ps). The script checks that each arc holds the network latency of its sink, adds a partition's own clock tree path where the sink is a partition, and stops when a partition's view lacks the arcs (seen on a copy of the grouper's view with the arc renamed). At SS the base's top (R50) now gives 294.6 ps to 367.2 ps and the final drop's (R48) 294.7 ps to 360.3 ps (doc/integration.rst).
 - R50 (commit 106c3bd): the top's register-net rounds take the loads that move to a copy of a head in database id order, where they had sorted them by handle text, which follows memory addresses (R48 had seen one net's pin order change between checkouts). The final drop's tree stage wrote its database byte for byte as before; the base's top was routed again, with one net's pins in another order, and gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps), and its flat timing, scan shift and check-targets pass. The final drop's top gives SIGNOFF PASS with R48's figures (runs/r50_handoff_tree_order.rst).
+
 Open:
+
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
 - `check-targets` fails on the final drop's grouper, listed in `signoff/pending` as `utilization_grouper_split`: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
