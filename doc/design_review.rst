@@ -85,7 +85,7 @@ The bench results are from the signoff bench run of every level on the committed
    * - S1
      - The top's hit ready reacts four edges late through the bank's input and room registers. With both ports sending to one bank while record writes hold its table, up to 8 hits arrive that the ready did not count, and the queue overflows.
      - high
-     - Ready is set only while every bank reports at least 8 free entries of its 16.
+     - Ready is set only while every bank's free entries cover the hits that the ready has not yet counted, at most 8 of its 16.
      - ``+test=backpressure`` (both hit ports on one bank, with record writes holding the table)
    * - S2
      - In the final drop a split group issues two queries. If one part could be empty, every group could issue two, and a block of 16 groups would have 32 queries in flight and wrap the 5-bit count.
@@ -113,7 +113,7 @@ B1 was found by the bench while it was being extended for the bank's saturating 
      - A block with more than 31 groups in flight saturates its query count, and the hit bits of its word are undefined by the interface. If its retire comes before its last hits land, those hits write its slot after the slot has been released. The next tile that uses the slot then retires the old bits instead of zeros.
      - medium
      - Fixed in the bank. A record raised into a full count is not counted but marked, and its hit frees the record and is otherwise dropped, so the count stays exact, the block retires only after its counted hits, and a malformed block affects only its own word.
-     - ``+test=saturate_reuse`` (two blocks of 40 groups that retire before their last 9 hits, then the next tile in their slots)
+     - ``+test=saturate_reuse`` (two blocks of 40 groups that retire before their last 9 hits, then the next tile in their slots) and ``+test=saturate_sweep`` (saturated blocks in every bank whose late records fall on every record number)
 
 Final drop
 ----------

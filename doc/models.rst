@@ -132,7 +132,7 @@ What it leaves out
 * The split decision. Depth codes, ``SPLIT_THRESHOLD`` and the merging of the depth fields are not modelled, so any group of two pixels may split. With two pixels on a line the division by distance gives one pixel to each part, and the 16-pixel division is left to the reference model and the bench. A configuration write of the threshold is left to the bench (*Palisade-SVM design review*, R12).
 * Configuration writes, malformed input (a tile begin while a tile is open, a quad with no tile open) and reset.
 * A block with more groups in flight than its count holds. Groups cover disjoint pixels, so a count never saturates and every hit of a block is written before the block retires.
-  The late hits of a saturated block, which the bank drops once the block's slot has been released (*Palisade-SVM design review*, B1), are left to the testbench run ``+test=saturate_reuse``.
+  The late hits of a saturated block, which the bank drops once the block's slot has been released (*Palisade-SVM design review*, B1), are left to the testbench runs ``+test=saturate_reuse`` and ``+test=saturate_sweep``.
 * The two return ports, the hit queue and hit room. A hit goes from the ray unit straight to its bank's lookup. Two hits a cycle and the hit queue are covered by the bank pipeline model.
 * Timing. A hit is looked up only once its record write has left the record link, which stands for the timing margin that the bank pipeline model checks.
 * Credit and token timing. A credit returns with the hit, and a freed record goes back to the grouper as a token in the same step. Early credit pulses and the token limit are left out.

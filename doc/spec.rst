@@ -346,7 +346,7 @@ Hits arrive on two lanes into an input register and a hit queue of 16 entries, l
 The queue gives one hit a cycle to the record table.
 ``hit_room`` is a register that counts the free entries, the input register included.
 
-A hit whose record has no holding bit is a stray hit and is dropped without a table access.
+A hit whose record has no holding bit is a stray hit. It reads the record table like any other hit and is then dropped.
 Otherwise the lookup reads the record and clears the holding bit in the same cycle.
 A second hit for the same record in the next cycle therefore counts as stray.
 
@@ -406,7 +406,7 @@ Top
 The top holds the logic that joins the partitions and drives the block's own ports.
 
 * Hit ports. Two port registers take ``ray_hit0_*`` and ``ray_hit1_*``. Each hit's bank field drives that bank's ``hit_valid`` bit directly, and all four banks share the 24 bits of ``hit_data``. No other register lies between the port and the bank.
-* Hit ready. One register drives both ``ray_hit0_ready`` and ``ray_hit1_ready``. It is set while every bank reports at least 8 free entries on ``hit_room`` (see `Hit ready`_).
+* Hit ready. One register drives both ``ray_hit0_ready`` and ``ray_hit1_ready``. It is set while the free entries that every bank reports on ``hit_room`` cover the hits still on their way to it, which is at most 8 (see `Hit ready`_).
 * Record fan-out. ``bk_bank`` selects the bank that sees ``bk_valid`` for a record write, and a tile end goes to all four. ``bk_kind`` and ``bk_data`` go to every bank. The decode is a few gates on the wire between the partitions.
 * Token return. Each bank's ``tok_valid`` and ``tok_index`` go to their bit and byte of the grouper's token ports.
 * Retire sequencer (``retire_seq``), described below.
@@ -506,8 +506,8 @@ Hit ready
 
 The ready register set at edge e reads ``hit_room`` as it stood after edge e - 1.
 That value misses the hits accepted at edges e - 2 to e + 1, four edges with two hits each.
-Ready is therefore set only while every bank has at least 8 free entries.
-With 16 entries a bank can hold 8 waiting hits before ready falls.
+Ready is therefore set only while the free entries of each bank cover the hits for it in the top's port registers and in its input register, two for the current ready and two more, because a new ready acts one cycle late.
+With every stage full that is 8 entries, so a bank of 16 entries can hold 8 waiting hits before ready falls.
 No accepted hit is ever lost, even when record writes hold the record table for many cycles.
 
 Retire buffer
@@ -1045,7 +1045,7 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
    * - ``+test=latency``
      - ``FIGURE hit_to_word_cycles``, at most 9
    * - ``+test=malformed``
-     - broken tile framing, stray hits, unknown configuration addresses
+     - broken tile framing, stray hits, unknown configuration addresses, and a tile begin behind the flush of eight groups with at most one cycle of link stall
    * - ``+test=raster``
      - raster quad order, same words, more queries
    * - ``+test=workload``
@@ -1054,8 +1054,10 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
      - record exhaustion and return at each bank (more than 256 groups with hits held), more than 31 groups in flight for one block, and 17 groups in flight in every tile slot of every bank
    * - ``+test=saturate_reuse``
      - two blocks of 40 groups that retire before their last 9 hits land, the next tile in their slots (no group and one group), and every record of their banks given out again
+   * - ``+test=saturate_sweep``
+     - in 16 tiles, a saturated block in every bank whose records past the count fall on other record numbers each time (behind a crowd whose hits are held, or on the crowd's records freed in the middle of the block), its late hits dropped after its retire, the crowd's hits after them, and every tile slot used again
    * - ``+test=hits``
-     - full hit queues at one and two hits a cycle, twin hits in one cycle, a stray hit to every record, and a record write and hit lookup in the same cycle
+     - full hit queues at one and two hits a cycle, twin hits in one cycle, a stray hit to every record with at least 16 taken at two a cycle before ready falls on each bank's empty queue, and a record write and hit lookup in the same cycle
 
 The match and retire protocol (tokens, record writes, credits, out-of-order hits, tile close, raster-order retire) is model-checked by ``make model``.
 One model covers the messages between grouper, banks, ray unit and retire sequencer, and one covers the bank pipeline cycle by cycle.

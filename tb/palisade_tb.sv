@@ -2182,6 +2182,7 @@ module palisade_tb;
 
   task automatic test_malformed();
     int p [4];
+    int stalls;
     default_timing();
     scene.noisy_fields = 1;
 
@@ -2244,6 +2245,28 @@ module palisade_tb;
     link_queue.push_back(scene.end_word());
     drain();
     send_strays(20);
+
+    // Tile begin behind a full flush
+    // Eight groups flush in three cycles at the match stage. The begin after the tile end
+    // opens its tile in decode during the flush, so the link stalls for one cycle only.
+    stalls = ready_low_cycles;
+    link_queue.push_back(scene.begin_word(8'h30));
+    tiles_pushed++;
+    link_queue.push_back(scene.directed_quad(0, 24, p[0], p[1], p[2], p[3]));
+    link_queue.push_back(scene.directed_quad(4, 24, p[0], p[1], p[2], p[3]));
+    link_queue.push_back(scene.end_word());
+    link_queue.push_back(scene.begin_word(8'h31));
+    tiles_pushed++;
+    for (int index = 0; index < 6; index++) begin
+      link_queue.push_back(scene.directed_quad(index * 4, 28, p[index % 4], p[index % 4], -1, p[index % 4]));
+    end
+    link_queue.push_back(scene.end_word());
+    wait_link_done();
+    if (ready_low_cycles - stalls > 1) begin
+      fail($sformatf("link stalled %0d cycles for a tile begin behind a flush of eight groups, expected at most 1",
+                     ready_low_cycles - stalls));
+    end
+    drain();
 
     // Random mix with noisy reserved fields and stray hits between tiles
     for (int round = 0; round < 4; round++) begin
@@ -2455,13 +2478,20 @@ module palisade_tb;
     end
   endfunction
 
-  // Tile of the crowded blocks in list order; returns its number since the last reset
-  function automatic int crowd_tile();
+  // Tile begin word; returns the tile's number since the last reset
+  function automatic int tile_begin();
     int number;
     number = tiles_pushed;
     tiles_pushed++;
     scene.clear_scene();
     link_queue.push_back(scene.begin_word(8'(scene.stimulus_bits())));
+    return number;
+  endfunction
+
+  // Tile of the crowded blocks in list order; returns its number since the last reset
+  function automatic int crowd_tile();
+    int number;
+    number = tile_begin();
     foreach (crowd_order[index]) begin
       crowd_block(crowd_order[index], crowd_groups[crowd_order[index]]);
     end
@@ -2516,6 +2546,34 @@ module palisade_tb;
     end
     return order;
   endfunction
+
+  // Held hits of some blocks of a tile, and the wait until all have come back
+  task automatic return_hits(int tile, int blocks [$], output int released);
+    released = 0;
+    foreach (blocks[index]) begin
+      released += release_block(tile * 256 + blocks[index]);
+    end
+    foreach (blocks[index]) begin
+      while (block_outstanding(tile * 256 + blocks[index])) begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // The first 31 hits of each saturated block, then its retire with hits still out
+  task automatic retire_saturated(int tile, int blocks [$]);
+    foreach (blocks[index]) begin
+      void'(release_block(tile * 256 + blocks[index], 31));
+    end
+    foreach (blocks[index]) begin
+      while (words_taken <= tile * 256 + blocks[index]) begin
+        @(negedge clk);
+      end
+      if (!block_outstanding(tile * 256 + blocks[index])) begin
+        fail($sformatf("block %0d,%0d retired with no hit left out", blocks[index] % 16, blocks[index] / 16));
+      end
+    end
+  endtask
 
   // Each block's hits go out only once its retire request waits at the head of its bank,
   // so a count that reaches zero early retires the block without its later hits.
@@ -2627,13 +2685,14 @@ module palisade_tb;
   // no group and one group, and must show zeros and that group's bits alone.
   task automatic test_saturate_reuse();
     int tile;
-    int blocks [2];
+    int blocks [$];
+    int released;
     default_timing();
     max_cycles = 40000;
     hold_all_hits = 1;
     crowd_clear();
-    blocks[0] = bank_block(0, scene.stimulus_range(0, 31));
-    blocks[1] = bank_block(1, scene.stimulus_range(32, 63));
+    blocks.push_back(bank_block(0, scene.stimulus_range(0, 31)));
+    blocks.push_back(bank_block(1, scene.stimulus_range(32, 63)));
     foreach (blocks[index]) begin
       crowd_groups[blocks[index]] = 40;
       crowd_order.push_back(blocks[index]);
@@ -2643,27 +2702,10 @@ module palisade_tb;
     hold_all_hits = 0;
 
     // Early hits, then each block's retire
-    foreach (blocks[index]) begin
-      void'(release_block(tile * 256 + blocks[index], 31));
-    end
-    foreach (blocks[index]) begin
-      while (words_taken <= tile * 256 + blocks[index]) begin
-        @(negedge clk);
-      end
-      if (!block_outstanding(tile * 256 + blocks[index])) begin
-        fail($sformatf("block %0d,%0d retired with no hit left out", blocks[index] % 16, blocks[index] / 16));
-      end
-    end
+    retire_saturated(tile, blocks);
 
     // Late hits
-    foreach (blocks[index]) begin
-      void'(release_block(tile * 256 + blocks[index]));
-    end
-    foreach (blocks[index]) begin
-      while (block_outstanding(tile * 256 + blocks[index])) begin
-        @(negedge clk);
-      end
-    end
+    return_hits(tile, blocks, released);
 
     // Three empty tiles, then the same tile slot again
     crowd_clear();
@@ -2692,6 +2734,80 @@ module palisade_tb;
     end
     $display("saturate_reuse: blocks %0d,%0d and %0d,%0d took 9 hits each after their retire",
              blocks[0] % 16, blocks[0] / 16, blocks[1] % 16, blocks[1] / 16);
+  endtask
+
+  // SATURATED BLOCKS OVER THE RECORDS
+  // In every bank a saturated block leads a crowd of blocks in raster order. Its records
+  // past the count fall on other record numbers in each round. In even rounds the crowd
+  // comes first on the link and its hits are held until the saturated block has retired
+  // on 31 hits and its late hits have been dropped. In odd rounds the crowd's hits return
+  // between the saturated block's 31st and 32nd groups, so that its later records reuse
+  // the crowd's, which are the lowest. Every tile slot comes round again four tiles later.
+  task automatic test_saturate_sweep();
+    int late_hits;
+    default_timing();
+    max_cycles = 300000;
+    late_hits = 0;
+    for (int round = 0; round < 16; round++) begin
+      int tile;
+      int saturated [$];
+      int crowd [$];
+      int released;
+      hold_all_hits = 1;
+      crowd_clear();
+      for (int bank = 0; bank < 4; bank++) begin
+        int records;
+        records = 0;
+        repeat (scene.stimulus_range(0, 11)) begin
+          int block;
+          block = bank_block(bank, scene.stimulus_range(16, 63));
+          if (crowd_groups[block] == 0) begin
+            crowd_groups[block] = scene.stimulus_range(1, 16);
+            crowd.push_back(block);
+            records += crowd_groups[block];
+          end
+        end
+        // Half of the rounds give out every record of the bank
+        saturated.push_back(bank_block(bank, scene.stimulus_range(0, 15)));
+        crowd_groups[saturated[bank]] = round % 4 < 2 ? 256 - records : scene.stimulus_range(40, 256 - records);
+      end
+
+      // Tile in link order
+      tile = tile_begin();
+      foreach (crowd[index]) begin
+        crowd_block(crowd[index], crowd_groups[crowd[index]]);
+      end
+      if (round % 2 == 1) begin
+        foreach (saturated[bank]) begin
+          crowd_block(saturated[bank], 31);
+        end
+        wait_queries_issued();
+        return_hits(tile, crowd, released);
+        foreach (saturated[bank]) begin
+          crowd_block(saturated[bank], crowd_groups[saturated[bank]] - 31);
+        end
+      end else begin
+        foreach (saturated[bank]) begin
+          crowd_block(saturated[bank], crowd_groups[saturated[bank]]);
+        end
+      end
+      link_queue.push_back(scene.end_word());
+      wait_tile_issued(tile);
+
+      // Retire on the first 31 hits, then the late ones
+      retire_saturated(tile, saturated);
+      return_hits(tile, saturated, released);
+      late_hits += released;
+      release_at_retire(tile);
+    end
+
+    // Four empty tiles bring every slot round again
+    crowd_clear();
+    repeat (4) begin
+      void'(crowd_tile());
+    end
+    drain();
+    $display("saturate_sweep: %0d late hits of saturated blocks dropped", late_hits);
   endtask
 
   // HIT PORT CASES
@@ -2830,6 +2946,7 @@ module palisade_tb;
     // fills. Every record holds an older group, so a stray taken as a hit would write a
     // slot that one of the next four tiles retires.
     for (int bank = 0; bank < 4; bank++) begin
+      int start;
       for (int record = 0; record < 256; record++) begin
         pending_hit_t hit;
         hit.tag = 10'(bank * 256 + record);
@@ -2844,8 +2961,22 @@ module palisade_tb;
         hit_pending.push_back(hit);
         strays_sent++;
       end
+
+      // The queue starts empty and the record table is free, so hit ready must stay high
+      // until the bank holds 8 waiting hits, which takes at least 16 hits at two a cycle.
+      start = strays_taken;
+      while (strays_taken == start) begin
+        @(negedge clk);
+      end
+      while (ray_hit0_ready === 1'b1) begin
+        @(negedge clk);
+      end
+      if (strays_taken - start < 16) begin
+        fail($sformatf("hit ready fell after %0d hits to bank %0d's empty queue, expected at least 16",
+                       strays_taken - start, bank));
+      end
+      drain();
     end
-    drain();
     for (int round = 0; round < 4; round++) begin
       void'(push_tile(round % 2 ? STYLE_SPARSE : STYLE_PARTIAL, ORDER_MORTON, 1, 0, 0));
     end
@@ -3706,6 +3837,7 @@ module palisade_tb;
       "random": test_random();
       "crowd": test_crowd();
       "saturate_reuse": test_saturate_reuse();
+      "saturate_sweep": test_saturate_sweep();
       "hits": test_hits();
       "restart": test_restart();
       "table": test_table();
