@@ -515,6 +515,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      - 10,880 cells, 148.07 mW
+   * - R51
+     - bench runs ``+test=saturate_sweep``, the hit ready check in ``+test=hits`` and the flush stall check in ``+test=malformed``, with ``signoff --only bench,mutants``
+     - ``match_bank`` and both tops: 29 of 30 mutants and 20 of 20 control mutants; both groupers 20 of 20 control mutants (``runs/r51_bank_top_mutants.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -538,6 +547,7 @@ Records
 * ``r48_release.rst``: the final drop's top tree brought under the insertion limit, the fault that gave the grouper a delay buffer in both revisions, and the release run (R48).
 * ``r49_unpinned.rst``: the views and the top's stages without a fixed CPU list, pinned and unpinned builds compared, and the rebuild at that commit (R49).
 * ``r50_handoff_tree_order.rst``: the top's hand-off abstract opened over the keep-out, its Liberty's clock tree paths, the views' SPEF input, and the top's tree stage in database id order with both tops signed off again (R50).
+* ``r51_bank_top_mutants.rst``: the surviving mutants of the bank, the top and the grouper's control logic, the saturated-block sweep, the hit ready and flush stall checks, and the two survivors that no input reaches (R51).
 
 ``signoff.csv`` holds the main figures written by the last run of each level with ``--record``, R49 for the partitions and R50 for the top; ``split/signoff.csv`` holds the final drop's.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).
