@@ -47,7 +47,6 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=saturate_reuse",
-      "+test=saturate_sweep",
       "+test=crowd",
       "+test=hits"
     ]

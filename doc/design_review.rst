@@ -113,7 +113,7 @@ B1 was found by the bench while it was being extended for the bank's saturating 
      - A block with more than 31 groups in flight saturates its query count, and the hit bits of its word are undefined by the interface. If its retire comes before its last hits land, those hits write its slot after the slot has been released. The next tile that uses the slot then retires the old bits instead of zeros.
      - medium
      - Fixed in the bank. A record raised into a full count is not counted but marked, and its hit frees the record and is otherwise dropped, so the count stays exact, the block retires only after its counted hits, and a malformed block affects only its own word.
-     - ``+test=saturate_reuse`` (two blocks of 40 groups that retire before their last 9 hits, then the next tile in their slots) and ``+test=saturate_sweep`` (saturated blocks in every bank whose late records fall on every record number)
+     - ``+test=saturate_reuse`` (two blocks of 40 groups that retire before their last 9 hits, then the next tile in their slots, then ``+test=saturate_sweep`` with saturated blocks in every bank whose late records fall on every record number)
 
 Final drop
 ----------

@@ -1054,7 +1054,7 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
      - record exhaustion and return at each bank (more than 256 groups with hits held), more than 31 groups in flight for one block, and 17 groups in flight in every tile slot of every bank
    * - ``+test=saturate_reuse``
      - two blocks of 40 groups that retire before their last 9 hits land, the next tile in their slots (no group and one group), and every record of their banks given out again
-   * - ``+test=saturate_sweep``
+   * - ``+test=saturate_sweep``, also run by ``+test=saturate_reuse`` after its own case
      - in 16 tiles, a saturated block in every bank whose records past the count fall on other record numbers each time (behind a crowd whose hits are held, or on the crowd's records freed in the middle of the block), its late hits dropped after its retire, the crowd's hits after them, and every tile slot used again
    * - ``+test=hits``
      - full hit queues at one and two hits a cycle, twin hits in one cycle, a stray hit to every record with at least 16 taken at two a cycle before ready falls on each bank's empty queue, and a record write and hit lookup in the same cycle

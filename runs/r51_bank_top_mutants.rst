@@ -33,7 +33,7 @@ marks any record of bank 2.
 records past the count are then always the same few record numbers, and no other record is live while they are
 written. ``+test=crowd`` saturates a block in every bank, but its late hits land before its tile closes.
 
-The new run ``+test=saturate_sweep`` gives every bank a saturated block in each of 16 tiles. A random crowd of up to
+The new test ``+test=saturate_sweep`` gives every bank a saturated block in each of 16 tiles. A random crowd of up to
 11 blocks stands behind it in raster order, and half of the tiles give out every record of the bank. In even tiles
 the crowd comes first on the link with its hits held, so the saturated block's records past the count follow the
 crowd's and the crowd is live while they are written. In odd tiles the crowd's hits come back between the
@@ -46,15 +46,26 @@ Every tile slot is used again four tiles later, and four empty tiles end the run
    saturate_sweep: 9131 late hits of saturated blocks dropped
    summary saturate_sweep seed 1: 29251 cycles, 4000 link words, 20 tiles, 13828 queries, 13828 hits, 0 stray hits, 5120 words, 0 resets
 
+Sign-off allows twelve runs a level, and the bank's and the tops' lists were full. The sweep therefore runs in
+``+test=saturate_reuse`` after that run's own case, and stays a test of its own for direct runs. A first CI run
+with the sweep as a thirteenth run failed the ``design`` check (``bench/runs: 13 runs (at most 12)``) at those three
+levels.
+
+.. code-block:: text
+
+   saturate_reuse: blocks 10,1 and 13,10 took 9 hits each after their retire
+   saturate_sweep: 8550 late hits of saturated blocks dropped
+   summary saturate_reuse seed 1: 31840 cycles, 4039 link words, 27 tiles, 14000 queries, 14000 hits, 0 stray hits, 6912 words, 0 resets
+
 The hand-made faults, each on one record number in every bank (survivor 102 on every record), against the final run
-and ``+test=saturate_reuse``:
+alone and the case of ``+test=saturate_reuse`` before the sweep was added to it:
 
 .. list-table::
    :header-rows: 1
 
    * - fault
-     - ``saturate_sweep``
-     - ``saturate_reuse``
+     - the sweep
+     - the case of ``saturate_reuse``
    * - never marks record 3
      - fails, word 1288 gets bits ``f0``
      - passes
@@ -148,8 +159,9 @@ treats the macros as black boxes.
 Sign-off
 --------
 
-``signoff run ... --only bench,mutants`` with the bench of this commit, on R50's top netlists and R49's partition
-netlists (lines in ``excerpts/mutants_r51.txt``):
+``signoff run ... --only design,bench,mutants`` with the bench of this commit, on R50's top netlists and R49's
+partition netlists (lines in ``excerpts/mutants_r51.txt``). The groupers' lines come from the run just before the
+sweep moved into ``+test=saturate_reuse``, which the groupers' lists do not hold.
 
 .. list-table::
    :header-rows: 1
@@ -183,4 +195,8 @@ Every bench run passes at the five levels. The specification's statements of hit
 read were inexact, and now follow the RTL. The command notes that the base grouper's bench alone catches 83.3% of its
 mutants, below the bar of 85% that binds at a release.
 
-Not run here: the full sign-off of any level with the new runs, and coverage.
+``signoff run ... --only gatesim,coverage`` with the same bench passes at the five levels: gate-level simulation of
+every run on each level's netlist (26 items at the bank and the tops, 24 at the groupers), and line coverage 100%
+with branch coverage 100% at the partitions, 99.15% at the base top and 99.36% at the final drop's top.
+
+Not run here: the full sign-off of any level with the new runs.

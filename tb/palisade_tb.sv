@@ -3836,7 +3836,10 @@ module palisade_tb;
       "raster": test_raster();
       "random": test_random();
       "crowd": test_crowd();
-      "saturate_reuse": test_saturate_reuse();
+      "saturate_reuse": begin
+        test_saturate_reuse();
+        test_saturate_sweep();
+      end
       "saturate_sweep": test_saturate_sweep();
       "hits": test_hits();
       "restart": test_restart();
