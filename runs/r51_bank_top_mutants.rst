@@ -195,8 +195,11 @@ Every bench run passes at the five levels. The specification's statements of hit
 read were inexact, and now follow the RTL. The command notes that the base grouper's bench alone catches 83.3% of its
 mutants, below the bar of 85% that binds at a release.
 
-``signoff run ... --only gatesim,coverage`` with the same bench passes at the five levels: gate-level simulation of
-every run on each level's netlist (26 items at the bank and the tops, 24 at the groupers), and line coverage 100%
-with branch coverage 100% at the partitions, 99.15% at the base top and 99.36% at the final drop's top.
+``signoff run ... --only gatesim,coverage`` passes at the five levels: gate-level simulation of every run on each
+level's netlist (24 items), and line coverage 100% with branch coverage 100% at the partitions, 99.15% at the base
+top and 99.36% at the final drop's top. The bank's and the tops' runs used the bench of this commit, the groupers'
+the one before the sweep moved.
+
+``.ci/run`` on a fresh clone of commit ec91f99 (``env -i`` with an empty home folder): 18 passed, 0 failed, in 762 s.
 
 Not run here: the full sign-off of any level with the new runs.
