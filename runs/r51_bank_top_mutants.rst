@@ -202,4 +202,19 @@ the one before the sweep moved.
 
 ``.ci/run`` on a fresh clone of commit ec91f99 (``env -i`` with an empty home folder): 18 passed, 0 failed, in 762 s.
 
-Not run here: the full sign-off of any level with the new runs.
+Full sign-off
+-------------
+
+At commit e47a76b, ``signoff run`` of every level of both revisions (without ``--record``, so that the record check
+compares with ``runs/signoff.csv`` and ``runs/split/signoff.csv``), on R49's partition databases and R50's tops, at 3
+threads each, all five side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS grouper: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS grouper: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults   (final drop)
+
+The two tops had passed 26 and 25 checks, with no failure, mutants and gate-level simulation among them, when this
+record was written (20:32 UTC, 63 minutes in). Their ``drc`` and ``lvs`` were still running, and their verdicts are
+not recorded here.
