@@ -214,7 +214,8 @@ threads each, all five side by side:
    SIGNOFF PASS match_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS grouper: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS grouper: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults   (final drop)
+   SIGNOFF PASS palisade: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS palisade: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults   (final drop)
 
-The two tops had passed 26 and 25 checks, with no failure, mutants and gate-level simulation among them, when this
-record was written (20:32 UTC, 63 minutes in). Their ``drc`` and ``lvs`` were still running, and their verdicts are
-not recorded here.
+The tops' record checks pass against R50's figures (base +28.976 ps setup, +4.028 ps hold) and R48's (final drop
++22.261 ps, +5.922 ps). The tops took about 70 minutes.

@@ -112,7 +112,7 @@ Landed:
 - The top's hand-off abstract leaves the thermal sensor's keep-out open below M5 (`flow/views/abstract_top.tcl`): on the implant layers and M1 to M4 its obstruction is cut into four rectangles around the box of the top's hard placement blockage, and M5 to M9 stay whole. `make handoff` on R49's finished build wrote the two revisions' top abstracts the same byte for byte, OpenROAD read one back with 45 obstructions and 947 pins, and the script stops with an error on the grouper's database, which has no such blockage.
 - The top's hand-off Liberty counts the grouper's own tree in `max_clock_tree_path` (`flow/views/timing_model_top.tcl`). OpenROAD's `write_timing_model` wrote only the latency up to the grouper's clock pin there, below `min_clock_tree_path` at every corner (base at SS: 145.6 ps against 294.8 ps). The script checks that each arc holds the network latency of its sink, adds a partition's own clock tree path where the sink is a partition, and stops when a partition's view lacks the arcs (seen on a copy of the grouper's view with the arc renamed). At SS the base's top (R50) now gives 294.6 ps to 367.2 ps and the final drop's (R48) 294.7 ps to 360.3 ps (doc/integration.rst).
 - R50 (commit 106c3bd): the top's register-net rounds take the loads that move to a copy of a head in database id order, where they had sorted them by handle text, which follows memory addresses (R48 had seen one net's pin order change between checkouts). The final drop's tree stage wrote its database byte for byte as before; the base's top was routed again, with one net's pins in another order, and gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps), and its flat timing, scan shift and check-targets pass. The final drop's top gives SIGNOFF PASS with R48's figures (runs/r50_handoff_tree_order.rst).
-- R51: the surviving mutants of the bank, the top and the grouper's control logic were placed and get better tests. `+test=saturate_sweep`, which `+test=saturate_reuse` now runs after its own case (sign-off allows twelve runs a level), saturates a block in every bank in 16 tiles so that its records past the count fall on other record numbers each time, `+test=hits` fails if hit ready falls before 16 hits reach an empty bank queue, and `+test=malformed` fails if a tile begin behind the flush of eight groups stalls the link for more than one cycle. `signoff run --only bench,mutants` catches 29 of 30 mutants and 20 of 20 control mutants at `match_bank` (was 27 and 18) and at the top of both revisions (was 28 and 19), and 20 of 20 control mutants at both groupers (the base's was 19); every bench run passes (runs/r51_bank_top_mutants.rst). At commit e47a76b a full `signoff run` gives SIGNOFF PASS at `match_bank` and at both groupers on R49's databases; the two tops had passed every check that had finished, with `drc` and `lvs` still running, when the record was written.
+- R51: the surviving mutants of the bank, the top and the grouper's control logic were placed and get better tests. `+test=saturate_sweep`, which `+test=saturate_reuse` now runs after its own case (sign-off allows twelve runs a level), saturates a block in every bank in 16 tiles so that its records past the count fall on other record numbers each time, `+test=hits` fails if hit ready falls before 16 hits reach an empty bank queue, and `+test=malformed` fails if a tile begin behind the flush of eight groups stalls the link for more than one cycle. `signoff run --only bench,mutants` catches 29 of 30 mutants and 20 of 20 control mutants at `match_bank` (was 27 and 18) and at the top of both revisions (was 28 and 19), and 20 of 20 control mutants at both groupers (the base's was 19); every bench run passes (runs/r51_bank_top_mutants.rst). At commit e47a76b a full `signoff run` of every level of both revisions, on R49's partitions and R50's tops, gives SIGNOFF PASS at all five.
 
 Open:
 
