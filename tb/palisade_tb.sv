@@ -2268,6 +2268,27 @@ module palisade_tb;
     end
     drain();
 
+    // Four tiles in flight
+    // Five tiles of one group each, with every hit held, so that no tile retires. Four slots
+    // open four tiles, whose tile ends send their groups; the fifth tile's begin waits for a slot.
+    hold_all_hits = 1;
+    begin
+      int seen;
+      seen = queries_seen;
+      for (int tile = 0; tile < 5; tile++) begin
+        link_queue.push_back(scene.begin_word(8'(8'h40 + tile)));
+        tiles_pushed++;
+        link_queue.push_back(scene.directed_quad(8 * tile, 32, p[tile % 4], -1, -1, -1));
+        link_queue.push_back(scene.end_word());
+      end
+      wait_cycles(400);
+      if (queries_seen - seen != 4) begin
+        fail($sformatf("%0d queries from five one-group tiles with every hit held, expected 4 from four tiles in flight",
+                       queries_seen - seen));
+      end
+    end
+    drain();
+
     // Random mix with noisy reserved fields and stray hits between tiles
     for (int round = 0; round < 4; round++) begin
       random_timing();
@@ -3672,6 +3693,28 @@ module palisade_tb;
         end
         credit_hold = 0;
       end
+      drain();
+    end
+
+    // Quad of pixel 15 alone, the one pixel of the block's last corner whose coverage alone places a
+    // quad in that corner. Its group also covers pixel 0 in another quad. Pixel 15's quad opens the
+    // group as its far anchor, then merges into a group opened by pixel 0 as its near anchor.
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] block_depths [16];
+      int first;
+      foreach (block_depths[pixel]) begin
+        block_depths[pixel] = 32'h3F800000;
+      end
+      block_depths[pass == 0 ? 15 : 0] = 32'h40000000;
+      depth_begin(32'h0);
+      first = depth_plan.queries.size();
+      shape = scene.new_primitive(0);
+      depth_group(119 + pass, shape, pass == 0 ? 16'h8000 : 16'h0001, block_depths);
+      depth_group(119 + pass, shape, pass == 0 ? 16'h0001 : 16'h8000, block_depths);
+      depth_push(scene.end_word());
+      expect_group($sformatf("pixel 15 alone as the %s anchor", pass == 0 ? "far" : "near"), first, 1,
+                   pass == 0 ? 16'h0001 : 16'h8000, pass == 0 ? 16'h8000 : 16'h0001,
+                   pass == 0 ? 0 : 15, pass == 0 ? 15 : 0, 0);
       drain();
     end
     link_queue.push_back(scene.config_word(8'h01, 32'hFFFFFFFF));
