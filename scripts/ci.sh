@@ -34,6 +34,19 @@ sources() {
   cat build/ci/sources_*.out
 }
 
+# FOUR-STATE: Icarus runs of every level's RTL in both revisions, idle after reset and then under a short tile,
+# and the check failing on a bad input
+four_state() {
+  local level
+  for level in grouper match_bank palisade; do
+    step "four_state_$level" env REVISION=base scripts/four_state.tcl "$level"
+  done
+  for level in grouper palisade; do
+    step "four_state_${level}_split" env REVISION=split scripts/four_state.tcl "$level"
+  done
+  step four_state_fails make four-state-fails
+}
+
 # FLOW: partitions to placement, checks, views, top synthesis, early sign-off
 flow() {
   step place_grouper make place-grouper || return
@@ -56,11 +69,13 @@ flow() {
 
 sources > build/ci/sources.out 2>&1 &
 sources_job=$!
+four_state > build/ci/four_state.out 2>&1 &
+four_state_job=$!
 flow > build/ci/flow.out 2>&1
-wait $sources_job
-cat build/ci/flow.out build/ci/sources.out
+wait $sources_job $four_state_job
+cat build/ci/flow.out build/ci/four_state.out build/ci/sources.out
 
-passed=$(cat build/ci/flow.out build/ci/sources.out | grep -c '^PASS ')
-failed=$(cat build/ci/flow.out build/ci/sources.out | grep -c '^FAIL ')
+passed=$(cat build/ci/flow.out build/ci/four_state.out build/ci/sources.out | grep -c '^PASS ')
+failed=$(cat build/ci/flow.out build/ci/four_state.out build/ci/sources.out | grep -c '^FAIL ')
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -24,7 +24,15 @@ foreach tool {iverilog vvp sed timeout} {
 }
 
 # FILE LIST
+# REVISION (base or split, as make exports it) names the design file; the bank is the same in both.
+set revision [expr {[info exists env(REVISION)] ? $env(REVISION) : "base"}]
+if {$revision ni {base split}} {
+  cannot_run "REVISION is $revision, not base or split"
+}
 set design designs/$level.json
+if {$revision eq "split" && $level ne "match_bank"} {
+  set design designs/${level}_split.json
+}
 if {![file readable $design]} {
   cannot_run "missing $design"
 }
@@ -64,6 +72,9 @@ foreach file [list {*}$sources $seq_cells $record_memory model/fakeregfile_128x6
 }
 
 set work build/sim/four_state_$level
+if {$design ne "designs/$level.json"} {
+  set work ${work}_$revision
+}
 if {$edit ne ""} {
   set work ${work}_[file rootname [file tail $edit]]
 }
@@ -126,8 +137,8 @@ if {![regexp {^CHECKED \d+ outputs} [lsearch -inline -regexp [split $log \n] {^C
   cannot_run "no summary line in $work/run.log"
 }
 if {[regexp -line {^FOUR STATE PASS$} $log] && ![regexp {FOUR STATE FAIL} $log]} {
-  puts "FOUR STATE PASS $level"
+  puts "FOUR STATE PASS $level ($design)"
   exit 0
 }
-puts "FOUR STATE FAIL $level (see $work/run.log)"
+puts "FOUR STATE FAIL $level ($design, see $work/run.log)"
 exit 1

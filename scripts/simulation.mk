@@ -25,6 +25,8 @@ four-state: $(addprefix four-state-,$(SIMULATION_LEVELS))
 $(addprefix four-state-,$(SIMULATION_LEVELS)): four-state-%:
 	scripts/four_state.tcl $*
 
-# A bank without the reset of its unused token count must fail the check itself (status 1).
+# A bank without the reset of its unused token count, and a grouper whose match stage leaves one bit of its miss order
+# undriven, must each fail the check itself (status 1): the first in the idle cycles, the second under the tile.
 four-state-fails:
 	status=0; scripts/four_state.tcl match_bank tests/cases/four_state_token_reset.sed || status=$$?; test $$status -eq 1
+	status=0; scripts/four_state.tcl grouper tests/cases/four_state_undriven_take.sed || status=$$?; test $$status -eq 1

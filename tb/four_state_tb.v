@@ -1,10 +1,12 @@
-// Four-state testbench: no control output is unknown after the minimum reset.
+// Four-state testbench: no control output is unknown after the minimum reset, idle and then
+// under a short tile on the link at the levels that have one.
 `timescale 1ns/1ps
 
 module four_state_tb;
 
   parameter RESET_CYCLES = 4;
   parameter IDLE_CYCLES = 64;
+  parameter TRAFFIC_CYCLES = 200;
   parameter PERIOD = 0.909;
 
   reg clock;
@@ -48,6 +50,7 @@ module four_state_tb;
   // scan_mode and scan_en are low from the start, as in functional mode.
 `ifdef LEVEL_GROUPER
   localparam OUTPUTS = 5;
+  localparam LINK = 1;
 
   wire         dr_ready;
   wire         ray_q_valid;
@@ -94,6 +97,7 @@ module four_state_tb;
   endtask
 `elsif LEVEL_MATCH_BANK
   localparam OUTPUTS = 3;
+  localparam LINK = 0;
 
   wire       tok_valid;
   wire [4:0] hit_room;
@@ -129,6 +133,7 @@ module four_state_tb;
   endtask
 `elsif LEVEL_PALISADE
   localparam OUTPUTS = 5;
+  localparam LINK = 1;
 
   wire dr_ready;
   wire ray_q_valid;
@@ -172,6 +177,7 @@ module four_state_tb;
   endtask
 `else
   localparam OUTPUTS = 0;
+  localparam LINK = 0;
 
   task check_outputs;
     begin
@@ -179,6 +185,44 @@ module four_state_tb;
     end
   endtask
 `endif
+
+`ifdef LEVEL_MATCH_BANK
+  wire link_ready = 1'b0;
+`else
+  wire link_ready = dr_ready;
+`endif
+
+  // LINK WORDS
+  // Word 0 begins a tile, words 1 to 8 are quads along the first block row, with sample 0 live
+  // at depth 1.0 and a primitive of its own, and word 9 ends the tile.
+  localparam TRAFFIC_WORDS = 10;
+  integer traffic_words;
+  reg     taken;
+
+  function [639:0] traffic_word;
+    input integer index;
+    reg [639:0] word;
+    integer sample;
+    begin
+      word = 640'd0;
+      if (index == 0) begin
+        word[7:0] = 8'h5A;
+        word[159:158] = 2'b10;
+      end else if (index < TRAFFIC_WORDS - 1) begin
+        for (sample = 0; sample < 4; sample = sample + 1) begin
+          word[160 * sample + 1 +: 6] = 6'(2 * (index - 1) + sample % 2);
+          word[160 * sample + 7 +: 6] = 6'(sample / 2);
+        end
+        word[0] = 1'b1;
+        word[36:13] = 24'(index);
+        word[132:101] = 32'h3F800000;
+        word[159:158] = 2'b00;
+      end else begin
+        word[159:158] = 2'b11;
+      end
+      traffic_word = word;
+    end
+  endfunction
 
   // CHECK
   task check;
@@ -189,7 +233,8 @@ module four_state_tb;
       if (^value === 1'bx) begin
         errors = errors + 1;
         if (errors <= 20) begin
-          $display("UNKNOWN %0s = %b at idle cycle %0d", name, value, cycle);
+          $display("UNKNOWN %0s = %b at %0s cycle %0d", name, value, cycle < IDLE_CYCLES ? "idle" : "traffic",
+                   cycle < IDLE_CYCLES ? cycle : cycle - IDLE_CYCLES);
         end
       end
       if (cycle == IDLE_CYCLES - 1) begin
@@ -252,8 +297,40 @@ module four_state_tb;
       check_outputs;
     end
 
-    $display("CHECKED %0d outputs on %0d cycles, %0d samples, %0d unknown", OUTPUTS, IDLE_CYCLES, checks, errors);
-    if (errors == 0 && checks == OUTPUTS * IDLE_CYCLES && OUTPUTS > 0) begin
+    // TRAFFIC
+    // A tile of eight quads, each with one live sample of a primitive of its own, then its end.
+    // The group table then holds six and more groups while quads still miss, so that every
+    // eviction target of a quad step is judged. Each bank gets eight record tokens. Every word
+    // is defined in full while link_valid is high, and unknown again once it falls.
+    traffic_words = 0;
+    for (cycle = IDLE_CYCLES; cycle < IDLE_CYCLES + TRAFFIC_CYCLES; cycle = cycle + 1) begin
+      if (cycle > IDLE_CYCLES) begin
+        @(posedge clock);
+        #(PERIOD / 4);
+      end
+      if (link_valid === 1'b1 && taken) begin
+        traffic_words = traffic_words + 1;
+      end
+      if (traffic_words < TRAFFIC_WORDS && LINK) begin
+        link_valid = 1'b1;
+        link_data = traffic_word(traffic_words);
+      end else begin
+        link_valid = 1'b0;
+        link_data = {640{1'bx}};
+      end
+      token_valid = cycle < IDLE_CYCLES + 8 ? 4'hF : 4'h0;
+      token_index = {4{8'(cycle - IDLE_CYCLES)}};
+      @(negedge clock);
+      check_outputs;
+      taken = link_ready === 1'b1;
+    end
+    link_valid = 1'b0;
+    token_valid = 4'h0;
+
+    $display("CHECKED %0d outputs on %0d cycles, %0d samples, %0d unknown, %0d link words taken", OUTPUTS,
+             IDLE_CYCLES + TRAFFIC_CYCLES, checks, errors, traffic_words);
+    if (errors == 0 && checks == OUTPUTS * (IDLE_CYCLES + TRAFFIC_CYCLES) && OUTPUTS > 0
+        && traffic_words == (LINK ? TRAFFIC_WORDS : 0)) begin
       $display("FOUR STATE PASS");
     end else begin
       $display("FOUR STATE FAIL");

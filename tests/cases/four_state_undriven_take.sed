@@ -1,0 +1,1 @@
+/assign take\[8\] = 1'b0;/d
