@@ -1045,7 +1045,7 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
    * - ``+test=latency``
      - ``FIGURE hit_to_word_cycles``, at most 9
    * - ``+test=malformed``
-     - broken tile framing, stray hits, unknown configuration addresses, and a tile begin behind the flush of eight groups with at most one cycle of link stall
+     - broken tile framing, stray hits, unknown configuration addresses, a tile begin behind the flush of eight groups with at most one cycle of link stall, and five tiles of one group each with every hit held, of which exactly four send their query: four slots in flight, the fifth tile begin waiting
    * - ``+test=raster``
      - raster quad order, same words, more queries
    * - ``+test=workload``
@@ -1058,6 +1058,11 @@ The bench's ray unit answers each query with a hit mask that is a fixed function
      - in 16 tiles, a saturated block in every bank whose records past the count fall on other record numbers each time (behind a crowd whose hits are held, or on the crowd's records freed in the middle of the block), its late hits dropped after its retire, the crowd's hits after them, and every tile slot used again
    * - ``+test=hits``
      - full hit queues at one and two hits a cycle, twin hits in one cycle, a stray hit to every record with at least 16 taken at two a cycle before ready falls on each bank's empty queue, and a record write and hit lookup in the same cycle
+
+The bench runs in Verilator, whose two-state values read a bit that nothing drives as 0.
+``make four-state`` runs each level's RTL in Icarus instead, with every input unknown until the reset, then idle, then under one tile of eight one-sample quads of eight primitives, and fails on any unknown control output.
+The tile leaves six groups and more open while quads still miss, so that every eviction target of a quad step is judged.
+It runs on each revision's own file list.
 
 The match and retire protocol (tokens, record writes, credits, out-of-order hits, tile close, raster-order retire) is model-checked by ``make model``.
 One model covers the messages between grouper, banks, ray unit and retire sequencer, and one covers the bank pipeline cycle by cycle.
@@ -1263,7 +1268,7 @@ The final drop runs every run of `Verification`_, and these in addition.
    * - every run at the reset threshold, in lockstep with the base revision
      - the same words on every port in every cycle, the base's tile-end cases included, with ray credits withheld so that ``queue_room`` falls in the cycle after an evicting step, and an assertion that each group enters the query queue exactly once
    * - ``+test=review``
-     - a tile end directly behind a quad that merges into a group that then leaves split, with both record writes and then the tile end at the bank, in that order, and the configuration race case with ray credits exhausted and with credits plentiful
+     - a tile end directly behind a quad that merges into a group that then leaves split, with both record writes and then the tile end at the bank, in that order, the configuration race case with ray credits exhausted and with credits plentiful, and a group of pixels 0 and 15 whose quad of pixel 15 covers no other pixel of its corner, with pixel 15 as the far anchor of the group it opens and as the near anchor of a group opened by pixel 0
    * - ``+test=threshold``
      - ranges one below, at and one above the threshold, code order with signed zeros, infinities and NaN, ties, and a group evicted in the step where the evicting quad merges into it, as each of the three groups that such a step can evict, with the hit's far anchor deciding the split and then the far pixel, then a range at and one over the threshold across depth 2.0 held by each of the four pairs of entry and hit anchors in turn, and a threshold of 2^27
    * - ``+test=workload`` at ``SPLIT_THRESHOLD`` 0 and ``32'h00010000``

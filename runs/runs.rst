@@ -524,6 +524,15 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      -
      -
+   * - R52
+     - three one-line grouper faults made by hand, with ``signoff --only design,bench`` and ``make four-state``; the pixel 15 and four-tile bench cases, the four-state tile, and ``.ci/run`` at commit 0af676d
+     - each fault fails a check (``+test=review``, ``+test=malformed``, four-state); without a fault every run and check passes; CI 24 passed, 0 failed (``runs/r52_missing_tests.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -548,6 +557,7 @@ Records
 * ``r49_unpinned.rst``: the views and the top's stages without a fixed CPU list, pinned and unpinned builds compared, and the rebuild at that commit (R49).
 * ``r50_handoff_tree_order.rst``: the top's hand-off abstract opened over the keep-out, its Liberty's clock tree paths, the views' SPEF input, and the top's tree stage in database id order with both tops signed off again (R50).
 * ``r51_bank_top_mutants.rst``: the surviving mutants of the bank, the top and the grouper's control logic, the saturated-block sweep, the hit ready and flush stall checks, and the two survivors that no input reaches (R51).
+* ``r52_missing_tests.rst``: three one-line grouper faults that passed CI, the bench cases and the four-state traffic that now fail on them, and the four-state check on the final drop's own RTL (R52).
 
 ``signoff.csv`` holds the main figures written by the last run of each level with ``--record``, R49 for the partitions and R50 for the top; ``split/signoff.csv`` holds the final drop's.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).

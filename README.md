@@ -8,7 +8,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take. At commit 0c1e812 one `make -j4 signoff` from a clean checkout with an empty build folder (R49) gives SIGNOFF PASS at all three base levels again, with the figures recorded for R39 digit for digit, and every project check passes at every level (runs/r49_unpinned.rst). Commit 106c3bd fixes the order in which the top's tree stage moves clock loads; on R49's build folder the base's top, routed again, gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps) and passes the top's project checks, and the final drop's top is unchanged (R50, runs/r50_handoff_tree_order.rst). No `make signoff` from an empty build folder has run at that commit.
 
-The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R48: setup +22.26 ps, hold +5.92 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, four-state passes at every level and scan shift at every level (on R47d's netlists, the top's in 4,900 s); flat timing passes in both modes at SS and FF on R48; `check-targets` passes at the top since R48 (insertion 375.0 ps against 400, skew 46.8 ps against 60) and fails on the grouper's utilization (80.3%). Details in runs/r48_release.rst, runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
+The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R48: setup +22.26 ps, hold +5.92 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, scan shift passes at every level (on R47d's netlists, the top's in 4,900 s); four-state passes on the final drop's RTL at its grouper and top since commit 0af676d (R52), while its earlier runs in `build/split` had read the base's file list and so judged the base's RTL; flat timing passes in both modes at SS and FF on R48; `check-targets` passes at the top since R48 (insertion 375.0 ps against 400, skew 46.8 ps against 60) and fails on the grouper's utilization (80.3%). Details in runs/r48_release.rst, runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
 
 Release 1.0 is not made. Its run from a clean checkout of commit 80e4444 ended unfinished, its build folder lost with its machine (runs/r48_release.rst).
 
@@ -64,7 +64,7 @@ The final drop, against the same targets. Its banks are the base's; its grouper 
 make ci
 ```
 
-`.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of the base revision and on the final drop's `grouper` and `palisade` (`-D revision=split`; the bank is the same in both), the flow of `grouper` and `match_bank` through detailed placement with `scripts/flow_checks.tcl` (unmatched constraints, unconstrained endpoints, illegal macros, floating supplies), the floorplan and scan check `scripts/check_floorplan.tcl`, each check once more on a deliberately bad input, the top's synthesis on the partitions' placed views, the two revisions' port budgets compared by `scripts/compare_revisions.py` with `make compare-revisions-fails`, and `signoff run --early` on every level.
+`.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of the base revision and on the final drop's `grouper` and `palisade` (`-D revision=split`; the bank is the same in both), the flow of `grouper` and `match_bank` through detailed placement with `scripts/flow_checks.tcl` (unmatched constraints, unconstrained endpoints, illegal macros, floating supplies), the floorplan and scan check `scripts/check_floorplan.tcl`, each check once more on a deliberately bad input, the top's synthesis on the partitions' placed views, the two revisions' port budgets compared by `scripts/compare_revisions.py` with `make compare-revisions-fails`, `signoff run --early` on every level, and the four-state check (below) at every level of both revisions with `make four-state-fails`.
 It ends with a line `ci: N passed, N failed`.
 
 `make -j4 signoff` rebuilds every level of both revisions from a clean checkout to GDS (partitions, their views, then the top; the final drop's grouper in `build/split` from the start, and its top once the shared banks are done), runs `signoff run --record` on each level (`--release` with `RELEASE=1`) and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
@@ -72,7 +72,7 @@ It ends with a line `ci: N passed, N failed`.
 | target | check |
 |---|---|
 | `make scan-shift` | Icarus shift through every chain of every level's final netlist |
-| `make four-state` | Icarus four-state run of each level's RTL, no control output unknown after reset |
+| `make four-state` | Icarus four-state run of each level's RTL in its revision, no control output unknown after reset, idle and then under one tile of eight one-sample quads |
 | `make check-targets` | SLVT share, utilization, channels, keep-out, pin sides, supply layers, clock skew and insertion |
 | `make flat-timing` | sta on the top and partition netlists with each instance's SPEF, func and shift at SS and FF |
 
@@ -113,9 +113,11 @@ Landed:
 - The top's hand-off Liberty counts the grouper's own tree in `max_clock_tree_path` (`flow/views/timing_model_top.tcl`). OpenROAD's `write_timing_model` wrote only the latency up to the grouper's clock pin there, below `min_clock_tree_path` at every corner (base at SS: 145.6 ps against 294.8 ps). The script checks that each arc holds the network latency of its sink, adds a partition's own clock tree path where the sink is a partition, and stops when a partition's view lacks the arcs (seen on a copy of the grouper's view with the arc renamed). At SS the base's top (R50) now gives 294.6 ps to 367.2 ps and the final drop's (R48) 294.7 ps to 360.3 ps (doc/integration.rst).
 - R50 (commit 106c3bd): the top's register-net rounds take the loads that move to a copy of a head in database id order, where they had sorted them by handle text, which follows memory addresses (R48 had seen one net's pin order change between checkouts). The final drop's tree stage wrote its database byte for byte as before; the base's top was routed again, with one net's pins in another order, and gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps), and its flat timing, scan shift and check-targets pass. The final drop's top gives SIGNOFF PASS with R48's figures (runs/r50_handoff_tree_order.rst).
 - R51: the surviving mutants of the bank, the top and the grouper's control logic were placed and get better tests. `+test=saturate_sweep`, which `+test=saturate_reuse` now runs after its own case (sign-off allows twelve runs a level), saturates a block in every bank in 16 tiles so that its records past the count fall on other record numbers each time, `+test=hits` fails if hit ready falls before 16 hits reach an empty bank queue, and `+test=malformed` fails if a tile begin behind the flush of eight groups stalls the link for more than one cycle. `signoff run --only bench,mutants` catches 29 of 30 mutants and 20 of 20 control mutants at `match_bank` (was 27 and 18) and at the top of both revisions (was 28 and 19), and 20 of 20 control mutants at both groupers (the base's was 19); every bench run passes (runs/r51_bank_top_mutants.rst). At commit e47a76b a full `signoff run` of every level of both revisions, on R49's partitions and R50's tops, gives SIGNOFF PASS at all five.
+- R52: three one-line faults that had passed every CI check now fail a check (runs/r52_missing_tests.rst). `+test=review` sends a group whose quad of pixel 15 covers no other pixel of its corner, which the final drop's anchors must place by that pixel alone; `+test=malformed` sends five one-group tiles with every hit held and expects exactly four queries, four tiles in flight. A bit of the match stage's miss order that nothing drives reads as 0 in Verilator, so no bench run can show it; the four-state check now sends a tile after its idle cycles, and the unknown reaches `ray_q_valid` at the grouper and the top. The four-state check reads the final drop's own file list when `REVISION` is split, and runs in CI at every level of both revisions, with the undriven bit as a second bad input for `make four-state-fails`.
 
 Open:
 
+- Gate-level simulation (sign-off's `gatesim`) has not run the bench cases added in R52 (the pixel 15 group in `+test=review`, the four tiles in `+test=malformed`): this machine held no built netlists when they landed (runs/r52_missing_tests.rst).
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
 - `check-targets` fails on the final drop's grouper, listed in `signoff/pending` as `utilization_grouper_split`: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
