@@ -533,6 +533,29 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      -
      -
      -
+   * - R53
+     - ``make -j4 signoff`` from an empty build folder of commit 1350e6a, in a clone
+     - SIGNOFF PASS at the three base levels with the recorded figures; ``gatesim`` 24 of 24 items at each, R52's
+       bench cases on the synthesized and final netlists among them; every base project check passes; the make
+       stopped with status 2 on two Yosys runs at once in the bank's synthesis in the final drop's tree, and its
+       machine was replaced before the final drop was read (``runs/r53_rebuild.rst``)
+     - +16.67 (grouper, sign-off), +28.98 (top, sign-off)
+     - 0
+     - +0.86 (grouper, sign-off), +4.03 (top, sign-off)
+     - 0
+     - 0
+     -
+   * - R54
+     - the bank and the final drop from an empty build folder of commit 1350e6a, stage by stage
+     - SIGNOFF PASS at the bank and at the final drop's grouper and top with the recorded figures; ``gatesim`` 24 of
+       24 items at each, R52's bench cases among them; four-state, flat timing and scan shift pass, and
+       ``check-targets`` fails on the final drop's grouper's utilization (80.3%), as listed (``runs/r53_rebuild.rst``)
+     - +3.13 (grouper, sign-off), +22.26 (top, sign-off)
+     - 0
+     - +4.21 (grouper, sign-off), +5.92 (top, sign-off)
+     - 0
+     - 0
+     -
 
 Records
 -------
@@ -558,6 +581,7 @@ Records
 * ``r50_handoff_tree_order.rst``: the top's hand-off abstract opened over the keep-out, its Liberty's clock tree paths, the views' SPEF input, and the top's tree stage in database id order with both tops signed off again (R50).
 * ``r51_bank_top_mutants.rst``: the surviving mutants of the bank, the top and the grouper's control logic, the saturated-block sweep, the hit ready and flush stall checks, and the two survivors that no input reaches (R51).
 * ``r52_missing_tests.rst``: three one-line grouper faults that passed CI, the bench cases and the four-state traffic that now fail on them, and the four-state check on the final drop's own RTL (R52).
+* ``r53_rebuild.rst``: every level of both revisions built from an empty build folder at commit 1350e6a, with R52's bench cases at gate level, and the two Yosys runs that stopped R53's make (R53, R54).
 
 ``signoff.csv`` holds the main figures written by the last run of each level with ``--record``, R49 for the partitions and R50 for the top; ``split/signoff.csv`` holds the final drop's.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).

@@ -114,10 +114,10 @@ Landed:
 - R50 (commit 106c3bd): the top's register-net rounds take the loads that move to a copy of a head in database id order, where they had sorted them by handle text, which follows memory addresses (R48 had seen one net's pin order change between checkouts). The final drop's tree stage wrote its database byte for byte as before; the base's top was routed again, with one net's pins in another order, and gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps), and its flat timing, scan shift and check-targets pass. The final drop's top gives SIGNOFF PASS with R48's figures (runs/r50_handoff_tree_order.rst).
 - R51: the surviving mutants of the bank, the top and the grouper's control logic were placed and get better tests. `+test=saturate_sweep`, which `+test=saturate_reuse` now runs after its own case (sign-off allows twelve runs a level), saturates a block in every bank in 16 tiles so that its records past the count fall on other record numbers each time, `+test=hits` fails if hit ready falls before 16 hits reach an empty bank queue, and `+test=malformed` fails if a tile begin behind the flush of eight groups stalls the link for more than one cycle. `signoff run --only bench,mutants` catches 29 of 30 mutants and 20 of 20 control mutants at `match_bank` (was 27 and 18) and at the top of both revisions (was 28 and 19), and 20 of 20 control mutants at both groupers (the base's was 19); every bench run passes (runs/r51_bank_top_mutants.rst). At commit e47a76b a full `signoff run` of every level of both revisions, on R49's partitions and R50's tops, gives SIGNOFF PASS at all five.
 - R52: three one-line faults that had passed every CI check now fail a check (runs/r52_missing_tests.rst). `+test=review` sends a group whose quad of pixel 15 covers no other pixel of its corner, which the final drop's anchors must place by that pixel alone; `+test=malformed` sends five one-group tiles with every hit held and expects exactly four queries, four tiles in flight. A bit of the match stage's miss order that nothing drives reads as 0 in Verilator, so no bench run can show it; the four-state check now sends a tile after its idle cycles, and the unknown reaches `ray_q_valid` at the grouper and the top. The four-state check reads the final drop's own file list when `REVISION` is split, and runs in CI at every level of both revisions, with the undriven bit as a second bad input for `make four-state-fails`.
+- R53 and R54 (runs/r53_rebuild.rst): every level of both revisions built again from an empty build folder of commit 1350e6a. Each gives SIGNOFF PASS with its recorded figures, and sign-off's gate-level simulation passes 24 of 24 items at each, R52's two bench cases on the synthesized and final netlists among them. The project's checks pass at every level but the final drop's grouper's utilization, as listed. R53's single `make -j4 signoff` stopped with status 2 when two Yosys runs wrote the bank's synthesis results at once (see Open), so R54 built the bank and the final drop stage by stage on the next machine. `.ci/run` on a fresh clone of 1350e6a with an empty home folder: 24 passed, 0 failed.
 
 Open:
 
-- Gate-level simulation (sign-off's `gatesim`) has not run the bench cases added in R52 (the pixel 15 group in `+test=review`, the four tiles in `+test=malformed`): this machine held no built netlists when they landed (runs/r52_missing_tests.rst).
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
 - `check-targets` fails on the final drop's grouper, listed in `signoff/pending` as `utilization_grouper_split`: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
@@ -126,6 +126,7 @@ Open:
 - The ECO's hold swaps (`flow/tcl/eco.tcl`) read the worst setup slack from `sta::worst_slack_cmd`, which read -1,104.9 ps after a swap on the final drop's top where the paths read +12.94 ps, so they can refuse every swap. The top's hold-margin stage reads the paths; `eco.tcl` keeps its reading, since any change to it reruns every level's ECO, the final drop's grouper's full route among them.
 - The port budgets count from the register nearest the mean clock arrival, which the flow and sign-off can pick differently (3.4 ps apart at FF on the final drop's top); the top's hold-margin stage covers it for the final drop, and the base's top held by 4.03 ps at sign-off.
 - The banks' stages are shared by both trees, and the synthesis stage's command holds the tree's absolute path, so a make in the other tree builds `build/match_bank/1_synth.odb` again (about a minute, the same bytes, and nothing after it is rebuilt).
+- That synthesis can fail under `make -j4 signoff` (R53): ORFS's Makefile makes `1_2_yosys.v` and `1_2_yosys.sdc` by one rule with two targets that is not grouped, and the ORFS make that the stage starts takes the outer make's job slots through `MAKEFLAGS`, so two Yosys runs can write one results folder at once. R53's make stopped there with status 2 and was finished by hand with `-j1` (runs/r53_rebuild.rst). The project's Makefile does not yet run the ORFS make with `-j1`.
 - The base's top carries the delay buffer on the grouper's feed that the balancing step's fault gave it (`clkbuf_delay_u_grouper_02991`, about 21 ps), since the base stays as it was signed off; its insertion, 383.7 ps, meets the limit with it.
 - Two mutants survive that no bench run can catch, the bank's 5 (a write enable held high on hit lookups, whose word no holding lookup reads) and the top's 1 (a read enable held high, whose data is taken only with its valid). The reasoning and the hand-made runs are in runs/r51_bank_top_mutants.rst. Sign-off's equivalence step does not settle them, since it treats the macros as black boxes.
 - The base grouper's hold at FF is +0.86 ps and the top's skew margin 5.9 ps. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
