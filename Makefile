@@ -26,8 +26,11 @@ all: palisade-gds
 
 # STAGES OF A PARTITION
 # $(1) level; every stage hashes its scripts, settings and the previous database.
+# The ORFS make runs at -j1. ORFS makes 1_2_yosys.v and 1_2_yosys.sdc by one rule with two targets that is not
+# grouped; with job slots taken from this make through MAKEFLAGS, it would run that recipe once for each target at
+# the same time, two Yosys runs writing one results folder.
 define partition
-ORFS_$(1) := make -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+ORFS_$(1) := make -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   DONT_USE_CELLS="$(DONT_USE)"
 RTL_$(1) := $$(sort $$(wildcard rtl/$(1)*.v) $$(REVISION_INCLUDE_$(1))) $$(RTL_WRAPPERS_$(1)) rtl/palisade_defs.vh

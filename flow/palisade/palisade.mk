@@ -61,11 +61,13 @@ PALISADE_BACKEND_SETTINGS := flow/tcl/corners.tcl flow/tcl/hold.tcl flow/palisad
         palisade-cts palisade-route palisade-eco palisade-hold palisade-final palisade-gds
 palisade: palisade-gds
 
-# The platform overwrites DONT_USE_CELLS, so DFFHQx4, which has no scan twin, is barred on the command line.
+# The platform overwrites DONT_USE_CELLS, so DFFHQx4, which has no scan twin, is barred on the command line. The
+# ORFS make runs at -j1, as the partitions' does (Makefile, STAGES OF A PARTITION): its Yosys rule has two targets
+# and is not grouped.
 palisade-synth: views
 	@mkdir -p build/palisade
 	@$(STAGE) build/palisade/1_synth.v $(PALISADE_RTL) flow/palisade/config.mk $(PALISADE_COMMON) -- \
-	  sh -c 'rm -rf $(PALISADE_ORFS) && $(PALISADE_TASKSET) $(MAKE) -C $(ORFS_FLOW) \
+	  sh -c 'rm -rf $(PALISADE_ORFS) && $(PALISADE_TASKSET) $(MAKE) -j1 -C $(ORFS_FLOW) \
 	    DESIGN_CONFIG=$(abspath flow/palisade/config.mk) WORK_HOME=$(PALISADE_ORFS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(PALISADE_ORFS_RESULTS)/1_2_yosys.v && \
 	    cp $(PALISADE_ORFS_RESULTS)/1_2_yosys.v build/palisade/1_synth.v'
