@@ -110,7 +110,11 @@ VERDICTS := build/verdicts
 PROJECT_CHECKS := scan-shift four-state check-targets flat-timing
 
 .PHONY: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) project-checks
-signoff-match_bank signoff-grouper: palisade-gds
+# Under make signoff in the base tree, the partitions' sign-off runs, and so the top's, start once the final drop's
+# grouper has its GDS: that grouper's ECO routes every net again and takes about 25 GB, more than is left beside
+# three sign-off runs on a machine of 47 GB.
+SIGNOFF_AFTER_base := $(if $(filter signoff,$(MAKECMDGOALS)),build-split-grouper)
+signoff-match_bank signoff-grouper: palisade-gds $(SIGNOFF_AFTER_$(REVISION))
 signoff-palisade: $(patsubst %,signoff-%,$(filter-out palisade,$(SIGNOFF_LEVELS)))
 
 # A release run (make signoff RELEASE=1) judges every level at the release bars, with nothing open, in place of
