@@ -556,6 +556,19 @@ Overflow and DRC count are empty until a run reaches global and detailed routing
      - 0
      - 0
      -
+   * - R55
+     - ``make -j4 signoff`` from an empty build folder of commit b85f35f (every ORFS make at ``-j1``), then, after
+       the kernel killed the final drop's grouper's ECO for memory, ``make -j4 signoff`` again in the same build
+       folder at commit 8f9e685
+     - one synthesis in every Yosys log; the bank, the final drop's grouper and its top's stages the same as R54's;
+       SIGNOFF PASS at all five levels with the recorded figures, ``gatesim`` 24 of 24 items at
+       each; every project check passes but the final drop's grouper's utilization (80.3%), as listed (``runs/r55_single_synthesis.rst``)
+     - +16.67 (grouper), +28.98 (top), +3.13 and +22.26 (final drop's grouper and top), sign-off
+     - 0
+     - +0.86 (grouper), +4.03 (top), +4.21 and +5.92 (final drop's grouper and top), sign-off
+     - 0
+     - 0
+     -
 
 Records
 -------
@@ -582,6 +595,7 @@ Records
 * ``r51_bank_top_mutants.rst``: the surviving mutants of the bank, the top and the grouper's control logic, the saturated-block sweep, the hit ready and flush stall checks, and the two survivors that no input reaches (R51).
 * ``r52_missing_tests.rst``: three one-line grouper faults that passed CI, the bench cases and the four-state traffic that now fail on them, and the four-state check on the final drop's own RTL (R52).
 * ``r53_rebuild.rst``: every level of both revisions built from an empty build folder at commit 1350e6a, with R52's bench cases at gate level, and the two Yosys runs that stopped R53's make (R53, R54).
+* ``r55_single_synthesis.rst``: every ORFS make at ``-j1``, one synthesis in each Yosys log, the ECO that the kernel killed for memory, the base's sign-off runs after the final drop's grouper, and the make that signs off every level (R55).
 
 ``signoff.csv`` holds the main figures written by the last run of each level with ``--record``, R49 for the partitions and R50 for the top; ``split/signoff.csv`` holds the final drop's.
 Layout pictures of each placed level are ``grouper_place.png``, ``match_bank_place.png`` and ``palisade_place.png``, and of each finished level ``grouper_final.png`` and ``match_bank_final.png`` (R27, filler left out) and ``palisade_final.png`` (R28); the final drop's finished grouper is ``grouper_split_final.png`` (R45, ``flow/palisade/picture.py`` on its DEF, logic cells only) and its finished top ``palisade_split_final.png`` (R48).

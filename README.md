@@ -6,7 +6,7 @@ It is built on ASAP7 at 1.1 GHz in three levels: the `palisade` top, one `groupe
 
 ![Routed top level: partitions, keep-out and the top's own cells, filler left out (run R30)](runs/palisade_final.png)
 
-The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take. At commit 0c1e812 one `make -j4 signoff` from a clean checkout with an empty build folder (R49) gives SIGNOFF PASS at all three base levels again, with the figures recorded for R39 digit for digit, and every project check passes at every level (runs/r49_unpinned.rst). Commit 106c3bd fixes the order in which the top's tree stage moves clock loads; on R49's build folder the base's top, routed again, gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps) and passes the top's project checks, and the final drop's top is unchanged (R50, runs/r50_handoff_tree_order.rst). No `make signoff` from an empty build folder has run at that commit.
+The base revision is **signed off**: one `make -j4 signoff` from a clean checkout of commit 79c4d5c, in one go and with an empty build folder (R39), gives SIGNOFF PASS at `grouper`, `match_bank` and `palisade`, and every project check passes at every level (scan shift, four-state, check-targets with the top's skew at 53.9 ps against 60, and flat timing in both modes at SS and FF). Details in runs/r39_clean_signoff.rst. Commits after 79c4d5c change the final drop's RTL inside its define and its flow settings, and add branches to the flow's scripts that the base revision's levels do not take. At commit 0c1e812 one `make -j4 signoff` from a clean checkout with an empty build folder (R49) gives SIGNOFF PASS at all three base levels again, with the figures recorded for R39 digit for digit, and every project check passes at every level (runs/r49_unpinned.rst). Commit 106c3bd fixes the order in which the top's tree stage moves clock loads; on R49's build folder the base's top, routed again, gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps) and passes the top's project checks, and the final drop's top is unchanged (R50, runs/r50_handoff_tree_order.rst). No `make signoff` from an empty build folder has run at that commit. At commit b85f35f every ORFS make runs at `-j1`, so that each synthesis runs one Yosys, and at commit 8f9e685 `make signoff` starts the base's sign-off runs once the final drop's grouper has its GDS. R55 built every level of both revisions from an empty build folder at b85f35f, with one synthesis in every Yosys log; the kernel killed the final drop's grouper's ECO for memory beside the base's sign-off runs, and a second `make -j4 signoff` in the same build folder at 8f9e685 built the rest. Together they give SIGNOFF PASS at all five levels with the recorded figures, and every project check passes but the final drop's `check-targets` on its grouper's utilization, as listed (runs/r55_single_synthesis.rst).
 
 The final drop (depth-split refinement) gives SIGNOFF PASS at both of its own levels, rebuilt inside the base's frozen outlines, pins, macros, keep-out, grid and port budgets: its grouper (R46d: setup +3.1 ps, hold +4.2 ps) and its top on that grouper's views (R48: setup +22.26 ps, hold +5.92 ps); its banks are the base's. `make compare-revisions` finds the two revisions' pins, outlines and port budgets identical, and `make handoff-split` builds its views. Of the project's own checks, scan shift passes at every level (on R47d's netlists, the top's in 4,900 s); four-state passes on the final drop's RTL at its grouper and top since commit 0af676d (R52), while its earlier runs in `build/split` had read the base's file list and so judged the base's RTL; flat timing passes in both modes at SS and FF on R48; `check-targets` passes at the top since R48 (insertion 375.0 ps against 400, skew 46.8 ps against 60) and fails on the grouper's utilization (80.3%). Details in runs/r48_release.rst, runs/r47_final_drop_signoff.rst, runs/r46_final_drop_top.rst and runs/r42_final_drop_closure.rst.
 
@@ -67,7 +67,7 @@ make ci
 `.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of the base revision and on the final drop's `grouper` and `palisade` (`-D revision=split`; the bank is the same in both), the flow of `grouper` and `match_bank` through detailed placement with `scripts/flow_checks.tcl` (unmatched constraints, unconstrained endpoints, illegal macros, floating supplies), the floorplan and scan check `scripts/check_floorplan.tcl`, each check once more on a deliberately bad input, the top's synthesis on the partitions' placed views, the two revisions' port budgets compared by `scripts/compare_revisions.py` with `make compare-revisions-fails`, `signoff run --early` on every level, and the four-state check (below) at every level of both revisions with `make four-state-fails`.
 It ends with a line `ci: N passed, N failed`.
 
-`make -j4 signoff` rebuilds every level of both revisions from a clean checkout to GDS (partitions, their views, then the top; the final drop's grouper in `build/split` from the start, and its top once the shared banks are done), runs `signoff run --record` on each level (`--release` with `RELEASE=1`) and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
+`make -j4 signoff` rebuilds every level of both revisions from a clean checkout to GDS (partitions, their views, then the top; the final drop's grouper in `build/split` from the start, and its top once the shared banks are done), every ORFS make at `-j1`, runs `signoff run --record` on each level (`--release` with `RELEASE=1`; the base's once the final drop's grouper has its GDS, since that grouper's ECO takes about 25 GB) and, beside those runs once every level has its GDS, the project's own checks, which `signoff` does not make:
 
 | target | check |
 |---|---|
@@ -114,10 +114,12 @@ Landed:
 - R50 (commit 106c3bd): the top's register-net rounds take the loads that move to a copy of a head in database id order, where they had sorted them by handle text, which follows memory addresses (R48 had seen one net's pin order change between checkouts). The final drop's tree stage wrote its database byte for byte as before; the base's top was routed again, with one net's pins in another order, and gives SIGNOFF PASS (setup +28.98 ps, hold +4.03 ps), and its flat timing, scan shift and check-targets pass. The final drop's top gives SIGNOFF PASS with R48's figures (runs/r50_handoff_tree_order.rst).
 - R51: the surviving mutants of the bank, the top and the grouper's control logic were placed and get better tests. `+test=saturate_sweep`, which `+test=saturate_reuse` now runs after its own case (sign-off allows twelve runs a level), saturates a block in every bank in 16 tiles so that its records past the count fall on other record numbers each time, `+test=hits` fails if hit ready falls before 16 hits reach an empty bank queue, and `+test=malformed` fails if a tile begin behind the flush of eight groups stalls the link for more than one cycle. `signoff run --only bench,mutants` catches 29 of 30 mutants and 20 of 20 control mutants at `match_bank` (was 27 and 18) and at the top of both revisions (was 28 and 19), and 20 of 20 control mutants at both groupers (the base's was 19); every bench run passes (runs/r51_bank_top_mutants.rst). At commit e47a76b a full `signoff run` of every level of both revisions, on R49's partitions and R50's tops, gives SIGNOFF PASS at all five.
 - R52: three one-line faults that had passed every CI check now fail a check (runs/r52_missing_tests.rst). `+test=review` sends a group whose quad of pixel 15 covers no other pixel of its corner, which the final drop's anchors must place by that pixel alone; `+test=malformed` sends five one-group tiles with every hit held and expects exactly four queries, four tiles in flight. A bit of the match stage's miss order that nothing drives reads as 0 in Verilator, so no bench run can show it; the four-state check now sends a tile after its idle cycles, and the unknown reaches `ray_q_valid` at the grouper and the top. The four-state check reads the final drop's own file list when `REVISION` is split, and runs in CI at every level of both revisions, with the undriven bit as a second bad input for `make four-state-fails`.
-- R53 and R54 (runs/r53_rebuild.rst): every level of both revisions built again from an empty build folder of commit 1350e6a. Each gives SIGNOFF PASS with its recorded figures, and sign-off's gate-level simulation passes 24 of 24 items at each, R52's two bench cases on the synthesized and final netlists among them. The project's checks pass at every level but the final drop's grouper's utilization, as listed. R53's single `make -j4 signoff` stopped with status 2 when two Yosys runs wrote the bank's synthesis results at once (see Open), so R54 built the bank and the final drop stage by stage on the next machine. `.ci/run` on a fresh clone of 1350e6a with an empty home folder: 24 passed, 0 failed.
+- R53 and R54 (runs/r53_rebuild.rst): every level of both revisions built again from an empty build folder of commit 1350e6a. Each gives SIGNOFF PASS with its recorded figures, and sign-off's gate-level simulation passes 24 of 24 items at each, R52's two bench cases on the synthesized and final netlists among them. The project's checks pass at every level but the final drop's grouper's utilization, as listed. R53's single `make -j4 signoff` stopped with status 2 when two Yosys runs wrote the bank's synthesis results at once, so R54 built the bank and the final drop stage by stage on the next machine. `.ci/run` on a fresh clone of 1350e6a with an empty home folder: 24 passed, 0 failed.
+- R55 (runs/r55_single_synthesis.rst): every ORFS make runs at `-j1` (commit b85f35f). From an empty build folder, every synthesis left one synthesis in its Yosys log, the base's, the final drop's and the bank's second one in `build/split`, and the stages of the bank and the final drop came out the same as R54's. The base's sign-off runs under `make signoff` wait for the final drop's grouper's GDS (commit 8f9e685), after the kernel killed that grouper's ECO (24.5 GB) beside them. Together, the two makes give SIGNOFF PASS at every level of both revisions with the recorded figures, sign-off's gate-level simulation passes 24 of 24 items at each, and the project's checks pass but the listed utilization. `.ci/run` on a fresh clone of b85f35f with an empty home folder: 24 passed, 0 failed.
 
 Open:
 
+- No single `make -j4 signoff` from an empty build folder has run at commit 8f9e685: R55 began at b85f35f and finished at 8f9e685 in the same build folder.
 - Release 1.0 is not made. Its run, one `make -j4 signoff RELEASE=1` from a clean checkout of commit 80e4444, had built both groupers, the bank, their views and the base's top to its route when its machine was replaced, and its build folder went with it (runs/r48_release.rst). The final drop's grouper alone takes about 5 h to its GDS (route 3 h 4 min in R43, ECO with its full route 2 h 27 min in R46d), so such a run takes longer than one stop on this machine.
 - `check-targets` fails on the final drop's grouper, listed in `signoff/pending` as `utilization_grouper_split`: its utilization is 80.3% of the frozen core (R45, R46d) against the range of 46.5% to 62.0% in `flow/targets.tcl`, which runs from the base's start to its placement density. The final drop's logic synthesizes to 7,798 um2 (68.7%) where the specification's estimate gave about 57%; the attempts to take area out are in runs/r31_final_drop.rst (one compare on the merged range, 510 um2 less but 186 ps short at placement, not kept; hold repair on the scan links, 83% to 81% after the tree) and in the specification (no stored position for the far query, about 1,200 um2). Sign-off passes at that utilization.
 - The top's scan shift simulation (`make scan-shift-palisade`, Icarus on the flat netlist) stopped at its former 5,400 s limit on the final drop on a machine loaded with sign-off runs and routes, and passed in 4,900 s when run again with `SCAN_SHIFT_SECONDS=9000` (R39: 4,692 s). Its limit, which only stops a run that hangs, is 9,000 s since commit 80e4444.
@@ -125,8 +127,7 @@ Open:
 - A partition's Liberty view lumps the wire from an output's driver to its pin into the pin's capacitance: for `dr_ready` on R45's grouper the view gives a falling clock-to-output of 659.3 ps at 11.52 fF, where the same session's timing report gives 727.3 ps at the 10 fF port load (runs/r46_final_drop_top.rst). Sign-off at the top reads the views; the project's flat timing reads the netlists and parasitics.
 - The ECO's hold swaps (`flow/tcl/eco.tcl`) read the worst setup slack from `sta::worst_slack_cmd`, which read -1,104.9 ps after a swap on the final drop's top where the paths read +12.94 ps, so they can refuse every swap. The top's hold-margin stage reads the paths; `eco.tcl` keeps its reading, since any change to it reruns every level's ECO, the final drop's grouper's full route among them.
 - The port budgets count from the register nearest the mean clock arrival, which the flow and sign-off can pick differently (3.4 ps apart at FF on the final drop's top); the top's hold-margin stage covers it for the final drop, and the base's top held by 4.03 ps at sign-off.
-- The banks' stages are shared by both trees, and the synthesis stage's command holds the tree's absolute path, so a make in the other tree builds `build/match_bank/1_synth.odb` again (about a minute, the same bytes, and nothing after it is rebuilt).
-- That synthesis can fail under `make -j4 signoff` (R53): ORFS's Makefile makes `1_2_yosys.v` and `1_2_yosys.sdc` by one rule with two targets that is not grouped, and the ORFS make that the stage starts takes the outer make's job slots through `MAKEFLAGS`, so two Yosys runs can write one results folder at once. R53's make stopped there with status 2 and was finished by hand with `-j1` (runs/r53_rebuild.rst). The project's Makefile does not yet run the ORFS make with `-j1`.
+- The banks' stages are shared by both trees, and the synthesis stage's command holds the tree's absolute path, so a make in the other tree builds `build/match_bank/1_synth.odb` again (about a minute, the same bytes, and nothing after it is rebuilt). Under `make signoff` that synthesis runs beside the bank's sign-off run, which reads `build/match_bank/1_synth.v` as its synthesized netlist; the stage replaces that file with `cp`, by a copy whose source paths differ (R55).
 - The base's top carries the delay buffer on the grouper's feed that the balancing step's fault gave it (`clkbuf_delay_u_grouper_02991`, about 21 ps), since the base stays as it was signed off; its insertion, 383.7 ps, meets the limit with it.
 - Two mutants survive that no bench run can catch, the bank's 5 (a write enable held high on hit lookups, whose word no holding lookup reads) and the top's 1 (a read enable held high, whose data is taken only with its valid). The reasoning and the hand-made runs are in runs/r51_bank_top_mutants.rst. Sign-off's equivalence step does not settle them, since it treats the macros as black boxes.
 - The base grouper's hold at FF is +0.86 ps and the top's skew margin 5.9 ps. Sign-off runs in `build/split` read the lock check as N/A, since that tree has no lock beside it; its limits files are the base tree's own, linked.
